@@ -1,0 +1,72 @@
+{
+  "top": "xbar_tile",
+  "files": [
+    "rtl/xbar_pkg.sv",
+    "rtl/xbar_icg.sv",
+    "rtl/xbar_xpq.sv",
+    "rtl/xbar_select.sv",
+    "rtl/xbar_egress.sv",
+    "rtl/xbar_chain_node.sv",
+    "rtl/xbar_tile.sv",
+    "tb/sva/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/xbar_model_pkg.sv",
+  "platform": "asap7",
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "macros": [],
+  "bench": {
+    "top": "xbar_top_tb",
+    "files": [
+      "rtl/xbar_state_ram.sv",
+      "rtl/xbar_shaper.sv",
+      "rtl/xbar_cfg.sv",
+      "rtl/xbar_timebase.sv",
+      "rtl/xbar_reset.sv",
+      "rtl/xbar_top.sv",
+      "model/xbar_model_pkg.sv",
+      "tb/xbar_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=single_stream",
+      "+test=idle_flows",
+      "+test=ingress_gaps",
+      "+test=egress_pause",
+      "+test=resets",
+      "+test=config_collide",
+      "+test=latency"
+    ]
+  },
+  "flow": {
+    "config": "flow/xbar_tile/config.mk",
+    "sdc": [
+      "constraints/xbar_tile.func.sdc",
+      "constraints/xbar_tile.shift.sdc"
+    ]
+  }
+}

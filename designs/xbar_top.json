@@ -1,0 +1,85 @@
+{
+  "top": "xbar_top",
+  "files": [
+    "rtl/xbar_pkg.sv",
+    "rtl/xbar_icg.sv",
+    "rtl/xbar_xpq.sv",
+    "rtl/xbar_select.sv",
+    "rtl/xbar_egress.sv",
+    "rtl/xbar_chain_node.sv",
+    "rtl/xbar_tile.sv",
+    "rtl/xbar_state_ram.sv",
+    "rtl/xbar_shaper.sv",
+    "rtl/xbar_cfg.sv",
+    "rtl/xbar_timebase.sv",
+    "rtl/xbar_reset.sv",
+    "rtl/xbar_top.sv",
+    "tb/sva/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/xbar_model_pkg.sv",
+  "platform": "asap7",
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "bench": {
+    "top": "xbar_top_tb",
+    "files": [
+      "model/xbar_model_pkg.sv",
+      "tb/xbar_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=single_stream",
+      "+test=idle_flows",
+      "+test=ingress_gaps",
+      "+test=egress_pause",
+      "+test=resets",
+      "+test=config_collide",
+      "+test=latency"
+    ]
+  },
+  "flow": {
+    "config": "flow/xbar_top/config.mk",
+    "sdc": [
+      "constraints/xbar_top.func.sdc",
+      "constraints/xbar_top.shift.sdc"
+    ]
+  }
+}

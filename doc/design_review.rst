@@ -1,0 +1,160 @@
+=============
+Design review
+=============
+
+Before design work the plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. Only faults shown by a failing case
+were recorded. Cases R1 to R10 were found in the plan and fixed there. Cases R11 to R15 were
+found when the specification was worked through the same way, and are fixed in the
+specification. No requirement was eased.
+
+Bench runs are named ``test=<name>``. No test or run in the table has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 15 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - serious
+     - One input sends every cell to one output at line rate. The credit was taken before the
+       shaper's first cycle and came back only when the slot emptied, about 15 cycles later,
+       so the stream reached 80% of line rate at depth 3 and 53% at depth 2.
+     - Credit checked at the launch register and returned from the grant register. The egress
+       always empties a granted slot in four cycles. The loop is 7 cycles against a budget of 8.
+     - ``test=single_stream``, one input to one output at 100%, and a permutation of all
+       inputs
+     - Fixed in the plan, not yet run
+   * - R2
+     - serious
+     - A flow stays idle for more than 2^15 cell times (145.6 us). Its old finish time then
+       reads as a time in the future, its next cell is held back for up to the rest of the
+       wrap, and its port blocks. A slow flow whose increment nears 2^15 fails the same way.
+     - A background sweep raises any finish time that lags by more than 2^14 to that bound and
+       refills the tokens. Increments are bounded and a larger write gets SLVERR (bound
+       corrected by R13).
+     - ``test=idle_flows``, idle 150 us and 250 us then one cell, which must be eligible at
+       once, and SLVERR on an out-of-range increment
+     - Fixed in the plan, not yet run
+   * - R3
+     - serious
+     - Ingress pauses inside a cell. The gap passed onto the row bus, the head was granted after
+       beat 1, and beat 3 was read before it was written, so egress sent stale data.
+     - A shaper launches a cell only when it holds all four beats and sends them in four
+       consecutive cycles.
+     - ``test=ingress_gaps``, with the assertion that ``row_valid`` stays 1 for a cell's beats
+     - Fixed in the plan, not yet run
+   * - R4
+     - serious
+     - Egress is stalled for 150 us at full load. Every head's stamps leave the modulo range,
+       heads read as not eligible and overdue heads rank last, so the output stays silent up to
+       141 us longer while every input stalls on credits.
+     - Sticky eligible and overdue bits set while in range. Overdue heads rank first, in
+       round-robin order (extended to every stamped cell by R11).
+     - ``test=egress_pause``, egress held for 150 us at full load and released
+     - Fixed in the plan, not yet run
+   * - R5
+     - serious
+     - A core reset alone restarts the time base while the SRAMs keep old finish times, so
+       active flows are stamped up to 145 us late. After power-up the state is arbitrary, and
+       the kit's SRAM model ORs a write into an unknown word.
+     - Every shaper rewrites its 256 words after the core reset before ``in_ready`` rises,
+       keeping rates after a core reset alone. Simulation uses the project's own SRAM model, in
+       which a write replaces the word.
+     - ``test=resets``, each reset alone in mid-traffic and an access in the first cycle after,
+       and the four-state reset simulation
+     - Fixed in the plan, not yet run
+   * - R6
+     - serious
+     - A rate is written to a flow running at line rate. Every free SRAM cycle falls inside
+       that flow's read-modify-write, whose write-back overwrites the new rate while AXI4-Lite
+       answers OKAY. A configuration read also changes ``rd_out`` while the shaper still needs
+       it.
+     - A pending configuration write is merged into the shaper's cycle-3 write. The read word
+       is registered at the end of cycle 1.
+     - ``test=config_collide``, rate writes and reads to a flow at line rate, checked against
+       the reference model
+     - Fixed in the plan, not yet run
+   * - R7
+     - serious
+     - The missing credit of the head drove ``in_ready`` through logic, a path from port to
+       port with 1,111 - 33 - 500 - 500 = 78 ps for buffers, a select and wire.
+     - Every output port at both levels is driven from a register and every input goes
+       straight to a register.
+     - Placed timing and the CI floorplan script
+     - Fixed in the plan, not yet run
+   * - R8
+     - moderate
+     - The flow number on the row bus fed nothing in the tile, leaving unread inputs.
+     - The egress carries the tag on ``eg_tag``.
+     - Bench scoreboard ``eg_tag``
+     - Fixed in the plan, not yet run
+   * - R9
+     - moderate
+     - One domain is reset during a chain read. An old response can answer a new request, or
+       after a core reset ``axi_rvalid`` never rises.
+     - Sequence bit on chain requests. The configuration domain sees the core reset, holds
+       core addresses off and ends an interrupted access with SLVERR. The minimum length of
+       ``rst_n`` covers a chain round trip.
+     - ``test=resets``, each reset at every cycle of a chain read and of a transfer between
+       the clocks
+     - Fixed in the plan, not yet run
+   * - R10
+     - moderate
+     - The IR split gave the tile 0.6%, while its own drop is estimated at about 0.1%. The SRAM
+       columns (8 mW in about 17 by 170 um) are denser than the tiles, and the top grid reached
+       neither the SRAMs' M4 pins nor the top's own rows.
+     - Split of 0.4% for the tile and 2.0% for the top, out of 2.4% at the workload's power.
+       Bump columns over each SRAM column and each tile, bumps modelled as pad footprints, a
+       standard-cell grid in the top's rows and M5 straps over the SRAMs.
+     - ``signoff`` ir at both levels and the IR sum script
+     - Fixed in the plan, not yet run
+   * - R11
+     - serious
+     - Only queue heads kept sticky bits. In a long egress pause, the other cells waiting in a
+       queue, and the cell in the shaper's launch register, went out of range before they
+       became heads.
+     - Every stamped cell keeps sticky bits, in each queue slot and in the shaper. The
+       shaper's bits travel on beat 0's ``row_side`` [19] and [20].
+     - ``test=egress_pause``
+     - Fixed in the specification, not yet run
+   * - R12
+     - serious
+     - A rate written right after a core reset was acknowledged with OKAY and then overwritten
+       by the SRAM initialization.
+     - Core addresses are held off until every shaper reports its initialization done.
+     - ``test=resets``
+     - Fixed in the specification, not yet run
+   * - R13
+     - serious
+     - The increment bound (``QUEUE_DEPTH`` + 1) ignored that one flow can have cells waiting
+       in all eight tiles, in the shaper and on its tokens. At depth 2 an accepted increment of
+       10,000 cell times could run the finish time about 260,000 cell times ahead, far past
+       2^15.
+     - K = 8 x ``QUEUE_DEPTH`` + 11, and a write with K x ``incr`` >= 2^19 gets SLVERR.
+     - ``test=idle_flows``, SLVERR at the bound
+     - Fixed in the specification, not yet run
+   * - R14
+     - serious
+     - A second core reset arrives during the first initialization after power-up. It was
+       taken for a core reset alone, so the next initialization kept the words not yet
+       rewritten, which still held power-up contents, as rates.
+     - ``defaults_pending`` is set by the configuration reset, not cleared by ``rst_n``, and
+       cleared only by a completed initialization.
+     - ``test=resets``
+     - Fixed in the specification, not yet run
+   * - R15
+     - serious
+     - The 7-cycle latency assumed grants in a fixed phase of the cell time. A cell arriving
+       just after that phase waited for the next one and took up to 10 cycles, over the limit
+       of 9.
+     - A grant may start in any cycle four or more cycles after the previous one, whatever the
+       phase.
+     - ``test=latency``, at all four arrival phases
+     - Fixed in the specification, not yet run
