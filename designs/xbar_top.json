@@ -53,7 +53,8 @@
     }
   ],
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "xbar_tile"
   ],
   "bench": {
     "top": "xbar_top_tb",
