@@ -3,7 +3,7 @@ package xbar_pkg;
 
   // Sizing
   localparam int PORTS = 8;
-  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_DEPTH = 3;
   localparam int BEATS = 4;
   localparam int DATA_WIDTH = 64;
   localparam int SIDE_WIDTH = 24;
