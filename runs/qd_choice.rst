@@ -20,7 +20,7 @@ scan replacement and placement.
    * - 3
      - 22,558
      - 4,059
-     - about 8,800
+     - 8,875
 
 Depth 3 is 2,442 cells short of the planned figure and depth 2 is 8,170 short, so we set
 ``QUEUE_DEPTH = 3`` in ``rtl/xbar_pkg.sv``. The credit loop budget then becomes 12 cycles against
