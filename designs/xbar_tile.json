@@ -8,7 +8,11 @@
     "rtl/xbar_egress.sv",
     "rtl/xbar_chain_node.sv",
     "rtl/xbar_tile.sv",
-    "tb/sva/*.sv"
+    "tb/sva/xbar_sva_pkg.sv",
+    "tb/sva/xbar_egress_sva.sv",
+    "tb/sva/xbar_row_sva.sv",
+    "tb/sva/xbar_credit_sva.sv",
+    "tb/sva/xbar_chain_sva.sv"
   ],
   "inc": [],
   "clocks": [

@@ -14,7 +14,14 @@
     "rtl/xbar_timebase.sv",
     "rtl/xbar_reset.sv",
     "rtl/xbar_top.sv",
-    "tb/sva/*.sv"
+    "tb/sva/xbar_sva_pkg.sv",
+    "tb/sva/xbar_egress_sva.sv",
+    "tb/sva/xbar_row_sva.sv",
+    "tb/sva/xbar_credit_sva.sv",
+    "tb/sva/xbar_chain_sva.sv",
+    "tb/sva/xbar_ingress_sva.sv",
+    "tb/sva/xbar_axi_sva.sv",
+    "tb/sva/xbar_top_egress_sva.sv"
   ],
   "inc": [],
   "clocks": [

@@ -263,8 +263,9 @@ Ingress
   it. This is an obligation of the source, and the design may assume it.
 * ING-3. ``in_tag`` and ``in_dest`` are sampled with the first beat of a cell and ignored on
   the other three.
-* ING-4. ``in_valid`` may be 0 between cells and inside a cell. The shaper counts only beats
-  that transfer, so the order in which a source presents and withdraws beats is free.
+* ING-4. ``in_valid`` may be 0 between cells and inside a cell. Once a source raises
+  ``in_valid`` it must hold it, with the beat unchanged, until the beat transfers. The shaper
+  counts only beats that transfer.
 * ING-5. ``in_ready[p]`` is 0 while the core is in reset and until shaper p has finished its
   initialization, which is 512 to 540 cycles after ``rst_n`` ends.
 * ING-6. With credits available, the port accepts one beat every cycle, which is one cell every
@@ -634,9 +635,10 @@ The chain runs on ``clk`` from ``xbar_cfg`` into tile 0's ``chain_in``, from eac
 
 * CH-1. A frame is five consecutive cycles with valid = 1. Frames are separated by at least one
   cycle with valid = 0.
-* CH-2. A node forwards every frame with one cycle of delay, except a request (header [7] = 0)
-  whose tile field equals its ``tile_id``. That node performs the access and sends a response
-  frame in the request's place, one cycle after the request, with header [7] = 1, the same
+* CH-2. A node forwards every frame with two cycles of delay (its input register and its output
+  register), except a request (header [7] = 0) whose tile field equals its ``tile_id``. That
+  node performs the access and sends a response frame in the request's place, two cycles after
+  the request, with header [7] = 1, the same
   write, sequence, tile and register bits, and the register's value after the access as data.
   For a write that is the value as stored. Counters are sampled in the header's cycle.
 * CH-3. The master inverts the sequence bit for each new request. The bit is 0 after a core

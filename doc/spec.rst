@@ -578,10 +578,10 @@ stages of the port. Clocks must run while a reset is asserted.
 
 The minimum length of ``rst_n`` covers, added together, the four stages of distribution, four
 ``clk`` cycles for the configuration domain to see the core reset (a ``cfg_clk`` edge comes every
-two cycles, then one register), and a chain round trip of about 16 cycles (a five-cycle frame,
-nine hops and the return). So no frame that started before the reset can reach any node or the
+two cycles, then one register), and a chain round trip of about 23 cycles (a five-cycle frame,
+two cycles at each of the eight nodes and two at the master). So no frame that started before the reset can reach any node or the
 master after the reset ends, and the configuration domain has ended any interrupted core access
-with SLVERR. The sum is 24, and we require 32. The minimum length of ``cfg_rst_n`` is 16
+with SLVERR. The sum is 31, and we require 32. The minimum length of ``cfg_rst_n`` is 16
 ``cfg_clk`` cycles, 32 ``clk`` cycles. The configuration logic clears in two ``cfg_clk``
 cycles, and the core side needs two ``clk`` cycles to see the copy and set ``defaults_pending``,
 so this is four times what it must clear.
