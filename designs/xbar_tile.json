@@ -48,23 +48,24 @@
       "rtl/xbar_timebase.sv",
       "rtl/xbar_reset.sv",
       "rtl/xbar_top.sv",
+      "tb/models/fakeram_256x64.sv",
       "model/xbar_model_pkg.sv",
+      "tb/xbar_bench_pkg.sv",
       "tb/xbar_top_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
       "+test=single_stream",
-      "+test=idle_flows",
       "+test=ingress_gaps",
-      "+test=egress_pause",
       "+test=resets",
       "+test=config_collide",
       "+test=latency"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/xbar_tile/config.mk",

@@ -288,7 +288,7 @@ Egress
 
 A cell whose beats are accepted back to back from cycle a, whose flow has a token (or with
 ``shape_en`` 0), whose destination has a credit and whose tile made no grant in the four cycles
-before, has beat 0 on ``eg_data`` with ``eg_valid`` high no later than cycle a + 12. This holds at
+before, has beat 0 on ``eg_data`` with ``eg_valid`` high no later than cycle a + 13. This holds at
 each of the four phases of the time base.
 
 AXI4-Lite

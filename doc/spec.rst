@@ -319,8 +319,8 @@ in 7 cycles against the limit of 9. Cycle 0 is the cycle in which beat 0 is on t
 The count is the same at each of the four arrival phases, because the grant does not wait for a
 phase. If grants could start only in one phase of the cell time, a cell arriving just after that
 phase would wait up to three more cycles and reach 10. At the top level, a cell whose beats are
-accepted back to back from cycle a is on the row pins by cycle a + 6, so its beat 0 is on
-``eg_data`` by cycle a + 12. That holds when the flow has a token (or ``shape_en`` is 0), the
+accepted back to back from cycle a is on the row pins in cycle a + 6 and in the tile's pin
+register (tile cycle 0) in cycle a + 7, so its beat 0 is on ``eg_data`` in cycle a + 13. That holds when the flow has a token (or ``shape_en`` is 0), the
 destination has a credit and the tile made no grant in the four cycles before.
 
 Credit loop
