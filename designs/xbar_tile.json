@@ -63,15 +63,16 @@
       "+test=ingress_gaps",
       "+test=resets",
       "+test=config_collide",
-      "+test=latency"
+      "+test=latency",
+      "+test=contention",
+      "+test=eligibility"
     ],
     "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/xbar_tile/config.mk",
     "sdc": [
-      "constraints/xbar_tile.func.sdc",
-      "constraints/xbar_tile.shift.sdc"
+      "constraints/xbar_tile.func.sdc"
     ]
   }
 }

@@ -80,15 +80,16 @@
       "+test=ingress_gaps",
       "+test=resets",
       "+test=config_collide",
-      "+test=latency"
+      "+test=latency",
+      "+test=contention",
+      "+test=eligibility"
     ],
     "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/xbar_top/config.mk",
     "sdc": [
-      "constraints/xbar_top.func.sdc",
-      "constraints/xbar_top.shift.sdc"
+      "constraints/xbar_top.func.sdc"
     ]
   }
 }

@@ -800,7 +800,7 @@ the 33 ps setup uncertainty.
      - ``clk``
      - 450 ps
      - 628 ps
-     - Tile egress register to port (top 106 ps, tile 522 ps)
+     - Tile egress register to port (top 50 ps, tile 578 ps)
    * - ``axi_*``
      - ``cfg_clk``
      - 1,100 ps
@@ -845,34 +845,44 @@ the tile ``1,111 - d - 33`` ps and the top d. A tile output delay of d leaves th
      - Top share
    * - ``row_valid``, ``row_first``, ``row_data``, ``row_side``
      - in
-     - 667 ps (0.60 T)
-     - 411 ps
-     - 667 ps
-   * - ``time_now``, ``tile_id``, ``rst_n``, ``chain_in_valid``, ``chain_in_data``
+     - 650 ps
+     - 428 ps
+     - 650 ps
+   * - ``time_now``, ``tile_id``, ``rst_n``
      - in
-     - 667 ps (0.60 T)
-     - 411 ps
-     - 667 ps
+     - 600 ps
+     - 478 ps
+     - 600 ps
+   * - ``chain_in_valid``, ``chain_in_data``
+     - in
+     - 300 ps
+     - 778 ps
+     - 300 ps
    * - ``credit_out``
      - out
-     - 722 ps (0.65 T)
-     - 356 ps
-     - 722 ps
+     - 700 ps
+     - 378 ps
+     - 700 ps
    * - ``chain_out_valid``, ``chain_out_data``
      - out
-     - 722 ps (0.65 T)
-     - 356 ps
-     - 722 ps
+     - 300 ps
+     - 778 ps
+     - 300 ps
    * - ``eg_valid``, ``eg_data``, ``eg_last``, ``eg_tag``
      - out
-     - 556 ps (0.50 T)
-     - 522 ps
-     - 106 ps + 450 ps outside
+     - 500 ps
+     - 578 ps
+     - 50 ps + 450 ps outside
    * - ``eg_ready``
      - in
-     - 556 ps (0.50 T)
-     - 522 ps
-     - 106 ps + 450 ps outside
+     - 500 ps
+     - 578 ps
+     - 50 ps + 450 ps outside
+   * - ``scan_in``, ``scan_out`` (func)
+     - in, out
+     - 650 ps, 700 ps
+     - 428 ps, 378 ps
+     - 650 ps, 700 ps
    * - ``scan_in``, ``scan_out`` (shift, ``test_clk``)
      - in, out
      - 4,000 ps (0.40 T)
@@ -885,18 +895,21 @@ The reasoning behind the split:
   of repeated wire along a band, and a tap at each of eight tiles. From the kit's M4 figures
   (about 20 ohm and 0.19 fF per um), a repeated wire costs about 35 ps per 100 um, so the
   longest bus needs roughly 200 to 300 ps with clock-to-output and the taps. The tile's part is
-  a pin buffer and a few micrometres to the pin register beside the pins. Inputs therefore arrive
-  at 0.60 of the period, which gives the top about twice its need and leaves the tile 411 ps
-  for crowded pin access and hold buffers.
-* ``time_now``, ``tile_id``, ``rst_n`` and ``chain_in`` are treated like the row buses. The time
-  base sits at the west end, up to 450 um from tile 7, and ``tile_id`` is a constant at the top.
-* Credits and ``chain_out``. Each comes from a flop that the tile places beside its pin, so the
-  tile needs only clock-to-output and a pin buffer, well under its 356 ps. The top carries the
+  a pin buffer and a few micrometres to the pin register beside the pins. Row-bus inputs therefore
+  arrive at 650 ps, which gives the top about twice its need and leaves the tile 428 ps for
+  crowded pin access and hold buffers.
+* ``time_now``, ``tile_id`` and ``rst_n`` arrive at 600 ps. The time base and the reset
+  pipeline sit at the west end, up to 450 um from tile 7, and ``tile_id`` is a constant at the
+  top. ``chain_in`` comes from the neighbouring tile's ``chain_out`` flop across a channel of a
+  few micrometres (for tile 0, the top must bring ``xbar_cfg``'s chain register within
+  that 300 ps), so both chain ends get 300 ps.
+* Credits. Each comes from a flop that the tile places beside its pin, so the
+  tile needs only clock-to-output and a pin buffer, well under its 378 ps. The top carries the
   pulse back across the die, up to about 450 um from tile 7 to shaper 0 or to ``xbar_cfg``, so
-  outputs must leave the tile within 0.35 of the period and the top keeps 0.65.
+  ``credit_out`` must leave the tile within 378 ps and the top keeps 700 ps.
 * Egress. The top's 450 ps external budget is fixed. Inside the die the top only carries the
   egress from the tile's north edge through the north band to the die edge, about 50 um and a
-  port buffer, for which 106 ps is ample. The tile gets 522 ps, which ``eg_ready`` needs because
+  port buffer, for which 50 ps is enough. The tile gets 578 ps, which ``eg_ready`` needs because
   it feeds the next-state logic of the egress output registers.
 
 Budgets count from the mean clock arrival at each level's registers, so clock skew between the

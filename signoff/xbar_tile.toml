@@ -21,30 +21,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the scan ports and ties scan_out low"
 
-# Port budgets of the tile: the project's split of each boundary path between the levels (doc/spec.rst, Port budgets).
+# Drivers and loads at every port, the clock too
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+# Port budgets of the tile, in both modes
 [[timing.port]]
 name = ["row_*"]
-modes = ["func"]
 input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["credit_out*"]
-modes = ["func"]
 output_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = ["eg_*"]
-modes = ["func"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = ["chain_*"]
-modes = ["func"]
 input_ns = [0.0, 0.30]
 output_ns = [0.0, 0.30]
 
 [[timing.port]]
 name = ["time_now*", "tile_id*", "rst_n"]
-modes = ["func"]
 input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]

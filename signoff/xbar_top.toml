@@ -34,3 +34,57 @@ reason = "scan chains are stitched after placement; the RTL declares the scan po
 
 [power]
 mode = "func"
+
+# Drivers and loads at every port, the clocks too
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+# Resets and scan ends
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["cfg_rst_n"]
+input_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Functional ports in shift mode keep their budgets against test_clk
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["eg_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]

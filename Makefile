@@ -1,0 +1,130 @@
+# Acrylic-XBAR implementation
+#
+# Each flow stage runs again only when the content of its inputs changes: its
+# stamp is named by a hash of those files, the flow settings and the stamp of
+# the stage before it. Dates play no part.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 6
+
+.PHONY: all
+# The top reads the tile's views when its own makefile is parsed, so it is
+# built by a second make once the tile's views exist.
+all:
+	$(MAKE) tile
+	$(if $(wildcard flow/xbar_top.mk),$(MAKE) xbar_top-place)
+
+# Content hashes
+# A missing file enters the hash as its name, so the stage runs and fails on it.
+content_hash = $(shell { for f in $(1); do if [ -f "$$f" ]; then sha256sum "$$f"; else echo "missing $$f"; fi; done; echo '$(2)'; } | sha256sum | cut -c1-16)
+
+# ---------------------------------------------------------------------------
+# Tile (xbar_tile)
+
+TILE_WORK := $(CURDIR)/build/xbar_tile
+TILE_STAMPS := $(TILE_WORK)/stamps
+TILE_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/base
+TILE_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/base
+TILE_LOGS := $(TILE_WORK)/logs/asap7/xbar_tile/base
+TILE_CONFIG := $(CURDIR)/flow/xbar_tile/config.mk
+
+# The platform overwrites DONT_USE_CELLS in its own file, so the list is given
+# here. DFFHQx4 has no scan twin.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TILE_SETTINGS := FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
+TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TILE_SETTINGS)
+TILE_CHECK = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_check.tcl \
+  RUN_LOG_NAME_STEM=check_$(1) TILE_STAGE=$(1) TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc && \
+  test -s $(TILE_REPORTS)/check_$(1).pass
+
+TILE_RTL := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('designs/xbar_tile.json'))['files'] if f.startswith('rtl/')))")
+TILE_SYNTH_HASH := $(call content_hash,$(TILE_RTL) constraints/xbar_tile.func.sdc flow/xbar_tile/config.mk \
+  flow/scripts/tile_check.tcl,$(TILE_SETTINGS) $(TILE_RTL))
+TILE_FLOORPLAN_HASH := $(call content_hash,flow/scripts/tile_scan_swap.tcl flow/scripts/tile_pdn.tcl \
+  flow/scripts/tile_pins.tcl flow/scripts/tile_early_lef.tcl,$(TILE_SYNTH_HASH))
+TILE_GLOBAL_PLACE_HASH := $(call content_hash,flow/scripts/common_global_connect.tcl,$(TILE_FLOORPLAN_HASH))
+TILE_PLACE_HASH := $(call content_hash,,$(TILE_GLOBAL_PLACE_HASH))
+TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_PLACE_HASH))
+
+TILE_SYNTH := $(TILE_STAMPS)/synth-$(TILE_SYNTH_HASH)
+TILE_FLOORPLAN := $(TILE_STAMPS)/floorplan-$(TILE_FLOORPLAN_HASH)
+TILE_GLOBAL_PLACE := $(TILE_STAMPS)/global_place-$(TILE_GLOBAL_PLACE_HASH)
+TILE_PLACE := $(TILE_STAMPS)/place-$(TILE_PLACE_HASH)
+TILE_ABSTRACT := $(TILE_STAMPS)/abstract-$(TILE_ABSTRACT_HASH)
+
+.PHONY: tile tile-synth tile-floorplan tile-global-place tile-place tile-abstract ci-tile-place tile-clean
+tile: tile-abstract
+tile-synth: $(TILE_SYNTH)
+tile-floorplan: $(TILE_FLOORPLAN)
+tile-global-place: $(TILE_GLOBAL_PLACE)
+tile-place: $(TILE_PLACE)
+tile-abstract: $(TILE_ABSTRACT)
+
+# CI: the tile through global placement
+ci-tile-place: $(TILE_GLOBAL_PLACE)
+
+# Synthesis
+$(TILE_SYNTH):
+	rm -f $(TILE_STAMPS)/synth-* $(TILE_RESULTS)/1_* $(TILE_REPORTS)/check_synth.pass
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call TILE_CHECK,synth)
+	mkdir -p $(TILE_STAMPS) && touch $@
+
+# Floorplan, scan flops, taps, power grid and pins, then the early abstract
+$(TILE_FLOORPLAN): | $(TILE_SYNTH)
+	rm -f $(TILE_STAMPS)/floorplan-* $(TILE_RESULTS)/2_* $(TILE_REPORTS)/check_floorplan.pass
+	$(TILE_ORFS) do-floorplan
+	$(call TILE_CHECK,floorplan)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_early_lef.tcl RUN_LOG_NAME_STEM=early_lef \
+	  TILE_EARLY_LEF=$(TILE_WORK)/early/xbar_tile.lef
+	test -s $(TILE_WORK)/early/xbar_tile.lef
+	touch $(CURDIR)/build/tile_floorplan.ready
+	touch $@
+
+# Global placement
+$(TILE_GLOBAL_PLACE): | $(TILE_FLOORPLAN)
+	rm -f $(TILE_STAMPS)/global_place-* $(TILE_RESULTS)/3_* $(TILE_REPORTS)/check_global_place.pass
+	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call TILE_CHECK,global_place)
+	touch $@
+
+# Repair and detailed placement
+$(TILE_PLACE): | $(TILE_GLOBAL_PLACE)
+	rm -f $(TILE_STAMPS)/place-* $(TILE_RESULTS)/3_4_* $(TILE_RESULTS)/3_5_* $(TILE_RESULTS)/3_place.* \
+	  $(TILE_REPORTS)/check_place.pass
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call TILE_CHECK,place)
+	touch $@
+
+# Abstract and timing views of the placed tile, one session a corner
+$(TILE_ABSTRACT): | $(TILE_PLACE)
+	rm -f $(TILE_STAMPS)/abstract-* $(TILE_WORK)/abstract/*
+	for corner in WC TC BC; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner TILE_VIEW_CORNER=$$corner TILE_VIEWS=$(TILE_WORK)/abstract \
+	    TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc; \
+	  test -s $(TILE_WORK)/abstract/xbar_tile_$$corner.lib; \
+	done
+	test -s $(TILE_WORK)/abstract/xbar_tile.lef
+	touch $(CURDIR)/build/tile_place.ready
+	touch $@
+
+tile-clean:
+	rm -rf $(TILE_WORK) $(CURDIR)/build/tile_floorplan.ready $(CURDIR)/build/tile_place.ready
+
+# ---------------------------------------------------------------------------
+# Top (xbar_top)
+
+-include flow/xbar_top.mk
+
+# ---------------------------------------------------------------------------
+# Continuous integration (the README's test command)
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,61 @@
+# xbar_tile, functional mode (ps, fF)
+
+current_design xbar_tile
+
+# Core clock
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Mode
+# Scan enable is held low in functional mode, so the clock gates pass their
+# enables and every scan flop captures from D.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# Drivers and loads
+# Every input, the clock too, is driven from a top register, repeater or
+# clock buffer at least as strong as BUFx2, and every output sees one pin and
+# a short wire at the top.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+# Port budgets against the mean clock arrival at the tile's registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Row buses from the shapers, through the top's bands
+set_input_delay {*}$outside -max 650 [get_ports row_*]
+set_input_delay {*}$outside -min 0 [get_ports row_*]
+
+# Credits back to the shaper columns
+set_output_delay {*}$outside -max 700 [get_ports credit_out*]
+set_output_delay {*}$outside -min 0 [get_ports credit_out*]
+
+# Egress stream
+set_input_delay {*}$outside -max 500 [get_ports eg_ready]
+set_input_delay {*}$outside -min 0 [get_ports eg_ready]
+set_output_delay {*}$outside -max 500 [get_ports {eg_valid eg_data* eg_last eg_tag*}]
+set_output_delay {*}$outside -min 0 [get_ports {eg_valid eg_data* eg_last eg_tag*}]
+
+# Register chain between neighbouring tiles
+set_input_delay {*}$outside -max 300 [get_ports chain_in_*]
+set_input_delay {*}$outside -min 0 [get_ports chain_in_*]
+set_output_delay {*}$outside -max 300 [get_ports chain_out_*]
+set_output_delay {*}$outside -min 0 [get_ports chain_out_*]
+
+# Time base, tile number and reset from the top's distribution registers
+set_input_delay {*}$outside -max 600 [get_ports {time_now* tile_id* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {time_now* tile_id* rst_n}]
+
+# Scan chain ends
+# They carry nothing while scan_en is low, but SI is timed in every mode. The
+# chain reaches the shaper group across the same distance as the row buses
+# and credits, so it gets their budgets.
+set_input_delay {*}$outside -max 650 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 700 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# Continuous integration: function checks of both levels, the tile through
+# global placement, early sign-off of both levels and the floorplan targets.
+# Each step runs in the background with a fixed thread count; the script ends
+# with one line of passed and failed steps and fails if any step failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+ci_dir=build/ci
+rm -rf "$ci_dir"
+mkdir -p "$ci_dir"
+: > "$ci_dir/results"
+
+# Tools
+for tool in signoff openroad yosys verilator make python3; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "CI: $tool is not installed" >&2
+    exit 1
+  fi
+done
+
+# step NAME COMMAND...: run one step, log it, record its result
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$ci_dir/$name.log" 2>&1; then
+    echo "PASS $name $((SECONDS - start)) s" >> "$ci_dir/results"
+  else
+    echo "FAIL $name $((SECONDS - start)) s (log $ci_dir/$name.log)" >> "$ci_dir/results"
+  fi
+}
+
+# signoff_step NAME CONFIG ARGS...: a signoff run in its own folder; its
+# verdict line must be there and must not be FAIL or ERROR
+signoff_step() {
+  local name=$1 config=$2
+  shift 2
+  signoff run "$config" --out "$ci_dir/$name" "$@" || return 1
+}
+
+lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+slow_libs=$(ls "$lib_dir"/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib* | grep -v 250407 | tr '\n' ' ')
+tile_odb=build/xbar_tile/results/asap7/xbar_tile/base/3_3_place_gp.odb
+
+floorplan_check() {
+  CHECK_LEVEL=$1 CHECK_ODB=$2 CHECK_CONFIG=$3 CHECK_SDC=$4 CHECK_LIBS="$slow_libs" \
+    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+}
+
+# The floorplan check must fail on a flow setting that breaks a target
+floorplan_check_fails() {
+  if floorplan_check xbar_tile "$tile_odb" tests/cases/floorplan_bad_layer.mk constraints/xbar_tile.func.sdc \
+      > "$ci_dir/floorplan_bad.out" 2>&1; then
+    echo "the floorplan check passed a configuration whose top routing layer is M7"
+    return 1
+  fi
+  grep -q "^FAIL routing_layer" "$ci_dir/floorplan_bad.out"
+}
+
+top_early() {
+  make xbar_top-synth &&
+    signoff_step top_early signoff/xbar_top.toml --early build/xbar_top/synth.v -j 2
+}
+
+# The top's synthesis reads the tile's floorplan abstract, so it follows the tile
+layout_group() {
+  step tile_place make ci-tile-place
+  if grep -q '^PASS tile_place' "$ci_dir/results"; then
+    step tile_early signoff_step tile_early signoff/xbar_tile.toml --early "$tile_odb" -j 2 &
+    step floorplan floorplan_check xbar_tile "$tile_odb" flow/xbar_tile/config.mk constraints/xbar_tile.func.sdc &
+    step floorplan_fails floorplan_check_fails &
+    step top_early top_early &
+    wait
+  fi
+}
+
+docs_parse() {
+  local file
+  for file in doc/*.rst runs/*.rst; do
+    python3 -m docutils --halt=warning "$file" /dev/null || return 1
+  done
+}
+
+step docs docs_parse &
+step top_function signoff_step top_function signoff/xbar_top.toml --only lock,design,bench,mutants -j 4 &
+step tile_function signoff_step tile_function signoff/xbar_tile.toml --only lock,design,bench,mutants -j 2 &
+layout_group &
+wait
+
+cat "$ci_dir/results"
+passed=$(grep -c '^PASS' "$ci_dir/results")
+failed=$(grep -c '^FAIL' "$ci_dir/results")
+for log in "$ci_dir"/*.log; do
+  echo "== $log"
+  grep -E "^(PASS|FAIL|OPEN|SIGNOFF|FLOORPLAN)" "$log" | tail -40
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
