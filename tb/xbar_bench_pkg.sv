@@ -23,6 +23,7 @@ package xbar_bench_pkg;
     longint depart_edge;
     longint valid_edge;
     bit alone;
+    bit prompt;
 
     function new(int id, int port, int dest, logic [7:0] flow);
       this.id = id;
@@ -43,6 +44,7 @@ package xbar_bench_pkg;
       depart_edge = -1;
       valid_edge = -1;
       alone = 0;
+      prompt = 0;
     endfunction
 
     function string describe();

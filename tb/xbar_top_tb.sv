@@ -209,6 +209,23 @@ module xbar_top_tb;
   // Slack allowed between eligibility and egress for cells sent alone
   localparam int ELIGIBLE_SLACK = 24;
 
+  // A prompt cell is alone at its output and must show on eg_data within this many
+  // edges of the edge at which time_now reaches its eligibility time: time distribution,
+  // the selector's two stages, the grant and the egress read and output registers. A
+  // cell that waits one cell time too long then always fails.
+  localparam int ELIGIBLE_DELAY = 8;
+  longint prompt_checked = 0;
+  longint prompt_future = 0;
+  longint prompt_worst = -NEVER;
+
+  // Deadline order under contention
+  bit edf_check [PORTS];
+  longint edf_checked = 0;
+  longint edf_ties = 0;
+  longint edf_overdue_checked = 0;
+  longint edf_overdue_sure [PORTS];
+  longint edf_overdue_unsure [PORTS];
+
   // Ingress generators
   typedef enum int {DEST_SPREAD, DEST_FIXED, DEST_RANDOM} dest_rule_t;
   bit gen_on [PORTS];
@@ -285,6 +302,22 @@ module xbar_top_tb;
       if (c.valid_edge > ready_edge + ELIGIBLE_SLACK)
         fail($sformatf("%s eligible at edge %0d but shown only at edge %0d", c.describe(), eligible_edge,
                        c.valid_edge));
+    end
+    if (c.prompt) begin
+      longint eligible_edge;
+      longint ready_edge;
+      eligible_edge = origin + 4 * unwrap(c, c.stamp.eligible);
+      ready_edge = c.first_edge + SHAPER_TO_ROW + TILE_LATENCY_LIMIT;
+      prompt_checked++;
+      if (eligible_edge + ELIGIBLE_DELAY > ready_edge) begin
+        ready_edge = eligible_edge + ELIGIBLE_DELAY;
+        prompt_future++;
+        if (c.valid_edge - eligible_edge > prompt_worst)
+          prompt_worst = c.valid_edge - eligible_edge;
+      end
+      if (c.valid_edge > ready_edge)
+        fail($sformatf("%s eligible at edge %0d (E %0d) but shown only at edge %0d, %0d allowed", c.describe(),
+                       eligible_edge, c.stamp.eligible, c.valid_edge, ready_edge));
     end
   endfunction
 
@@ -398,6 +431,81 @@ module xbar_top_tb;
       overdue_sent[output_index]++;
   endfunction
 
+  // State of a head at its grant: 0 eligible and not overdue, 1 eligible and overdue,
+  // -1 unknown. The grant lies at most 16 edges before the departure while the output
+  // is ready, and anywhere before it while the output is held, so a head is surely not
+  // overdue only by the departure's now.
+  function automatic int head_state(cell_c c, longint depart_now, longint grant_now);
+    longint deadline;
+    if (!c.stamped || unwrap(c, c.stamp.eligible) > c.now_abs)
+      return -1;
+    deadline = unwrap(c, c.stamp.deadline);
+    if (deadline >= depart_now + 2)
+      return 0;
+    if (deadline < grant_now - 1)
+      return 1;
+    return -1;
+  endfunction
+
+  // Every departure must be the head that the selection rule picks among the queue
+  // heads left at that output, whenever the state of every head is certain
+  function automatic void edf_observe(int output_index, cell_c c);
+    head_t heads [PORTS];
+    longint depart_now;
+    longint grant_now;
+    int state;
+    int expected;
+    int own_state;
+    bit known;
+    bit any_overdue;
+    int equal;
+    depart_now = now_at(c.depart_edge);
+    grant_now = now_at(c.depart_edge - 16);
+    known = 1'b1;
+    any_overdue = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      heads[port].valid = expect_q[port][output_index].size() > 0;
+      heads[port].eligible = 1'b1;
+      heads[port].overdue = 1'b0;
+      heads[port].deadline = '0;
+      if (heads[port].valid) begin
+        state = head_state(expect_q[port][output_index][0], depart_now, grant_now);
+        if (state < 0)
+          known = 1'b0;
+        heads[port].overdue = state == 1;
+        any_overdue |= state == 1;
+        heads[port].deadline = expect_q[port][output_index][0].stamp.deadline;
+      end
+    end
+    own_state = head_state(c, depart_now, grant_now);
+    if (known && (!any_overdue || order_last[output_index] >= 0)) begin
+      expected = select_head(heads, 16'(depart_now), order_last[output_index]);
+      edf_checked++;
+      if (any_overdue)
+        edf_overdue_checked++;
+      equal = 0;
+      for (int port = 0; port < PORTS; port++)
+        if (heads[port].valid && !heads[port].overdue && expected >= 0 && port != expected
+            && heads[port].deadline == heads[expected].deadline)
+          equal++;
+      if (!any_overdue && equal > 0)
+        edf_ties++;
+      if (expected != c.port) begin
+        string rule;
+        rule = any_overdue ? "overdue round-robin" : "earliest deadline";
+        fail($sformatf("output %0d: %s left with deadline %0d at now %0d, but the %s rule gives input %0d",
+                       output_index, c.describe(), c.stamp.deadline, depart_now, rule, expected));
+      end
+    end
+    if (own_state == 1) begin
+      order_last[output_index] = c.port;
+      edf_overdue_sure[output_index]++;
+    end else if (own_state < 0) begin
+      order_last[output_index] = -1;
+      edf_overdue_unsure[output_index]++;
+    end
+  endfunction
+
   function automatic void complete_cell(int output_index);
     cell_c c;
     int found_port;
@@ -437,6 +545,10 @@ module xbar_top_tb;
     c.valid_edge = rx_valid_edge[output_index];
     if (order_check[output_index])
       order_observe(output_index, c);
+    else if (edf_check[output_index])
+      edf_observe(output_index, c);
+    else
+      order_last[output_index] = -1;
     expect_q[found_port][output_index].delete(found_position);
     sent_total++;
     sent_since_reset[output_index]++;
@@ -1476,6 +1588,209 @@ module xbar_top_tb;
     write_check(ADDR_CTRL, 32'h0000_0001, RESP_OKAY, 4'b1110);
     read_check(ADDR_CTRL, 32'h0000_0031);
     ctrl_write(DEFAULT_SHAPE_EN, DEFAULT_DEPTH);
+
+    // Every shaper runs one flow at line rate while its rate is rewritten. Shaping is
+    // off so that the flow keeps line rate at any increment, and rare ingress gaps move
+    // the cell pipeline against the write, so writes land at every cycle of it.
+    ctrl_write(1'b0, DEFAULT_DEPTH);
+    for (int port = 0; port < PORTS; port++)
+      generator_start(port, DEST_FIXED, (port + 5) % PORTS, 60 + port, 60 + port, 3);
+    wait_cycles(100);
+
+    // Rates differ by whole cell times, so a deadline always tells the old rate from the new
+    for (int round = 0; round < 6; round++)
+      for (int port = 0; port < PORTS; port++) begin
+        logic [15:0] rate;
+        rate = rate_config[port][60 + port] + 16'h0010 * 16'($urandom_range(2, 1));
+        if (rate > 16'h0030)
+          rate -= 16'h0030;
+        rate_write(port, 60 + port, rate);
+        rate_read(port, 60 + port);
+      end
+    generators_off();
+    wait_drain();
+
+    // Later cells of every flow show the last rate
+    for (int port = 0; port < PORTS; port++)
+      for (int count = 0; count < 3; count++)
+        send_cell(make_cell(port, (port + 5) % PORTS, 60 + port));
+    wait_drain();
+    for (int port = 0; port < PORTS; port++)
+      if (rate_changes[port][60 + port].size() != 0)
+        fail($sformatf("rate write to port %0d flow %0d never decided by a cell", port, 60 + port));
+    ctrl_write(DEFAULT_SHAPE_EN, DEFAULT_DEPTH);
+    check_cell_counters();
+  endtask
+
+  // Contention: queues filled at every output with the grants held, then drained
+  logic [31:0] overdue_count [PORTS];
+
+  task automatic read_overdue_counts();
+    for (int tile = 0; tile < PORTS; tile++) begin
+      logic [1:0] response;
+      bit completed;
+      axi_read(tile_address(tile, TILE_REG_OVERDUE), overdue_count[tile], response, completed);
+      if (!completed || response !== RESP_OKAY)
+        fail($sformatf("read of tile %0d OVERDUE gave %b", tile, response));
+    end
+  endtask
+
+  task automatic grant_enable_all(bit enable);
+    for (int tile = 0; tile < PORTS; tile++)
+      write_check(tile_address(tile, TILE_REG_CTRL), {31'b0, enable});
+  endtask
+
+  // Every input sends up to QUEUE_DEPTH cells to every output, which is all its credits
+  // allow. The counts vary from round to round, so that each queue's cells move across
+  // its slots. The first cell of every input goes to one output on flow 100, whose state
+  // is the same in every shaper, so those heads tie. With mixed set, about half of the
+  // cells use flows 110 and 111 at the default rate, which become overdue while the
+  // grants wait.
+  task automatic fill_queues(int round, bit mixed);
+    for (int port = 0; port < PORTS; port++) begin
+      int dests [$];
+      for (int output_index = 0; output_index < PORTS; output_index++) begin
+        int cells;
+        cells = (round == 0) ? QUEUE_DEPTH : $urandom_range(QUEUE_DEPTH, QUEUE_DEPTH - 1);
+        for (int count = 0; count < cells; count++)
+          if (!(output_index == round % PORTS && count == 0))
+            dests.push_back(output_index);
+      end
+      dests.shuffle();
+      send_cell(make_cell(port, round % PORTS, 100));
+      foreach (dests[index]) begin
+        int flow;
+        if (mixed && $urandom_range(1) == 1)
+          flow = 110 + $urandom_range(1);
+        else
+          flow = walk_flow($urandom_range(8));
+        send_cell(make_cell(port, dests[index], flow));
+      end
+    end
+    while (!quiet_sources())
+      @(clk_tick_ev);
+    wait_cycles(40);
+  endtask
+
+  function automatic bit quiet_sources();
+    for (int port = 0; port < PORTS; port++)
+      if (source_q[port].size() != 0 || current[port] != null)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Flow 0 and the flows with one address bit set, so that two flows sharing an SRAM
+  // word would show in the stamps
+  function automatic int walk_flow(int index);
+    return (index == 0) ? 0 : 1 << (index - 1);
+  endfunction
+
+  task automatic run_contention();
+    logic [31:0] overdue_before [PORTS];
+    longint sure_before [PORTS];
+    longint unsure_before [PORTS];
+    logic [15:0] tied_rate;
+    longint sent_before;
+
+    // Large increments, far apart, so every deadline lies hundreds of cell times ahead.
+    // Shaping is off, so every cell is eligible at once whatever its flow's history.
+    tied_rate = 16'($urandom_range(400 * 16, 200 * 16));
+    for (int port = 0; port < PORTS; port++) begin
+      rate_write(port, 100, tied_rate);
+      for (int index = 0; index < 9; index++)
+        rate_write(port, walk_flow(index), 16'($urandom_range(600 * 16, 200 * 16)));
+    end
+    ctrl_write(1'b0, 3'd7);
+    for (int output_index = 0; output_index < PORTS; output_index++)
+      edf_check[output_index] = 1'b1;
+
+    // Earliest deadline first, no cell overdue, so the OVERDUE counters stay still
+    read_overdue_counts();
+    overdue_before = overdue_count;
+    sent_before = sent_total;
+    for (int round = 0; round < 3; round++) begin
+      egress_all(EG_HOLD);
+      grant_enable_all(1'b0);
+      fill_queues(round, 1'b0);
+      grant_enable_all(1'b1);
+      wait_cycles(60);
+      egress_all(EG_ALWAYS);
+      wait_drain();
+    end
+    read_overdue_counts();
+    for (int tile = 0; tile < PORTS; tile++)
+      if (overdue_count[tile] !== overdue_before[tile])
+        fail($sformatf("tile %0d OVERDUE moved from %0d to %0d with no cell overdue", tile, overdue_before[tile],
+                       overdue_count[tile]));
+    $display("FIGURE contention_order_checks %0d", edf_checked);
+    $display("FIGURE contention_tie_checks %0d", edf_ties);
+    if (edf_checked < (sent_total - sent_before) * 3 / 4 || edf_ties < 3)
+      fail($sformatf("only %0d departures (%0d ties) checked against the deadline order", edf_checked,
+                     edf_ties));
+
+    // Overdue and punctual heads mixed; the grants wait until the short flows are overdue
+    overdue_before = overdue_count;
+    sure_before = edf_overdue_sure;
+    unsure_before = edf_overdue_unsure;
+    for (int round = 3; round < 9; round++) begin
+      grant_enable_all(1'b0);
+      fill_queues(round, 1'b1);
+      wait_cycles(200);
+      grant_enable_all(1'b1);
+      wait_drain();
+    end
+    read_overdue_counts();
+    for (int tile = 0; tile < PORTS; tile++) begin
+      longint sure;
+      longint unsure;
+      longint counted;
+      sure = edf_overdue_sure[tile] - sure_before[tile];
+      unsure = edf_overdue_unsure[tile] - unsure_before[tile];
+      counted = longint'(overdue_count[tile] - overdue_before[tile]);
+      if (counted < sure || counted > sure + unsure)
+        fail($sformatf("tile %0d OVERDUE counted %0d grants, with %0d surely overdue and %0d uncertain", tile,
+                       counted, sure, unsure));
+    end
+    $display("FIGURE contention_overdue_checks %0d", edf_overdue_checked);
+    if (edf_overdue_checked < PORTS * 8)
+      fail($sformatf("only %0d departures checked against the overdue round-robin order", edf_overdue_checked));
+    for (int output_index = 0; output_index < PORTS; output_index++)
+      edf_check[output_index] = 1'b0;
+    ctrl_write(DEFAULT_SHAPE_EN, DEFAULT_DEPTH);
+    check_cell_counters();
+  endtask
+
+  // Eligibility: with an empty bucket, back-to-back cells of one flow get eligibility
+  // times one increment apart and must leave promptly at each. Every input sends to
+  // every output in turn, five cells each, so every slot holds a cell that waits. The
+  // last of them waits for a credit in the shaper while a cell of an idle flow, eligible
+  // at once, is stamped behind it.
+  task automatic run_eligibility();
+    logic [15:0] rates [3];
+    rates = '{16'h0053, 16'h0071, 16'h003a};
+    ctrl_write(1'b1, 3'd0);
+    foreach (rates[pass]) begin
+      for (int port = 0; port < PORTS; port++)
+        rate_write(port, 120 + pass, rates[pass]);
+      for (int rotation = 0; rotation < PORTS; rotation++) begin
+        for (int port = 0; port < PORTS; port++)
+          for (int count = 0; count < QUEUE_DEPTH + 2; count++) begin
+            cell_c c;
+            c = make_cell(port, (port + rotation + pass) % PORTS, 120 + pass);
+            c.prompt = 1'b1;
+            send_cell(c);
+          end
+        for (int port = 0; port < PORTS; port++)
+          send_cell(make_cell(port, (port + rotation + pass) % PORTS, 130));
+        wait_drain();
+      end
+    end
+    $display("FIGURE eligibility_prompt_checks %0d", prompt_checked);
+    $display("FIGURE eligibility_waiting_cells %0d", prompt_future);
+    $display("FIGURE eligibility_worst_delay_cycles %0d", prompt_worst);
+    if (prompt_future < 3 * PORTS * PORTS * QUEUE_DEPTH)
+      fail($sformatf("only %0d cells waited for their eligibility time", prompt_future));
+    ctrl_write(DEFAULT_SHAPE_EN, DEFAULT_DEPTH);
     check_cell_counters();
   endtask
 
@@ -1536,6 +1851,7 @@ module xbar_top_tb;
       end
     join
     rate_read(3, 8);
+    check_cell_counters();
     for (int port = 0; port < PORTS; port++)
       generator_start(port, DEST_SPREAD, 0, 0, 255);
     wait_cycles(1500);
@@ -1581,6 +1897,21 @@ module xbar_top_tb;
     wait_cycles(1000);
     generators_off();
     wait_drain();
+    check_cell_counters();
+
+    // More core resets at random points of the egress streams
+    for (int count = 0; count < 3; count++) begin
+      for (int port = 0; port < PORTS; port++)
+        generator_start(port, DEST_SPREAD, 0, 0, 255);
+      egress_all(EG_RANDOM, 70);
+      wait_cycles(300 + $urandom_range(40));
+      core_reset();
+      egress_all(EG_ALWAYS);
+      for (int port = 0; port < PORTS; port++)
+        generator_start(port, DEST_RANDOM, 0, 0, 255, 0, 12);
+      wait_drain();
+      check_cell_counters();
+    end
 
     // A configuration reset, then a second core reset during the first initialization
     cfg_reset();
@@ -1647,6 +1978,8 @@ module xbar_top_tb;
       "resets": run_resets();
       "config_collide": run_config_collide();
       "latency": run_latency();
+      "contention": run_contention();
+      "eligibility": run_eligibility();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain();

@@ -12,6 +12,17 @@ module xbar_chain_sva #(
 );
   import xbar_sva_pkg::*;
 
+  // Rules are judged only once a reset has acted, because a random start can show rst_n high
+  // with the logic behind it in an arbitrary state
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+  wire running = rst_n && reset_seen;
+
+
   localparam int CHAIN_IN_LENGTH = 0;
   localparam int CHAIN_IN_GAP = 1;
   localparam int CHAIN_OUT_LENGTH = 2;
@@ -66,7 +77,7 @@ module xbar_chain_sva #(
                      && chain_in_data[xbar_pkg::CHAIN_TILE_LSB +: 3] == tile_id;
 
   always @(posedge clk) begin
-    if (rst_n && in_count > 0 && in_count < FRAME) begin
+    if (running && in_count > 0 && in_count < FRAME) begin
       tried[CHAIN_IN_LENGTH] <= tried[CHAIN_IN_LENGTH] + 1;
       a_in_length: assert (chain_in_valid)
         else begin
@@ -76,7 +87,7 @@ module xbar_chain_sva #(
         end
     end
 
-    if (rst_n && in_count == FRAME) begin
+    if (running && in_count == FRAME) begin
       tried[CHAIN_IN_GAP] <= tried[CHAIN_IN_GAP] + 1;
       a_in_gap: assert (!chain_in_valid)
         else begin
@@ -86,7 +97,7 @@ module xbar_chain_sva #(
         end
     end
 
-    if (rst_n && out_count > 0 && out_count < FRAME) begin
+    if (running && out_count > 0 && out_count < FRAME) begin
       tried[CHAIN_OUT_LENGTH] <= tried[CHAIN_OUT_LENGTH] + 1;
       a_out_length: assert (chain_out_valid)
         else begin
@@ -96,7 +107,7 @@ module xbar_chain_sva #(
         end
     end
 
-    if (rst_n && out_count == FRAME) begin
+    if (running && out_count == FRAME) begin
       tried[CHAIN_OUT_GAP] <= tried[CHAIN_OUT_GAP] + 1;
       a_out_gap: assert (!chain_out_valid)
         else begin
@@ -107,7 +118,7 @@ module xbar_chain_sva #(
     end
 
     // The frame after a request to this tile is its response
-    if (rst_n && pending && out_header) begin
+    if (running && pending && out_header) begin
       tried[CHAIN_RESPONSE] <= tried[CHAIN_RESPONSE] + 1;
       a_response: assert (chain_out_data == {1'b1, pending_header})
         else begin
@@ -119,7 +130,7 @@ module xbar_chain_sva #(
 
     // A node forwards every byte NODE_DELAY cycles later, and puts its response in the place
     // of a request to itself, whose data bytes carry the register value
-    if (rst_n && forward_due[NODE_DELAY-1]) begin
+    if (running && forward_due[NODE_DELAY-1]) begin
       tried[CHAIN_FORWARD] <= tried[CHAIN_FORWARD] + 1;
       a_forward: assert (chain_out_valid == last_in_valid
                          && (!last_in_valid || last_own_body

@@ -13,6 +13,17 @@ module xbar_credit_sva #(
 );
   import xbar_sva_pkg::*;
 
+  // Rules are judged only once a reset has acted, because a random start can show rst_n high
+  // with the logic behind it in an arbitrary state
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+  wire running = rst_n && reset_seen;
+
+
   localparam int CR_PULSE = 0;
   localparam int CR_LIMIT = 1;
   localparam int CR_ORPHAN = 2;
@@ -52,7 +63,7 @@ module xbar_credit_sva #(
     end
 
     always @(posedge clk) begin
-      if (rst_n && pulsed) begin
+      if (running && pulsed) begin
         tried[CR_PULSE][p] <= tried[CR_PULSE][p] + 1;
         a_pulse: assert (!credit)
           else begin
@@ -64,7 +75,7 @@ module xbar_credit_sva #(
 
       // A credit returned in the cycle of an arrival cannot have reached the shaper before
       // the launch, so it does not count for that arrival.
-      if (rst_n && arrival) begin
+      if (running && arrival) begin
         tried[CR_LIMIT][p] <= tried[CR_LIMIT][p] + 1;
         a_limit: assert (outstanding < QUEUE_DEPTH)
           else begin
@@ -74,7 +85,7 @@ module xbar_credit_sva #(
           end
       end
 
-      if (rst_n && credit) begin
+      if (running && credit) begin
         tried[CR_ORPHAN][p] <= tried[CR_ORPHAN][p] + 1;
         a_orphan: assert (outstanding > 0)
           else begin
@@ -95,7 +106,7 @@ module xbar_credit_sva #(
 
   // Pulses of one tile, on any of its outputs, are at least four cycles apart
   always @(posedge clk) begin
-    if (rst_n && credit_out != '0) begin
+    if (running && credit_out != '0) begin
       spacing_tried <= spacing_tried + 1;
       a_spacing: assert (since_pulse >= GRANT_SPACING && $onehot(credit_out))
         else begin

@@ -14,6 +14,17 @@ module xbar_egress_sva #(
 );
   import xbar_sva_pkg::*;
 
+  // Rules are judged only once a reset has acted, because a random start can show rst_n high
+  // with the logic behind it in an arbitrary state
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+  wire running = rst_n && reset_seen;
+
+
   localparam int EG_HOLD = 0;
   localparam int EG_STABLE = 1;
   localparam int EG_CELL = 2;
@@ -66,7 +77,7 @@ module xbar_egress_sva #(
 
     always @(posedge clk) begin
       // Stream rules, judged in the cycle after a beat waited
-      if (rst_n && waiting) begin
+      if (running && waiting) begin
         tried[EG_HOLD][p] <= tried[EG_HOLD][p] + 1;
         tried[EG_STABLE][p] <= tried[EG_STABLE][p] + 1;
         a_hold: assert (valid)
@@ -83,7 +94,7 @@ module xbar_egress_sva #(
           end
       end
 
-      if (rst_n && valid && ready) begin
+      if (running && valid && ready) begin
         tried[EG_CELL][p] <= tried[EG_CELL][p] + 1;
         a_cell: assert (last == (beat == 2'd3))
           else begin
@@ -93,7 +104,7 @@ module xbar_egress_sva #(
           end
       end
 
-      if (rst_n && valid && ready && beat != 2'd0) begin
+      if (running && valid && ready && beat != 2'd0) begin
         tried[EG_TAG][p] <= tried[EG_TAG][p] + 1;
         a_tag: assert (tag == cell_tag)
           else begin
@@ -104,7 +115,7 @@ module xbar_egress_sva #(
       end
 
       // A cell's beats follow back to back after a beat that was taken
-      if (rst_n && in_cell) begin
+      if (running && in_cell) begin
         tried[EG_GAPLESS][p] <= tried[EG_GAPLESS][p] + 1;
         a_gapless: assert (valid)
           else begin

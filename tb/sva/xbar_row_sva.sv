@@ -10,6 +10,17 @@ module xbar_row_sva #(
 );
   import xbar_sva_pkg::*;
 
+  // Rules are judged only once a reset has acted, because a random start can show rst_n high
+  // with the logic behind it in an arbitrary state
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+  wire running = rst_n && reset_seen;
+
+
   localparam int ROW_START = 0;
   localparam int ROW_CONTIG = 1;
   localparam int ROW_SIDE = 2;
@@ -38,7 +49,7 @@ module xbar_row_sva #(
     initial seen = '0;
 
     always @(posedge clk) begin
-      if (rst_n && valid && seen == 2'd0) begin
+      if (running && valid && seen == 2'd0) begin
         tried[ROW_START][p] <= tried[ROW_START][p] + 1;
         a_start: assert (first)
           else begin
@@ -49,7 +60,7 @@ module xbar_row_sva #(
       end
 
       // A row bus never pauses inside a cell
-      if (rst_n && seen != 2'd0) begin
+      if (running && seen != 2'd0) begin
         tried[ROW_CONTIG][p] <= tried[ROW_CONTIG][p] + 1;
         a_contig: assert (valid && !first)
           else begin
@@ -59,7 +70,7 @@ module xbar_row_sva #(
           end
       end
 
-      if (rst_n && valid && !first && seen >= 2'd2) begin
+      if (running && valid && !first && seen >= 2'd2) begin
         tried[ROW_SIDE][p] <= tried[ROW_SIDE][p] + 1;
         a_side: assert (side == '0)
           else begin
@@ -69,7 +80,7 @@ module xbar_row_sva #(
           end
       end
 
-      if (rst_n && valid && first) begin
+      if (running && valid && first) begin
         tried[ROW_SPARE][p] <= tried[ROW_SPARE][p] + 1;
         a_spare: assert (side[23:21] == '0)
           else begin
