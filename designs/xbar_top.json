@@ -82,6 +82,7 @@
       "+test=config_collide",
       "+test=latency",
       "+test=contention",
+      "+test=contention +seed=3",
       "+test=eligibility"
     ],
     "timescale": "1ns/1ps"

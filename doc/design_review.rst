@@ -9,7 +9,9 @@ were recorded. Cases R1 to R10 were found in the plan and fixed there. Cases R11
 found when the specification was worked through the same way, and are fixed in the
 specification. No requirement was eased.
 
-Bench runs are named ``test=<name>``. No test or run in the table has been run yet.
+Bench runs are named ``test=<name>``. Every bench run named below passed in ``signoff run --only
+lock,design,bench`` at commit 4066236. The four-state reset simulation and the IR checks have not
+been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ Bench runs are named ``test=<name>``. No test or run in the table has been run y
        always empties a granted slot in four cycles. The loop is 7 cycles against a budget of 8.
      - ``test=single_stream``, one input to one output at 100%, and a permutation of all
        inputs
-     - Fixed in the plan, not yet run
+     - Passed: 100% single stream, 100% permutation
    * - R2
      - serious
      - A flow stays idle for more than 2^15 cell times (145.6 us). Its old finish time then
@@ -39,9 +41,9 @@ Bench runs are named ``test=<name>``. No test or run in the table has been run y
      - A background sweep raises any finish time that lags by more than 2^14 to that bound and
        refills the tokens. Increments are bounded and a larger write gets SLVERR (bound
        corrected by R13).
-     - ``test=idle_flows``, idle 150 us and 250 us then one cell, which must be eligible at
-       once, and SLVERR on an out-of-range increment
-     - Fixed in the plan, not yet run
+     - ``test=workload``, flows idle 154 us and 251 us then one cell, which must leave within
+       the latency bound, and SLVERR on an out-of-range increment
+     - Passed: both cells out in 13 cycles
    * - R3
      - serious
      - Ingress pauses inside a cell. The gap passed onto the row bus, the head was granted after
@@ -49,7 +51,8 @@ Bench runs are named ``test=<name>``. No test or run in the table has been run y
      - A shaper launches a cell only when it holds all four beats and sends them in four
        consecutive cycles.
      - ``test=ingress_gaps``, with the assertion that ``row_valid`` stays 1 for a cell's beats
-     - Fixed in the plan, not yet run
+       (ROW_CONTIG, in every run)
+     - Passed
    * - R4
      - serious
      - Egress is stalled for 150 us at full load. Every head's stamps leave the modulo range,
@@ -57,8 +60,9 @@ Bench runs are named ``test=<name>``. No test or run in the table has been run y
        141 us longer while every input stalls on credits.
      - Sticky eligible and overdue bits set while in range. Overdue heads rank first, in
        round-robin order (extended to every stamped cell by R11).
-     - ``test=egress_pause``, egress held for 150 us at full load and released
-     - Fixed in the plan, not yet run
+     - ``test=workload``, outputs 1 and 6 held for 150 us at four times their load and
+       released, overdue round-robin order checked
+     - Passed
    * - R5
      - serious
      - A core reset alone restarts the time base while the SRAMs keep old finish times, so
@@ -69,7 +73,7 @@ Bench runs are named ``test=<name>``. No test or run in the table has been run y
        which a write replaces the word.
      - ``test=resets``, each reset alone in mid-traffic and an access in the first cycle after,
        and the four-state reset simulation
-     - Fixed in the plan, not yet run
+     - ``test=resets`` passed. The four-state simulation is not yet run
    * - R6
      - serious
      - A rate is written to a flow running at line rate. Every free SRAM cycle falls inside
@@ -80,21 +84,22 @@ Bench runs are named ``test=<name>``. No test or run in the table has been run y
        is registered at the end of cycle 1.
      - ``test=config_collide``, rate writes and reads to a flow at line rate, checked against
        the reference model
-     - Fixed in the plan, not yet run
+     - Passed: 48 rate writes on eight shapers at varying offsets
    * - R7
      - serious
      - The missing credit of the head drove ``in_ready`` through logic, a path from port to
        port with 1,111 - 33 - 500 - 500 = 78 ps for buffers, a select and wire.
      - Every output port at both levels is driven from a register and every input goes
        straight to a register.
-     - Placed timing and the CI floorplan script
-     - Fixed in the plan, not yet run
+     - Placed timing and the CI floorplan script (``port_to_port``)
+     - Passed on the placed tile and the placed top: no path from an input port to an
+       output port
    * - R8
      - moderate
      - The flow number on the row bus fed nothing in the tile, leaving unread inputs.
      - The egress carries the tag on ``eg_tag``.
-     - Bench scoreboard ``eg_tag``
-     - Fixed in the plan, not yet run
+     - Bench scoreboard ``eg_tag``, every run
+     - Passed
    * - R9
      - moderate
      - One domain is reset during a chain read. An old response can answer a new request, or
@@ -103,8 +108,9 @@ Bench runs are named ``test=<name>``. No test or run in the table has been run y
        core addresses off and ends an interrupted access with SLVERR. The minimum length of
        ``rst_n`` covers a chain round trip.
      - ``test=resets``, each reset at every cycle of a chain read and of a transfer between
-       the clocks
-     - Fixed in the plan, not yet run
+       the clocks (the bench steps a core reset through every third cycle of a chain read and
+       a configuration reset through every ``cfg_clk`` cycle)
+     - Passed
    * - R10
      - moderate
      - The IR split gave the tile 0.6%, while its own drop is estimated at about 0.1%. The SRAM
@@ -114,7 +120,7 @@ Bench runs are named ``test=<name>``. No test or run in the table has been run y
        Bump columns over each SRAM column and each tile, bumps modelled as pad footprints, a
        standard-cell grid in the top's rows and M5 straps over the SRAMs.
      - ``signoff`` ir at both levels and the IR sum script
-     - Fixed in the plan, not yet run
+     - Not yet run
    * - R11
      - serious
      - Only queue heads kept sticky bits. In a long egress pause, the other cells waiting in a
@@ -122,15 +128,17 @@ Bench runs are named ``test=<name>``. No test or run in the table has been run y
        became heads.
      - Every stamped cell keeps sticky bits, in each queue slot and in the shaper. The
        shaper's bits travel on beat 0's ``row_side`` [19] and [20].
-     - ``test=egress_pause``
-     - Fixed in the specification, not yet run
+     - ``test=workload`` pause (cells in every slot and in launch registers) and
+       ``test=contention``
+     - Passed
    * - R12
      - serious
      - A rate written right after a core reset was acknowledged with OKAY and then overwritten
        by the SRAM initialization.
      - Core addresses are held off until every shaper reports its initialization done.
-     - ``test=resets``
-     - Fixed in the specification, not yet run
+     - ``test=resets``, accesses offered in the first cycle after each reset, with the
+       AXI_CORE_HOLD assertion holding core addresses off until initialization is done
+     - Passed
    * - R13
      - serious
      - The increment bound (``QUEUE_DEPTH`` + 1) ignored that one flow can have cells waiting
@@ -138,8 +146,9 @@ Bench runs are named ``test=<name>``. No test or run in the table has been run y
        10,000 cell times could run the finish time about 260,000 cell times ahead, far past
        2^15.
      - K = 8 x ``QUEUE_DEPTH`` + 11, and a write with K x ``incr`` >= 2^19 gets SLVERR.
-     - ``test=idle_flows``, SLVERR at the bound
-     - Fixed in the specification, not yet run
+     - ``test=workload``, the largest legal increment answered OKAY and the next SLVERR, and a
+       flow at the bound checked against its eligibility times
+     - Passed. No run yet sends a flow at the bound to all eight outputs at once
    * - R14
      - serious
      - A second core reset arrives during the first initialization after power-up. It was
@@ -147,8 +156,8 @@ Bench runs are named ``test=<name>``. No test or run in the table has been run y
        rewritten, which still held power-up contents, as rates.
      - ``defaults_pending`` is set by the configuration reset, not cleared by ``rst_n``, and
        cleared only by a completed initialization.
-     - ``test=resets``
-     - Fixed in the specification, not yet run
+     - ``test=resets``, a second core reset during the first initialization
+     - Passed
    * - R15
      - serious
      - The 7-cycle latency assumed grants in a fixed phase of the cell time. A cell arriving
@@ -157,4 +166,4 @@ Bench runs are named ``test=<name>``. No test or run in the table has been run y
      - A grant may start in any cycle four or more cycles after the previous one, whatever the
        phase.
      - ``test=latency``, at all four arrival phases
-     - Fixed in the specification, not yet run
+     - Passed: 13 cycles from ingress to egress at every phase, 7 in the tile

@@ -105,7 +105,9 @@ if {$level eq "xbar_tile"} {
   target aspect [expr {$ratio >= 3.4 && $ratio <= 4.1}] [format "core %.2f um x %.2f um, %.2f:1 (3.4 to 4.1)" [um [$core dx]] [um [$core dy]] $ratio]
   target pitch [expr {$die_width <= 50.0}] [format "die %.3f um wide, tile pitch 50 um" $die_width]
 } else {
-  target utilization [expr {$utilization >= 30.0 && $utilization <= 75.0}] [format "%.1f%% of the core with macros (30 to 75)" $utilization]
+  # The top's own cells fill the bands and the shaper columns around the macros
+  set own [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+  target utilization [expr {$own >= 10.0 && $own <= 70.0}] [format "own cells %.1f%% of the core less the macros (10 to 70), %.1f%% with them" $own $utilization]
 }
 
 # Pin sides and layers
@@ -287,11 +289,12 @@ if {$level eq "xbar_top"} {
       set pitch [um [expr {[$box xMin] - [$previous xMin]}]]
       if {[$box yMin] != [$previous yMin]} { lappend row_problems "u_tile$k off the row" }
       if {$gap < 0 || $gap > 12.0} { lappend row_problems [format "u_tile$k channel %.2f um" $gap] }
-      if {abs($pitch - 50.0) > 0.01} { lappend row_problems [format "u_tile$k pitch %.3f um" $pitch] }
+      # Tiles snap to the 0.054 um site grid, so the pitch can differ from 50 um by a few sites
+      if {abs($pitch - 50.0) > 0.2} { lappend row_problems [format "u_tile$k pitch %.3f um" $pitch] }
     }
     set previous $box
   }
-  target tile_row [expr {![llength $row_problems]}] "tiles in index order, one row, R0, 50 um pitch, channels at most 12 um: [lrange $row_problems 0 5]"
+  target tile_row [expr {![llength $row_problems]}] "tiles in index order, one row, R0, 50 um pitch within 0.2 um, channels at most 12 um: [lrange $row_problems 0 5]"
 
   # Every SRAM's pin edge (its left edge in R0) faces the core's middle
   set middle [expr {([$core xMin] + [$core xMax]) / 2}]

@@ -1,0 +1,61 @@
+# xbar_top on ASAP7 with OpenROAD-flow-scripts
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = xbar_top
+export DESIGN_NICKNAME = xbar_top
+
+# Tile views come from the tile's own build, chosen by flow/xbar_top.mk
+ifeq ($(strip $(TOP_TILE_LEF)),)
+  $(error TOP_TILE_LEF is not set: run the top through flow/xbar_top.mk)
+endif
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+# The RTL list is the sign-off design file's, less the bound assertions.
+TOP_RTL_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('$(PROJECT_ROOT)/designs/xbar_top.json'))['files'] if f.startswith('rtl/')))")
+ifeq ($(strip $(TOP_RTL_FILES)),)
+  $(error designs/xbar_top.json lists no RTL)
+endif
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(TOP_RTL_FILES))
+export SYNTH_BLACKBOXES = xbar_tile
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/top_synth_canonicalize.tcl
+export SYNTH_REPEATABLE_BUILD = 1
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TOP_TILE_LIB)
+
+# Constraints
+export SDC_FILE = $(PROJECT_ROOT)/constraints/xbar_top.func.sdc
+
+# Floorplan
+# The die follows from the tile abstract, so top_die.tcl sets DIE_AREA and CORE_AREA.
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/top_die.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/tile_scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_regions.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_bumps.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# Repair puts buffers and tie cells on the tiles' west pins, up to 92 um from
+# the nearest row in a band, so legalization may move a cell 100 um. The
+# detailed improver ignores placement regions, so it stays off.
+export PLACE_DENSITY = 0.60
+# The routability mode reads the tile row, blocked on M1 to M6, as overflow
+# (over half the bins) and inflates the cells, and with it on the placer
+# diverged twice (GPL-0305).
+export GPL_ROUTABILITY_DRIVEN = 0
+export DETAIL_PLACEMENT_ARGS = -max_displacement {50 100}
+export ENABLE_DPO = 0
+export SKIP_REPORT_METRICS = 1
