@@ -583,8 +583,8 @@ two cycles at each of the eight nodes and two at the master). So no frame that s
 master after the reset ends, and the configuration domain has ended any interrupted core access
 with SLVERR. The sum is 31, and we require 32. The minimum length of ``cfg_rst_n`` is 16
 ``cfg_clk`` cycles, 32 ``clk`` cycles. The configuration logic clears in two ``cfg_clk``
-cycles, and the core side needs two ``clk`` cycles to see the copy and set ``defaults_pending``,
-so this is four times what it must clear.
+cycles, and the core side needs three ``clk`` cycles to see the copy and set ``defaults_pending``,
+so this is more than four times what it must clear.
 
 ``rst_n`` alone
    Every cell in the shapers, on the row buses, in the queues and in the egress is lost. An

@@ -382,6 +382,24 @@ module xbar_cfg
     end
   end
 
+  // Shaper responses
+  // Each shaper's response is registered here before the select by cmd_shaper, because the
+  // shaper columns stand at the two ends of the die.
+  logic [PORTS-1:0]       ram_done_q;
+  logic [PORTS-1:0][15:0] ram_rdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ram_done_q <= '0;
+    end else begin
+      ram_done_q <= ram_req_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_rdata_q <= ram_req_rdata;
+  end
+
   // Core sequence
   core_state_t core_state;
   logic        cmd_write;
@@ -406,8 +424,8 @@ module xbar_cfg
         core_finish = response_match;
       end
       CORE_RAM_WAIT: begin
-        core_finish = ram_req_done[cmd_shaper];
-        core_finish_data = {16'b0, ram_req_rdata[cmd_shaper]};
+        core_finish = ram_done_q[cmd_shaper];
+        core_finish_data = {16'b0, ram_rdata_q[cmd_shaper]};
       end
       default: begin
         core_finish = 1'b0;

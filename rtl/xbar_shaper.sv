@@ -471,6 +471,31 @@ module xbar_shaper
     end
   end
 
+  // Configuration request register
+  // The request fields are the same at every shaper, so each shaper's register is kept apart in
+  // synthesis to stand beside its engine. A served request is not taken again until
+  // request_valid has fallen, because the response reaches xbar_cfg through a register.
+  logic        request_valid;
+  logic        request_write;
+  logic [7:0]  request_flow;
+  logic [15:0] request_incr;
+  logic        request_served;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= cfg_valid;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    request_write <= cfg_write;
+    request_flow <= cfg_flow;
+    request_incr <= cfg_incr;
+  end
+
   // Background engine
   engine_state_t        engine_state;
   engine_op_t           op_kind;
@@ -598,10 +623,14 @@ module xbar_shaper
       init_phase <= 1'b0;
       init_done <= 1'b0;
       cfg_done <= 1'b0;
+      request_served <= 1'b0;
       sweep_flow <= 8'h00;
       op_kind <= OP_READ;
     end else begin
       cfg_done <= 1'b0;
+      if (!request_valid) begin
+        request_served <= 1'b0;
+      end
       case (engine_state)
         ENGINE_INIT: begin
           init_phase <= ~init_phase;
@@ -622,10 +651,10 @@ module xbar_shaper
               op_flow <= sweep_flow;
               engine_state <= ENGINE_READ;
             end
-          end else if (cfg_valid & !cfg_done) begin
-            op_kind <= cfg_write ? OP_WRITE : OP_READ;
-            op_flow <= cfg_flow;
-            op_incr <= cfg_incr;
+          end else if (request_valid & !request_served) begin
+            op_kind <= request_write ? OP_WRITE : OP_READ;
+            op_flow <= request_flow;
+            op_incr <= request_incr;
             engine_state <= ENGINE_READ;
           end
         end
@@ -633,6 +662,7 @@ module xbar_shaper
         ENGINE_READ: begin
           if (merge_now) begin
             cfg_done <= 1'b1;
+            request_served <= 1'b1;
             engine_state <= ENGINE_IDLE;
           end else if (slot_free) begin
             engine_state <= ENGINE_CAPTURE;
@@ -648,9 +678,11 @@ module xbar_shaper
           end else if (op_kind == OP_READ) begin
             cfg_rdata <= ram_rdata[STATE_INCR_LSB +: 16];
             cfg_done <= 1'b1;
+            request_served <= 1'b1;
             engine_state <= ENGINE_IDLE;
           end else if (merge_now) begin
             cfg_done <= 1'b1;
+            request_served <= 1'b1;
             engine_state <= ENGINE_IDLE;
           end else begin
             engine_state <= ENGINE_WRITE;
@@ -664,6 +696,7 @@ module xbar_shaper
             end
           end else if (merge_now | engine_access) begin
             cfg_done <= 1'b1;
+            request_served <= 1'b1;
             engine_state <= ENGINE_IDLE;
           end
         end

@@ -62,7 +62,7 @@ module xbar_top
   logic             timebase_rst_n;
   logic             cfg_core_rst_n;
   logic             cfg_domain_rst_n;
-  logic             cfg_reset_core;
+  logic [PORTS-1:0] cfg_reset_core;
   logic             core_reset_cfg;
 
   xbar_reset u_reset (
@@ -166,7 +166,7 @@ module xbar_top
     xbar_shaper u_shaper (
       .clk(clk),
       .rst_n(shaper_rst_n[p]),
-      .cfg_reset(cfg_reset_core),
+      .cfg_reset(cfg_reset_core[p]),
       .scan_en(scan_en),
       .time_now(shaper_time[p]),
       .shape_en(shape_en[p]),
