@@ -19,7 +19,8 @@ Conventions used below:
   asserted at the port. It holds that value until the logic behind it is ready. Data outputs
   marked "none" are not reset and are meaningful only while their valid is 1.
 * Port p of a packed vector occupies the slice given in the table, for p = 0 to 7.
-* ``QUEUE_DEPTH`` is 2 (legal 2 to 3) and K = 8 x ``QUEUE_DEPTH`` + 11, which is 27.
+* ``QUEUE_DEPTH`` is 3 (legal 2 to 3, set from trial synthesis) and K = 8 x ``QUEUE_DEPTH`` + 11,
+  which is 35.
 
 The rules marked ING, EG, ROW, CR, CH and AXI are checked by assertions bound in from outside
 the RTL, each counting the cycles in which its antecedent held (Assertions for interface rules,
@@ -378,7 +379,7 @@ AXI4-Lite
    * - Write of RATE with WSTRB[1:0] other than 2'b11
      - SLVERR
      - Nothing changes
-   * - Write of RATE with K x ``incr`` >= 2^19 (``incr`` > 19,418 at depth 2)
+   * - Write of RATE with K x ``incr`` >= 2^19 (``incr`` > 14,979 at depth 3)
      - SLVERR
      - Nothing changes
    * - Core access whose response was not yet sent when the configuration domain sees a core

@@ -483,8 +483,8 @@ the wrap.
      -
 
 The lead grows by three cell times per cell until the port's credits run out. Cells 3 and 4
-become eligible at ``now`` = 2 and 6, four cell times apart, which is the flow's rate. By the bound the
-lead stays below ``26 x 4 + 1 = 105`` cell times. At the largest increment, 19,418, the same
+become eligible at ``now`` = 2 and 6, four cell times apart, which is the flow's rate. By the bound (at depth 2,
+K = 27) the lead stays below ``26 x 4 + 1 = 105`` cell times. At the largest increment, 19,418, the same
 burst to all eight outputs leads by at most ``26 x 1,213.6 + 1 = 31,555`` cell times, still
 below 32,768.
 
@@ -631,7 +631,13 @@ the planned 25,000 cells of about 0.13 um2 each::
    width       sqrt(6,019 / 3.75)       = 40.1 um
    height      3.75 x 40.1              = 150.2 um
 
-So the planned tile is 40 um by 150 um. Trial synthesis sets the final figure. As a check on
+So the planned tile is 40 um by 150 um. Trial synthesis sets the final figure.
+
+Trial synthesis gave 16,830 cells (2,949 um2) at depth 2 and 22,558 cells (4,059 um2) at depth
+3, so ``QUEUE_DEPTH`` is 3, the depth nearest the planned 25,000 cells. With every flop counted
+as the scan flop that replaces it, the cells take 4,706 um2, and at 54% and 3.75 to 1 the core
+is 48.222 by 180.900 um. The die adds the pin margins: 49.302 by 183.060 um, which still fits
+the 50 um tile pitch. As a check on
 the average cell size, the scan flops alone are about 6,200 at depth 2 (two slots of 299 bits in
 each of eight queues, eight pin registers of 90 bits, a two-cell egress buffer of 280 bits and
 the smaller registers). At 0.36 um2 each (``SDFHx1``) they take about 2,250 um2, 69% of the
@@ -702,6 +708,14 @@ plan 38 um to leave room for the repeaters and the power straps.
    * - East SRAM column (shapers 4 to 7)
      - 461.64 to 478.36
      - 41 to 209
+
+The placed top (run record "Top placement" in ``runs/04_top_place.rst``) follows this plan with
+the real tile: the die is 477.522 by 247.320 um, the 49.302 um tiles stand at y = 32.16 um with
+their west edges at x = 39.168 um plus about 50 um per tile (the pitch snaps to the 0.054 um
+site grid), which leaves channels of 0.67 um without rows, and the SRAM columns stand at
+x = 5.4 um (MY) and x = 455.402 um (R0). The top's own logic synthesized to 39,095 cells, well
+above the planned 17,000, and still fits the bands and shaper columns at 17.6% of the space
+outside the macros.
 
 Ingress ports 0 to 3, AXI4-Lite, the clocks, the resets and the scan ports are on the west edge,
 ingress ports 4 to 7 on the east edge, and each tile's egress port on the north edge above its
