@@ -38,31 +38,47 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TILE_SETTINGS := FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TILE_SETTINGS)
+
+# Stage gate: $(call TILE_CHECK,stage,corners). The gate reads a database and
+# changes nothing, so its script enters no stage hash; after editing it, run
+# the gates again with tile-gates.
 TILE_CHECK = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_check.tcl \
-  RUN_LOG_NAME_STEM=check_$(1) TILE_STAGE=$(1) TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc && \
+  RUN_LOG_NAME_STEM=check_$(1) TILE_STAGE=$(1) TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc \
+  $(if $(2),CORNERS='$(2)') && \
   test -s $(TILE_REPORTS)/check_$(1).pass
 
 TILE_RTL := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('designs/xbar_tile.json'))['files'] if f.startswith('rtl/')))")
-TILE_SYNTH_HASH := $(call content_hash,$(TILE_RTL) constraints/xbar_tile.func.sdc flow/xbar_tile/config.mk \
-  flow/scripts/tile_check.tcl,$(TILE_SETTINGS) $(TILE_RTL))
+TILE_SYNTH_HASH := $(call content_hash,$(TILE_RTL) constraints/xbar_tile.func.sdc flow/xbar_tile/config.mk,$(TILE_SETTINGS) $(TILE_RTL))
 TILE_FLOORPLAN_HASH := $(call content_hash,flow/scripts/tile_scan_swap.tcl flow/scripts/tile_pdn.tcl \
   flow/scripts/tile_pins.tcl flow/scripts/tile_early_lef.tcl,$(TILE_SYNTH_HASH))
-TILE_GLOBAL_PLACE_HASH := $(call content_hash,flow/scripts/common_global_connect.tcl,$(TILE_FLOORPLAN_HASH))
-TILE_PLACE_HASH := $(call content_hash,,$(TILE_GLOBAL_PLACE_HASH))
-TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_PLACE_HASH))
+TILE_GLOBAL_PLACE_HASH := $(call content_hash,flow/scripts/common_global_connect.tcl \
+  flow/scripts/tile_global_place_post.tcl flow/scripts/tile_clock_gates.tcl flow/scripts/tile_scan_stitch.tcl, \
+  $(TILE_FLOORPLAN_HASH))
+TILE_PLACE_HASH := $(call content_hash,flow/scripts/tile_scan_enable.tcl,$(TILE_GLOBAL_PLACE_HASH))
+TILE_CTS_HASH := $(call content_hash,flow/scripts/tile_cts_wire.tcl flow/scripts/tile_cts_repair.tcl,$(TILE_PLACE_HASH))
+TILE_GLOBAL_ROUTE_HASH := $(call content_hash,,$(TILE_CTS_HASH))
+TILE_ROUTE_HASH := $(call content_hash,,$(TILE_GLOBAL_ROUTE_HASH))
+TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_ROUTE_HASH))
 
 TILE_SYNTH := $(TILE_STAMPS)/synth-$(TILE_SYNTH_HASH)
 TILE_FLOORPLAN := $(TILE_STAMPS)/floorplan-$(TILE_FLOORPLAN_HASH)
 TILE_GLOBAL_PLACE := $(TILE_STAMPS)/global_place-$(TILE_GLOBAL_PLACE_HASH)
 TILE_PLACE := $(TILE_STAMPS)/place-$(TILE_PLACE_HASH)
+TILE_CTS := $(TILE_STAMPS)/cts-$(TILE_CTS_HASH)
+TILE_GLOBAL_ROUTE := $(TILE_STAMPS)/global_route-$(TILE_GLOBAL_ROUTE_HASH)
+TILE_ROUTE := $(TILE_STAMPS)/route-$(TILE_ROUTE_HASH)
 TILE_ABSTRACT := $(TILE_STAMPS)/abstract-$(TILE_ABSTRACT_HASH)
 
-.PHONY: tile tile-synth tile-floorplan tile-global-place tile-place tile-abstract ci-tile-place tile-clean
+.PHONY: tile tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route \
+  tile-abstract tile-gates tile-image ci-tile-place tile-clean
 tile: tile-abstract
 tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
 tile-global-place: $(TILE_GLOBAL_PLACE)
 tile-place: $(TILE_PLACE)
+tile-cts: $(TILE_CTS)
+tile-global-route: $(TILE_GLOBAL_ROUTE)
+tile-route: $(TILE_ROUTE)
 tile-abstract: $(TILE_ABSTRACT)
 
 # CI: the tile through global placement
@@ -86,23 +102,49 @@ $(TILE_FLOORPLAN): | $(TILE_SYNTH)
 	touch $(CURDIR)/build/tile_floorplan.ready
 	touch $@
 
-# Global placement
+# Global placement, clock gates split by location and the scan chain
 $(TILE_GLOBAL_PLACE): | $(TILE_FLOORPLAN)
 	rm -f $(TILE_STAMPS)/global_place-* $(TILE_RESULTS)/3_* $(TILE_REPORTS)/check_global_place.pass
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call TILE_CHECK,global_place)
 	touch $@
 
-# Repair and detailed placement
+# Scan enable tree, repair and detailed placement
 $(TILE_PLACE): | $(TILE_GLOBAL_PLACE)
 	rm -f $(TILE_STAMPS)/place-* $(TILE_RESULTS)/3_4_* $(TILE_RESULTS)/3_5_* $(TILE_RESULTS)/3_place.* \
 	  $(TILE_REPORTS)/check_place.pass
 	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call TILE_CHECK,place)
+	touch $(CURDIR)/build/tile_place.ready
 	touch $@
 
-# Abstract and timing views of the placed tile, one session a corner
-$(TILE_ABSTRACT): | $(TILE_PLACE)
+# Clock tree, then setup and hold repair at both corners
+$(TILE_CTS): | $(TILE_PLACE)
+	rm -f $(TILE_STAMPS)/cts-* $(TILE_RESULTS)/4_* $(TILE_REPORTS)/check_cts.pass
+	$(TILE_ORFS) do-4_1_cts do-4_cts
+	$(call TILE_CHECK,cts,WC TC BC)
+	touch $@
+
+# Global route with repair; it stops on any overflow
+$(TILE_GLOBAL_ROUTE): | $(TILE_CTS)
+	rm -f $(TILE_STAMPS)/global_route-* $(TILE_RESULTS)/5_1_* $(TILE_RESULTS)/route.guide \
+	  $(TILE_REPORTS)/check_global_route.pass
+	$(TILE_ORFS) do-5_1_grt
+	$(call TILE_CHECK,global_route,WC TC BC)
+	touch $@
+
+# Detailed route, filler cells, final report with extraction, GDS
+$(TILE_ROUTE): | $(TILE_GLOBAL_ROUTE)
+	rm -f $(TILE_STAMPS)/route-* $(TILE_RESULTS)/5_2_* $(TILE_RESULTS)/5_3_* $(TILE_RESULTS)/5_route.* \
+	  $(TILE_RESULTS)/6_* $(TILE_REPORTS)/check_route.pass
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report do-gds
+	test -s $(TILE_RESULTS)/6_final.gds
+	$(call TILE_CHECK,route,WC TC BC)
+	touch $@
+
+# Abstract and timing views of the routed tile, one session a corner
+$(TILE_ABSTRACT): | $(TILE_ROUTE)
 	rm -f $(TILE_STAMPS)/abstract-* $(TILE_WORK)/abstract/*
 	for corner in WC TC BC; do \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -111,8 +153,24 @@ $(TILE_ABSTRACT): | $(TILE_PLACE)
 	  test -s $(TILE_WORK)/abstract/xbar_tile_$$corner.lib; \
 	done
 	test -s $(TILE_WORK)/abstract/xbar_tile.lef
-	touch $(CURDIR)/build/tile_place.ready
+	touch $(CURDIR)/build/tile_route.ready
 	touch $@
+
+# Gates again on the databases as they stand
+tile-gates:
+	$(call TILE_CHECK,synth)
+	$(call TILE_CHECK,floorplan)
+	$(call TILE_CHECK,global_place)
+	$(call TILE_CHECK,place)
+	$(call TILE_CHECK,cts,WC TC BC)
+	$(call TILE_CHECK,global_route,WC TC BC)
+	$(call TILE_CHECK,route,WC TC BC)
+
+# Picture of the routed tile
+tile-image: | $(TILE_ROUTE)
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_image.tcl \
+	  RUN_LOG_NAME_STEM=image TILE_IMAGE=$(TILE_WORK)/xbar_tile_route.png
+	test -s $(TILE_WORK)/xbar_tile_route.png
 
 tile-clean:
 	rm -rf $(TILE_WORK) $(CURDIR)/build/tile_floorplan.ready $(CURDIR)/build/tile_place.ready
@@ -120,7 +178,7 @@ tile-clean:
 # ---------------------------------------------------------------------------
 # Top (xbar_top)
 
--include flow/xbar_top.mk
+include flow/xbar_top.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration (the README's test command)

@@ -4,3 +4,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 03,1ad163c,xbar_tile,place,151.5,0.0,,,,4791.2,SS with placement parasitics and ideal clocks; die 49.302 x 183.060 um; utilization 54.9%; SLVT 13.8% of cells
 04,f49cb75,xbar_top,place,2.5,0.0,,,,6256.0,SS placement parasitics; die 477.522 x 247.320 um; 40744 cells; SLVT 6.0%; region for cfg/reset/time-base registers (runs/04_top_place.rst)
 05,269b6cb,xbar_top,place,140.4,0.0,,,,,SS placement parasitics after registering the die-wide paths; 39095 cells at synthesis; same floorplan and region (runs/04_top_place.rst)
+06-1,93c3e72,xbar_tile,cts,,,,,,,stopped in CTS repair (RSZ-0060 max buffer count after 5437 hold buffers); chain by location 10.1 mm crossed clock-gate branches; 8128 hold endpoints at a 10 ps margin; uncommitted flow changes
+06-2,93c3e72,xbar_tile,global_route,125.0,0.0,6.0,158884,,5668.8,CTS figures at WC/BC with placement parasitics; chain ordered by clock-gate branch (74.6 mm); hold margin 6 ps; global route stopped by hand at 25 overflow iterations (tree NDR); utilization 65.0%; uncommitted flow changes
+06-3,93c3e72,xbar_tile,global_route,119.5,0.0,5.8,192658,,6394.0,103 clock gates split into 604 by location; nearest-flop chain with branch penalty (24.8 mm); 5598 hold buffers; global route stopped by hand (tree NDR); utilization 73.3%; uncommitted flow changes
+06-4,4066236,xbar_tile,global_route,,,,0,,6394.0,diagnosis on the 06-3 CTS database with the tree's non-default rules removed: no overflow at 54.9% of capacity and 423704 um; uncommitted flow changes

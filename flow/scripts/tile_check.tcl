@@ -11,6 +11,9 @@ set databases {
   floorplan 2_floorplan.odb
   global_place 3_3_place_gp.odb
   place 3_place.odb
+  cts 4_cts.odb
+  global_route 5_1_grt.odb
+  route 6_final.odb
 }
 set database $::env(RESULTS_DIR)/[dict get $databases $stage]
 set pass_file $::env(REPORTS_DIR)/check_$stage.pass
@@ -33,6 +36,32 @@ set instances [$block getInsts]
 gate instances [expr {[llength $instances] > 0}] "$database holds no instance"
 lappend summary instances [llength $instances]
 
+# Parasitics of the stage
+# They come ahead of the constraints once the tree is built, because the port
+# delays then refer to the mean clock arrival of this layout.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set built [expr {$stage in {cts global_route route}}]
+switch $stage {
+  cts {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  global_route {
+    gate routes [grt::have_routes] "$database holds no global routes"
+    estimate_parasitics -global_routing
+  }
+  route {
+    set spef $::env(RESULTS_DIR)/6_final.spef
+    gate spef [expr {[file exists $spef] && [file size $spef] > 0}] "$spef is missing or empty"
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  }
+}
+if {$built} {
+  set ::clock_tree_built 1
+}
+
 # Constraints, read afresh from the committed file
 # Any warning while the SDC is read (an object that matches nothing, for one)
 # and any finding of check_setup (unconstrained endpoints, ports without
@@ -42,7 +71,6 @@ read_sdc $::env(TILE_SDC)
 set sdc_messages [string trim [sta::redirect_string_end]]
 puts $sdc_messages
 gate sdc [expr {$sdc_messages eq ""}] "reading $::env(TILE_SDC) printed messages"
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 set clocks [llength [all_clocks]]
 gate clocks [expr {$clocks == 1}] "expected the clock clk, found $clocks clocks"
@@ -121,12 +149,87 @@ if {$stage ne "synth"} {
   lappend summary macros $macros
 }
 
-if {$stage in {global_place place}} {
+if {$stage ni {synth floorplan}} {
   set unplaced 0
   foreach inst $instances {
     if {![$inst isPlaced]} { incr unplaced }
   }
   gate placed [expr {$unplaced == 0}] "$unplaced instances are not placed"
+}
+
+# Scan chain
+# From each net, the pins reached through buffers and inverters alone, with
+# the number of inverters passed: {kind object inversions}.
+proc scan_reach {net inversions} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out"} { lappend found [list port $bterm $inversions] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [list pin $iterm $inversions] }
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master kind]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_reach $output [expr {$inversions + [string match *INV $kind]}]]
+      }
+    }
+  }
+  return $found
+}
+
+if {$stage ni {synth floorplan}} {
+  set net [[$block findBTerm scan_in] getNet]
+  set inversions 0
+  set visited [dict create]
+  set chain_end ""
+  while {$chain_end eq ""} {
+    set next [scan_reach $net 0]
+    gate chain [expr {[llength $next] == 1}] \
+      "[llength $next] scan inputs follow [$net getName] after [dict size $visited] flops"
+    lassign [lindex $next 0] kind pin passed
+    incr inversions $passed
+    if {$kind eq "port"} {
+      set chain_end [$pin getName]
+      continue
+    }
+    set flop [$pin getInst]
+    gate chain_loop [expr {![dict exists $visited [$flop getName]]}] "[$flop getName] is passed twice"
+    dict set visited [$flop getName] 1
+    incr inversions
+    set net [[$flop findITerm QN] getNet]
+  }
+  gate chain_length [expr {[dict size $visited] == $scan_flops}] \
+    "the chain passes [dict size $visited] of $scan_flops scan flops"
+  gate chain_parity [expr {$inversions % 2 == 0}] "scan_out is scan_in inverted ($inversions inversions)"
+  lappend summary chain_flops [dict size $visited] chain_inversions $inversions
+}
+
+# Scan enable, through buffers alone, at every scan flop and clock gate
+if {$stage ni {synth floorplan}} {
+  set reached 0
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(SDFH|ICG)} [$master getName]] && [[$iterm getMTerm] getName] eq "SE"} {
+        incr reached
+      } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+        lappend pending [[[$iterm getInst] getFirstOutput] getNet]
+      }
+    }
+  }
+  set gates 0
+  foreach inst $instances {
+    if {[string match ICG* [[$inst getMaster] getName]]} { incr gates }
+  }
+  gate scan_enable [expr {$reached == $scan_flops + $gates}] \
+    "scan_en reaches $reached SE pins of $scan_flops scan flops and $gates clock gates"
 }
 
 if {$stage eq "place"} {
@@ -144,6 +247,61 @@ if {$stage eq "place"} {
   report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
     -group_path_count 10 -fields {fanout} -digits 1 >> $paths
   report_checks -path_delay max -to [all_outputs] -fields {fanout} -digits 1 >> $paths
+}
+
+if {$built} {
+  set illegal [catch {check_placement -verbose} message]
+  gate legal [expr {!$illegal}] "check_placement: $message"
+
+  # Routing
+  if {$stage eq "route"} {
+    gate routed [design_is_routed] "some nets are not routed"
+    set markers 0
+    set drc $::env(REPORTS_DIR)/5_route_drc.rpt
+    if {[file exists $drc]} {
+      set report [open $drc]
+      set markers [regexp -all -line {^\s*violation type:} [read $report]]
+      close $report
+    }
+    lappend summary drc_markers $markers
+    gate drc [expr {$markers == 0}] "the router left $markers markers in $drc"
+  }
+
+  # Timing at each corner, with the tree propagated
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach {side name} {max setup min hold} {
+      set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      lappend summary ${name}_wns_ps_$corner [format %.1f $wns] ${name}_tns_ps_$corner [format %.1f $tns]
+    }
+  }
+
+  # Slew at the registers' clock pins, at the typical corner
+  if {"TC" in $::env(CORNERS)} {
+    set clock_pins [all_registers -clock_pins]
+    set worst 0.0
+    set worst_pin ""
+    set typical [list [sta::find_scene TC]]
+    foreach pin $clock_pins {
+      set vertex [lindex [$pin vertices] 0]
+      foreach edge {rise fall} {
+        set slew [string trim [sta::Vertex_slew_scenes_string $vertex $edge $typical max 0 2]]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+    lappend summary clock_pins [llength $clock_pins] clock_slew_ps_TC [format %.1f $worst] clock_slew_pin $worst_pin
+  }
+
+  set paths $::env(REPORTS_DIR)/check_$stage.paths
+  report_clock_skew -setup > $paths
+  report_clock_skew -hold >> $paths
+  report_checks -path_delay max -group_path_count 5 -fields {fanout slew} -digits 1 >> $paths
+  report_checks -path_delay min -group_path_count 5 -fields {fanout slew} -digits 1 >> $paths
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
 }
 
 set report [open $summary_file w]

@@ -1,4 +1,4 @@
-# Abstract and Liberty view of the placed tile at one corner
+# Abstract and Liberty view of the routed tile at one corner
 #
 # Run once per corner, each in a session of its own: with several corners
 # loaded, every view gets the slow clock-to-output. The SDC is read without
@@ -13,7 +13,8 @@ set corner $::env(TILE_VIEW_CORNER)
 set views $::env(TILE_VIEWS)
 file mkdir $views
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Constraints without drivers
 set source [open $::env(TILE_SDC)]
@@ -27,10 +28,8 @@ set view_sdc $views/xbar_tile_$corner.sdc
 set target [open $view_sdc w]
 puts $target [join $kept "\n"]
 close $target
+set ::clock_tree_built 1
 read_sdc $view_sdc
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 # write_timing_model puts the source latency into the model
 set_clock_latency -source 0 [all_clocks]

@@ -47,13 +47,27 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 # Port and repair buffers come without supply connections, so each stage that
-# adds cells connects them.
-export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/common_global_connect.tcl
+# adds cells connects them. Clock gates are split and the scan chain is
+# stitched once the flops have their places, and scan_en gets its buffer tree
+# ahead of the stage's repair.
+export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_global_place_post.tcl
+export PRE_RESIZE_TCL = $(TILE_SCRIPTS)/tile_scan_enable.tcl
 export POST_RESIZE_TCL = $(TILE_SCRIPTS)/common_global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/common_global_connect.tcl
 export PLACE_DENSITY = 0.62
 
 # Clock tree and repair
-# Hold is repaired with 10 ps to spare, because hold inside a block reads a
-# few ps worse in flat timing of the whole hierarchy than in the block alone.
-export HOLD_SLACK_MARGIN = 10
+# The stage's own repair runs before the port delays can refer to the tree,
+# so it is skipped and the hook repairs after reading the constraints again.
+# Hold is repaired with 6 ps to spare, because hold inside a block reads 4 to
+# 6 ps worse in flat timing of the whole hierarchy than in the block alone.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TILE_SCRIPTS)/tile_cts_wire.tcl
+export POST_CTS_TCL = $(TILE_SCRIPTS)/tile_cts_repair.tcl
+export TILE_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 6
+
+# Routing
+# Global routing stops on any overflow. The final report reads its parasitics
+# at one corner only, so the stage gate times each corner again.
+export POST_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/common_global_connect.tcl
