@@ -238,7 +238,7 @@ module xbar_shaper
   // Cell buffers
   // Each beat slot and each stamp is written once per cell, so they sit behind clock gates
   // and take their data without a multiplexer.
-  logic [1:0][3:0][DATA_WIDTH-1:0] buffer_beat;
+  logic [3:0][DATA_WIDTH-1:0] buffer_beat [2];
   logic [1:0][2:0]                 buffer_dest;
   logic [1:0][7:0]                 buffer_flow;
   logic [1:0][TIME_WIDTH-1:0]      buffer_eligible_time;
@@ -652,7 +652,7 @@ module xbar_shaper
               engine_state <= ENGINE_READ;
             end
           end else if (request_valid & !request_served) begin
-            op_kind <= request_write ? OP_WRITE : OP_READ;
+            op_kind <= engine_op_t'(request_write ? OP_WRITE : OP_READ);
             op_flow <= request_flow;
             op_incr <= request_incr;
             engine_state <= ENGINE_READ;

@@ -85,7 +85,7 @@ module xbar_xpq
   end
 
   // Slot write enables
-  logic [QUEUE_DEPTH-1:0][BEATS-1:0] write_enable;
+  logic [BEATS-1:0] write_enable [QUEUE_DEPTH];
 
   always_comb begin
     for (int s = 0; s < QUEUE_DEPTH; s++) begin
@@ -97,10 +97,10 @@ module xbar_xpq
   end
 
   // Slot storage
-  logic [QUEUE_DEPTH-1:0][BEATS-1:0][DATA_WIDTH-1:0] slot_data;
-  logic [QUEUE_DEPTH-1:0][TIME_WIDTH-1:0]            slot_eligible_time;
-  logic [QUEUE_DEPTH-1:0][TIME_WIDTH-1:0]            slot_deadline;
-  logic [QUEUE_DEPTH-1:0][FLOW_WIDTH-1:0]            slot_flow;
+  logic [BEATS-1:0][DATA_WIDTH-1:0] slot_data          [QUEUE_DEPTH];
+  logic [TIME_WIDTH-1:0]            slot_eligible_time [QUEUE_DEPTH];
+  logic [TIME_WIDTH-1:0]            slot_deadline      [QUEUE_DEPTH];
+  logic [FLOW_WIDTH-1:0]            slot_flow          [QUEUE_DEPTH];
 
   for (genvar s = 0; s < QUEUE_DEPTH; s++) begin : g_slot
     logic [BEATS-1:0]      beat_clk;
@@ -148,8 +148,8 @@ module xbar_xpq
   logic [QUEUE_DEPTH-1:0] slot_overdue;
 
   // Stamp comparisons against the time base
-  logic [QUEUE_DEPTH-1:0][TIME_WIDTH-1:0] eligible_wait;
-  logic [QUEUE_DEPTH-1:0][TIME_WIDTH-1:0] slot_slack;
+  logic [TIME_WIDTH-1:0] eligible_wait [QUEUE_DEPTH];
+  logic [TIME_WIDTH-1:0] slot_slack    [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]                 eligible_now;
   logic [QUEUE_DEPTH-1:0]                 overdue_now;
 
@@ -226,7 +226,7 @@ module xbar_xpq
 
   // Read port
   // The output is zero while this queue is not being read, so the egress can OR all eight.
-  logic [QUEUE_DEPTH-1:0][BEATS-1:0] read_select;
+  logic [BEATS-1:0] read_select [QUEUE_DEPTH];
 
   always_comb begin
     for (int s = 0; s < QUEUE_DEPTH; s++) begin

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Continuous integration: function checks of both levels, the tile through
-# global placement, early sign-off of both levels and the floorplan targets.
+# global placement, early sign-off of both levels, the floorplan targets and
+# the four-state reset simulation.
 # Each step runs in the background with a fixed thread count; the script ends
 # with one line of passed and failed steps and fails if any step failed.
 set -uo pipefail
@@ -12,7 +13,7 @@ mkdir -p "$ci_dir"
 : > "$ci_dir/results"
 
 # Tools
-for tool in signoff openroad yosys verilator make python3; do
+for tool in signoff openroad yosys verilator iverilog make python3; do
   if ! command -v "$tool" > /dev/null; then
     echo "CI: $tool is not installed" >&2
     exit 1
@@ -83,10 +84,14 @@ docs_parse() {
 }
 
 step docs docs_parse &
+step four_state bash scripts/four_state_reset.sh &
 step top_function signoff_step top_function signoff/xbar_top.toml --only lock,design,bench,mutants -j 4 &
 step tile_function signoff_step tile_function signoff/xbar_tile.toml --only lock,design,bench,mutants -j 2 &
 layout_group &
 wait
+
+# The self-test shares the four-state build folder, so it follows the real run
+step four_state_fails bash scripts/four_state_reset.sh --self-test
 
 cat "$ci_dir/results"
 passed=$(grep -c '^PASS' "$ci_dir/results")
@@ -96,4 +101,4 @@ for log in "$ci_dir"/*.log; do
   grep -E "^(PASS|FAIL|OPEN|SIGNOFF|FLOORPLAN)" "$log" | tail -40
 done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
