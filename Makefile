@@ -186,3 +186,4 @@ include flow/xbar_top.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+include flow/signoff.mk

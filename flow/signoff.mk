@@ -1,0 +1,70 @@
+# Sign-off of both levels and the project's own checks
+#
+# make signoff builds both levels to GDS, runs signoff on each level, then
+# every check of the project's own. Every step runs even when an earlier one
+# failed; the target fails at the end if any step failed or a level is short
+# of SIGNOFF PASS.
+
+SIGNOFF_JOBS := $(NUM_CORES)
+CHECKS_DIR := $(CURDIR)/build/signoff_checks
+
+# $(call signoff_step,name,command): run one step into its own log and record
+# its verdict with the log's last line
+define signoff_step
+@mkdir -p $(CHECKS_DIR)
+@start=$$SECONDS; \
+if { $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+echo "$$verdict $(1) $$((SECONDS - start)) s: $$(tail -n 1 $(CHECKS_DIR)/$(1).log)" | tee -a $(CHECKS_DIR)/results
+endef
+
+# A level counts only with SIGNOFF PASS; OPEN leaves it unsigned
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) && \
+  tail -n 1 $(CHECKS_DIR)/signoff_$(1).log | grep -q '^SIGNOFF PASS'
+
+.PHONY: signoff signoff-self-tests
+signoff:
+	@rm -rf $(CHECKS_DIR) && mkdir -p $(CHECKS_DIR) && : > $(CHECKS_DIR)/results
+
+	# Both levels to GDS
+	# The top's makefile reads the tile's views when it is parsed, so each level gets a make of its own.
+	$(call signoff_step,tile_build,$(MAKE) tile)
+	$(call signoff_step,top_build,$(MAKE) xbar_top-gds)
+
+	# signoff, whole, tile first
+	$(call signoff_step,signoff_xbar_tile,$(call signoff_level,xbar_tile))
+	$(call signoff_step,signoff_xbar_top,$(call signoff_level,xbar_top))
+
+	# Project checks on the signed-off layouts
+	$(call signoff_step,slvt_share,python3 scripts/slvt_share.py)
+	$(call signoff_step,utilization,UTIL_TILE_START=$(TILE_RESULTS)/2_floorplan.odb UTIL_TILE=$(TILE_RESULTS)/6_final.odb \
+	  UTIL_TOP=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/utilization.tcl)
+	$(call signoff_step,flat_timing,FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh flat_timing)
+	$(call signoff_step,port_skew,FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh port_skew)
+	$(call signoff_step,ir_sum,python3 scripts/ir_sum.py)
+
+	# Clock-path slew is measured only where an SDC limits it, and no script does that yet
+	$(call signoff_step,clock_slew,! grep -n -e '-clock_path' constraints/*.sdc && echo "CLOCK SLEW PASS no SDC limits clock-path slew")
+
+	# Simulations
+	$(call signoff_step,four_state_reset,bash scripts/four_state_reset.sh)
+	$(call signoff_step,scan_shift,bash scripts/scan_shift.sh)
+
+	@passed=$$(grep -c '^PASS' $(CHECKS_DIR)/results || true); \
+	failed=$$(grep '^FAIL' $(CHECKS_DIR)/results | cut -d' ' -f2 | tr '\n' ' '); \
+	if [ -z "$$failed" ]; then \
+	  echo "MAKE SIGNOFF PASS: all $$passed steps passed"; \
+	else \
+	  echo "MAKE SIGNOFF FAIL: $$passed steps passed, failed: $$failed(logs in $(CHECKS_DIR))"; \
+	  exit 1; \
+	fi
+
+# Each own check on its bad input; every one must fail there
+signoff-self-tests:
+	@rm -rf $(CHECKS_DIR)/self_tests && mkdir -p $(CHECKS_DIR)/self_tests
+	! python3 scripts/slvt_share.py tests/cases/slvt_heavy_tile.v tests/cases/slvt_heavy_top.v
+	! python3 scripts/ir_sum.py tests/cases/ir_sum_over/xbar_tile tests/cases/ir_sum_over/xbar_top
+	! UTIL_TILE_START=tests/cases/utilization_dense_tile.def UTIL_TILE=$(TILE_RESULTS)/6_final.odb \
+	  UTIL_TOP=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/utilization.tcl
+	FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh flat_timing --self-test
+	FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh port_skew --self-test
+	bash scripts/four_state_reset.sh --self-test
