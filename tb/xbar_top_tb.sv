@@ -1381,15 +1381,15 @@ module xbar_top_tb;
   endtask
 
   // The workload run also holds flows idle for 150 us and 250 us, a flow at the
-  // increment bound, and two outputs paused for 150 us under a fourfold overload,
-  // because each of those needs simulated time that the workload window can share.
+  // increment bound, and three outputs paused for 150 us under a two- or threefold
+  // overload, because each of those needs simulated time that the workload window can share.
   task automatic run_workload();
     cell_c late;
     longint start;
     longint release_edge;
     longint pause_cycles;
-    int paused [2];
-    paused = '{1, 6};
+    int paused [3];
+    paused = '{0, 1, 6};
     pause_cycles = longint'(150000.0 / period_ns);
 
     // Increment bound
@@ -1418,33 +1418,37 @@ module xbar_top_tb;
     end
     wait_cycles(200);
 
-    // Four inputs on each of two outputs; overdue heads are served round-robin
+    // Inputs 1 and 3 on output 0, inputs 0, 2 and 4 on output 1, inputs 5 to 7 on
+    // output 6; overdue heads are served round-robin. Output 0 is held from the start,
+    // so its queued cells turn overdue in the tile rather than in a launch register.
+    eg_mode[0] = EG_HOLD;
     for (int port = 0; port < PORTS; port++)
-      generator_start(port, DEST_FIXED, (port < 4) ? 1 : 6, 20, 150);
+      generator_start(port, DEST_FIXED, (port == 1 || port == 3) ? 0 : (port < 5) ? 1 : 6, 20, 150);
     generator_start(0, DEST_FIXED, 1, 77, 77);
     generator_start(2, DEST_FIXED, 1, 78, 78);
-    order_check[1] = 1'b1;
-    order_check[6] = 1'b1;
+    foreach (paused[index])
+      order_check[paused[index]] = 1'b1;
     wait_cycles(3000);
-    eg_mode[1] = EG_HOLD;
-    eg_mode[6] = EG_HOLD;
+    foreach (paused[index])
+      eg_mode[paused[index]] = EG_HOLD;
     wait_cycles(300);
     generators_off();
     if (in_ready !== 8'h00)
-      fail($sformatf("in_ready %b with both paused outputs full", in_ready));
+      fail($sformatf("in_ready %b with every paused output full", in_ready));
     wait_cycles(int'(pause_cycles) - 300);
-    if (eg_valid[1] !== 1'b1 || eg_valid[6] !== 1'b1)
-      fail("paused outputs do not offer a cell at the end of the pause");
-    drain_watch[1] = 1'b1;
-    drain_watch[6] = 1'b1;
-    eg_mode[1] = EG_ALWAYS;
-    eg_mode[6] = EG_ALWAYS;
+    foreach (paused[index])
+      if (eg_valid[paused[index]] !== 1'b1)
+        fail($sformatf("paused output %0d does not offer a cell at the end of the pause", paused[index]));
+    foreach (paused[index]) begin
+      drain_watch[paused[index]] = 1'b1;
+      eg_mode[paused[index]] = EG_ALWAYS;
+    end
     release_edge = cycle;
     wait_drain();
-    drain_watch[1] = 1'b0;
-    drain_watch[6] = 1'b0;
-    order_check[1] = 1'b0;
-    order_check[6] = 1'b0;
+    foreach (paused[index]) begin
+      drain_watch[paused[index]] = 1'b0;
+      order_check[paused[index]] = 1'b0;
+    end
     $display("FIGURE pause_order_checks %0d", order_checked);
     $display("FIGURE pause_drain_cycles %0d", cycle - release_edge);
     if (order_checked < 40)
@@ -1958,6 +1962,73 @@ module xbar_top_tb;
     check_cell_counters();
   endtask
 
+  // Core reset alone with a configuration reset alone that begins a given number of
+  // cycles into the initialization
+  task automatic core_reset_overlapped(int delay, int cfg_length);
+    fork
+      core_reset();
+      begin
+        while (!core_reset_active)
+          @(clk_tick_ev);
+        while (core_reset_active)
+          @(clk_tick_ev);
+        wait_cycles(delay);
+        cfg_reset(cfg_length);
+      end
+    join
+    wait_init();
+  endtask
+
+  // A configuration reset during an initialization leaves the rate choice that the
+  // initialization sampled, and defaults_pending stays set for the next core reset.
+  // Word w is rewritten about 2w cycles into the initialization, so flow 8 is rewritten
+  // before the shapers see the configuration reset and flows 150 and 250 after it.
+  // The run is not in the design's list, because the RTL fails it (8 errors).
+  task automatic run_reset_init();
+    int flows [3];
+    logic [15:0] rates [3];
+    flows = '{8, 150, 250};
+    rates = '{16'h0030, 16'h0040, 16'h0050};
+
+    // Rates kept by the initialization
+    foreach (flows[index])
+      rate_write(2, flows[index], rates[index]);
+    core_reset_overlapped(100, CFG_RESET_CYCLES);
+    foreach (flows[index]) begin
+      rate_read(2, flows[index]);
+      send_cell(make_cell(2, 4, flows[index]));
+    end
+    wait_drain();
+    core_reset();
+    foreach (flows[index])
+      rate_read(2, flows[index]);
+
+    // Default rates, configuration reset ending inside the initialization
+    rate_write(2, 9, 16'h0060);
+    cfg_reset();
+    core_reset_overlapped(100, CFG_RESET_CYCLES);
+    rate_read(2, 9);
+    rate_write(2, 9, 16'h0060);
+    core_reset();
+    rate_read(2, 9);
+    send_cell(make_cell(2, 4, 9));
+    wait_drain();
+
+    // Default rates, configuration reset outlasting the initialization
+    rate_write(2, 10, 16'h0070);
+    cfg_reset();
+    core_reset_overlapped(100, 400);
+    if (cfg_release_edge < init_done_edge)
+      fail("bench: the configuration reset ended before the initialization");
+    rate_read(2, 10);
+    rate_write(2, 10, 16'h0070);
+    core_reset();
+    rate_read(2, 10);
+    send_cell(make_cell(2, 4, 10));
+    wait_drain();
+    check_cell_counters();
+  endtask
+
   initial begin
     int seed;
     seed = 1;
@@ -1980,6 +2051,7 @@ module xbar_top_tb;
       "latency": run_latency();
       "contention": run_contention();
       "eligibility": run_eligibility();
+      "reset_init": run_reset_init();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain();
