@@ -18,8 +18,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Hold repair
+# The row buses may change at the mean clock arrival itself (a minimum input
+# delay of 0), so every input register a little later on the tree misses hold
+# by up to 56 ps at FF and needs several buffers. The platform bars the HB
+# delay cells with the other weak *xp* cells, and with plain buffers only the
+# repair ran into its limit of 20% new cells (RSZ-0060 at 5,662), so the delay
+# cells are freed for this repair and the limit is raised.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose
