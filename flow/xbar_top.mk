@@ -12,17 +12,18 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # Tile views
-# The top is built on the placed tile's abstract and slow-corner Liberty. The
-# floorplan stage copies them, so a tile build that rewrites its views cannot
-# change them under a running stage. Synthesis never reads the Liberty,
-# because Yosys checks the tile instances' parameters against it. Within the
-# root Makefile the tile's own abstract stage comes first.
-TOP_TILE_SOURCE_LEF := $(TOP_ROOT)/build/xbar_tile/abstract/xbar_tile.lef
-TOP_TILE_SOURCE_LIB := $(TOP_ROOT)/build/xbar_tile/abstract/xbar_tile_WC.lib
+# The top is built on the routed tile's abstract and its Liberty views at the
+# slow, typical and fast corners. The floorplan stage copies them, so a tile
+# build that rewrites its views cannot change them under a running stage.
+# Synthesis never reads the Liberty, because Yosys checks the tile instances'
+# parameters against it. Within the root Makefile the tile's own abstract
+# stage comes first.
+TOP_TILE_SOURCE := $(TOP_ROOT)/build/xbar_tile/abstract
+TOP_TILE_SOURCE_FILES := $(addprefix $(TOP_TILE_SOURCE)/,xbar_tile.lef xbar_tile_WC.lib xbar_tile_TC.lib xbar_tile_BC.lib)
 TOP_TILE_LEF := $(TOP_BUILD)/tile/xbar_tile.lef
 TOP_TILE_LIB := $(TOP_BUILD)/tile/xbar_tile_WC.lib
 
-$(TOP_TILE_SOURCE_LEF) $(TOP_TILE_SOURCE_LIB): $(TILE_ABSTRACT)
+$(TOP_TILE_SOURCE_FILES): $(TILE_ABSTRACT)
 
 # The platform's list bars the SDFH flops, which the scan swap needs to size,
 # and leaves DFFHQx4, which has no scan twin.
@@ -31,7 +32,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB='$(TOP_TILE_LIB)'
+  TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB='$(TOP_TILE_LIB)' \
+  TOP_TILE_LIB_TC=$(TOP_BUILD)/tile/xbar_tile_TC.lib TOP_TILE_LIB_BC=$(TOP_BUILD)/tile/xbar_tile_BC.lib
 
 TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_CORES)
 
@@ -57,7 +59,18 @@ define top_gate
 test -s $(1) || { echo "xbar_top: stage $(2) left no $(1)" >&2; rm -f $(1); exit 1; }
 endef
 
-.PHONY: top-force xbar_top-synth xbar_top-floorplan xbar_top-place xbar_top-clean
+# Database gate
+# $(call top_check,stage,corners,mode) reads the stage's database, times it in
+# the mode at each corner and traces the scan chains, and fails on a broken
+# chain, an unread timing figure or a missing section of the stage.
+define top_check
+$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_check.tcl RUN_LOG_NAME_STEM=check_$(1)_$(3) \
+  TOP_STAGE=$(1) TOP_MODE=$(3) TOP_SDC=$(TOP_ROOT)/constraints/xbar_top.$(3).sdc CORNERS='$(2)'
+test -s $(TOP_REPORTS)/check_$(1)_$(3).pass
+endef
+
+.PHONY: top-force xbar_top-synth xbar_top-floorplan xbar_top-place xbar_top-cts xbar_top-global-route \
+  xbar_top-route xbar_top-clean
 top-force:
 
 # Synthesis
@@ -74,7 +87,7 @@ xbar_top-synth: $(TOP_RESULTS)/1_2_yosys.v
 
 # Floorplan, macros, taps, scan flops and power grid
 TOP_FLOORPLAN_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
-  $(TOP_TILE_SOURCE_LEF) $(TOP_TILE_SOURCE_LIB) \
+  $(TOP_TILE_SOURCE_FILES) \
   $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(TOP_CONFIG) $(TOP_SCRIPTS)/top_die.tcl \
   $(TOP_SCRIPTS)/top_floorplan.tcl $(TOP_SCRIPTS)/tile_scan_swap.tcl $(TOP_SCRIPTS)/top_regions.tcl $(TOP_SCRIPTS)/top_pdn.tcl $(TOP_SCRIPTS)/top_bumps.tcl
 $(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_DONT_USE)))
@@ -84,20 +97,22 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_RESULTS)/1_2_yosys.v
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sha
 	rm -rf $@ $(TOP_BUILD)/tile
 	mkdir -p $(TOP_BUILD)/tile
-	cp $(TOP_TILE_SOURCE_LEF) $(TOP_TILE_LEF)
-	cp $(TOP_TILE_SOURCE_LIB) $(TOP_TILE_LIB)
+	cp $(TOP_TILE_SOURCE_FILES) $(TOP_BUILD)/tile/
 	$(TOP_ORFS) do-1_synth do-floorplan
 	$(call top_gate,$@,floorplan)
 
 xbar_top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-# Placement
-$(eval $(call top_stamp,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG),$(TOP_DONT_USE)))
+# Placement, scan chains and the scan enable tree
+TOP_PLACE_INPUTS := $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/top_global_place_post.tcl \
+  $(TOP_SCRIPTS)/top_scan_stitch.tcl $(TOP_SCRIPTS)/tile_scan_enable.tcl $(TOP_SCRIPTS)/common_global_connect.tcl
+$(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS),$(TOP_DONT_USE)))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/stamps/place.sha
-	rm -f $@
+	rm -f $@ $(TOP_REPORTS)/scan_chains.txt
 	$(TOP_ORFS) do-place
 	$(call top_gate,$@,place)
+	$(call top_check,place,WC BC,func)
 
 # Placement report and picture
 $(eval $(call top_stamp,report,$(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS)/top_report.tcl $(TOP_SCRIPTS)/top_image.tcl,))
@@ -113,6 +128,61 @@ $(TOP_BUILD)/place_report.txt: $(TOP_BUILD)/stamps/report.sha
 	$(call top_gate,$(TOP_BUILD)/xbar_top_place.png,image)
 
 xbar_top-place: $(TOP_BUILD)/place_report.txt
+
+# Clock trees and repair at both corners
+TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/top_cts_pre.tcl \
+  $(TOP_SCRIPTS)/top_cts_post.tcl
+$(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS),$(TOP_DONT_USE)))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts.sha
+	rm -f $@ $(TOP_RESULTS)/4_1_cts.odb
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+	$(call top_gate,$@,cts)
+	$(call top_check,cts,WC BC,func)
+
+xbar_top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# Global route with repair; it stops on any overflow
+$(eval $(call top_stamp,global_route,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG),$(TOP_DONT_USE)))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/global_route.sha
+	rm -f $@ $(TOP_RESULTS)/route.guide
+	$(TOP_ORFS) do-5_1_grt
+	$(call top_gate,$@,global_route)
+	$(call top_check,global_route,WC BC,func)
+
+xbar_top-global-route: $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed route with antenna repair, filler cells, extraction and GDS
+TOP_ROUTE_INPUTS := $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/top_final_pre.tcl
+$(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE)))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/stamps/route.sha
+	rm -f $@ $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report do-gds
+	$(call top_gate,$(TOP_RESULTS)/6_final.odb,route)
+	$(call top_gate,$(TOP_RESULTS)/6_final.spef,route)
+	$(call top_gate,$@,route)
+
+# Final report: timing of both modes at each corner on the extracted layout
+$(eval $(call top_stamp,final,$(TOP_RESULTS)/6_final.gds $(TOP_SCRIPTS)/top_check.tcl \
+  $(TOP_ROOT)/constraints/xbar_top.func.sdc $(TOP_ROOT)/constraints/xbar_top.shift.sdc,))
+
+$(TOP_BUILD)/final_report.txt: $(TOP_BUILD)/stamps/final.sha
+	rm -f $@
+	$(call top_check,route,WC TC BC,func)
+	$(call top_check,route,WC TC BC,shift)
+	cat $(TOP_REPORTS)/check_route_func.summary $(TOP_REPORTS)/check_route_shift.summary > $@
+
+# Picture of the routed top
+$(TOP_BUILD)/xbar_top_route.png: $(TOP_RESULTS)/6_final.gds $(TOP_SCRIPTS)/top_route_image.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE=$@ \
+	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_route_image.tcl > $(TOP_LOGS)/6_9_image.log 2>&1
+	$(call top_gate,$@,image)
+
+xbar_top-route: $(TOP_BUILD)/final_report.txt $(TOP_BUILD)/xbar_top_route.png
 
 xbar_top-clean:
 	rm -rf $(TOP_BUILD)

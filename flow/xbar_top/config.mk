@@ -30,8 +30,16 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # Macros
+TOP_RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TOP_TILE_LIB)
+export ADDITIONAL_LIBS = $(TOP_RAM_LIB) $(TOP_TILE_LIB)
+
+# Corners
+# The SRAM has a typical view only, which serves every corner.
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_RAM_LIB) $(TOP_TILE_LIB)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_RAM_LIB) $(TOP_TILE_LIB_BC)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TOP_RAM_LIB) $(TOP_TILE_LIB_TC)
 
 # Constraints
 export SDC_FILE = $(PROJECT_ROOT)/constraints/xbar_top.func.sdc
@@ -59,3 +67,28 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {50 100}
 export ENABLE_DPO = 0
 export SKIP_REPORT_METRICS = 1
+
+# Scan chains and scan enable
+# Port and repair buffers come without supply connections, so each stage that
+# adds cells connects them. The chains are stitched once the flops have their
+# places, and scan_en gets its buffer tree ahead of the stage's repair.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_global_place_post.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/tile_scan_enable.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/common_global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/common_global_connect.tcl
+
+# Clock tree and repair
+# The stage's own repair runs before the port delays can refer to the tree,
+# so it is skipped and the hook repairs after reading the constraints again.
+# Hold is repaired with 10 ps to spare at the fast corner, for the change
+# from placement to extracted parasitics.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_post.tcl
+export TOP_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# Global routing stops on any overflow.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/common_global_connect.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/top_final_pre.tcl

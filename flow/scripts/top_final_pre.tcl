@@ -1,0 +1,5 @@
+# Resistance of M8 and M9
+# The platform gives the mesh layers none, which stops the grid analysis of the
+# final report (PSM-0021). These are the extraction rules' figures in ohm/um.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
