@@ -8,3 +8,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 06-2,93c3e72,xbar_tile,global_route,125.0,0.0,6.0,158884,,5668.8,CTS figures at WC/BC with placement parasitics; chain ordered by clock-gate branch (74.6 mm); hold margin 6 ps; global route stopped by hand at 25 overflow iterations (tree NDR); utilization 65.0%; uncommitted flow changes
 06-3,93c3e72,xbar_tile,global_route,119.5,0.0,5.8,192658,,6394.0,103 clock gates split into 604 by location; nearest-flop chain with branch penalty (24.8 mm); 5598 hold buffers; global route stopped by hand (tree NDR); utilization 73.3%; uncommitted flow changes
 06-4,4066236,xbar_tile,global_route,,,,0,,6394.0,diagnosis on the 06-3 CTS database with the tree's non-default rules removed: no overflow at 54.9% of capacity and 423704 um; uncommitted flow changes
+10-1,89c9051,xbar_top,place,-364.0,-1144.9,-7.6,,,6486.1,scratch build on the tile's floorplan abstract and scratch views (estimate); 8 chains of 1190 flops ending on the tiles; scan_out ports of tiles 3-7 miss the 500 ps budget (runs/10_top_route.rst); uncommitted flow changes
