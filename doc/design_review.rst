@@ -60,8 +60,9 @@ been run yet.
        141 us longer while every input stalls on credits.
      - Sticky eligible and overdue bits set while in range. Overdue heads rank first, in
        round-robin order (extended to every stamped cell by R11).
-     - ``test=workload``, outputs 1 and 6 held for 150 us at four times their load and
-       released, overdue round-robin order checked
+     - ``test=workload``, outputs 1 and 6 held for 150 us at three times their load, and
+       output 0 held from before its cells arrive so that they turn overdue in its queues,
+       then released, overdue round-robin order checked
      - Passed
    * - R5
      - serious

@@ -9,3 +9,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 06-3,93c3e72,xbar_tile,global_route,119.5,0.0,5.8,192658,,6394.0,103 clock gates split into 604 by location; nearest-flop chain with branch penalty (24.8 mm); 5598 hold buffers; global route stopped by hand (tree NDR); utilization 73.3%; uncommitted flow changes
 06-4,4066236,xbar_tile,global_route,,,,0,,6394.0,diagnosis on the 06-3 CTS database with the tree's non-default rules removed: no overflow at 54.9% of capacity and 423704 um; uncommitted flow changes
 10-1,89c9051,xbar_top,place,-364.0,-1144.9,-7.6,,,6486.1,scratch build on the tile's floorplan abstract and scratch views (estimate); 8 chains of 1190 flops ending on the tiles; scan_out ports of tiles 3-7 miss the 500 ps budget (runs/10_top_route.rst); uncommitted flow changes
+07-1,25fbf3d,xbar_tile,cts,,,,,,,stopped in hold repair after the tree (RSZ-0060 at 5662 buffers); 3348 hold endpoints at FF led by the input registers (worst -56.4 ps); utilization 69% before repair (runs/07_tile_route.rst)
+07-2,6cedf89,xbar_tile,route,-92.8,-6190.0,-4.6,0,0,6385.2,HB delay cells freed for hold repair (1073 buffers); CTS -9.2 ps, global route -11.5 ps at SS; routed 73.2% utilization, 30801 cells, SLVT 4.7%; detailed route 2 h 04 min on 6 threads (runs/07_tile_route.rst)
+08,6cedf89,xbar_tile,signoff,-92.8,-6190.0,-4.6,0,0,6385.2,whole signoff run: SIGNOFF FAIL with 22 checks passed; failed gatesim slack clocks electrical record (runs/07_tile_route.rst)

@@ -85,8 +85,8 @@ docs_parse() {
 
 step docs docs_parse &
 step four_state bash scripts/four_state_reset.sh &
-step top_function signoff_step top_function signoff/xbar_top.toml --only lock,design,bench,mutants -j 4 &
-step tile_function signoff_step tile_function signoff/xbar_tile.toml --only lock,design,bench,mutants -j 2 &
+step top_function signoff_step top_function signoff/xbar_top.toml --only lock,design,bench,mutants,coverage -j 4 &
+step tile_function signoff_step tile_function signoff/xbar_tile.toml --only lock,design,bench,mutants,coverage -j 2 &
 layout_group &
 wait
 

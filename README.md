@@ -13,34 +13,43 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), and the review cases with their tests are in
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/xbar_tile_place.png" alt="placed xbar_tile" height="260">
+<img src="runs/xbar_tile_route.png" alt="routed xbar_tile" height="260">
 <img src="runs/xbar_top_place.png" alt="placed xbar_top" height="260">
 
-The placed tile (left, 49.3 x 183.1 um) and the placed top (right, 477.5 x 247.3 um: the eight
-tiles in one row, the SRAM columns at both ends, placement density in the bands around them).
+The routed tile (left, 49.3 x 183.1 um, run 07-2) and the placed top (right, 477.5 x 247.3 um:
+the eight tiles in one row, the SRAM columns at both ends, placement density in the bands around
+them, run 05).
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size (eight ports, eight tiles
-of `QUEUE_DEPTH` 3, eight SRAMs) and meet setup at the slow corner after placement, with scan
-flops, clock gates, 5% derates and 33 ps of uncertainty in. The testbench passes at the RTL with
-every review case in it, the interface assertions are bound in and exercised in every run, and
-the mutant bars hold at both levels. No level has been routed through the whole flow and no
-whole `signoff run` has been made, so hold, the clock trees, IR drop, DRC, LVS and the timing
-of the routed layout are open. Scan flops and clock gates are in, but the chains are not yet
-stitched. `signoff/pending` lists every known miss.
+The design is **not signed off**. The tile is routed to GDS with its scan chain, clock tree,
+abstract and timing views at three corners, and its first whole `signoff run` (run 08) gives
+SIGNOFF FAIL: 22 checks pass (DRC, LVS, equivalence, crossings, routing, the grid, IR drop,
+power, coverage, mutants, bench among them), and setup (-92.8 ps at SS), hold (-4.6 ps at FF),
+clock slew, data slew and the gate-level simulation of the synthesized netlist fail. The top is
+placed (run 05); its flow from placement to GDS, with scan chains threaded through the tiles,
+is written but has been tried only through placement on a scratch build (run 10-1), so every
+routed check of the top is open. `signoff/pending` lists every known miss with its figure.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
-  and bound assertions (`signoff run --only lock,design,bench,mutants` passes at both levels).
-- The tile's and the top's floorplans, pins, power grids and placement, held to their targets
-  by `scripts/check_floorplan.tcl` (which also finds no path from an input port to an output
+  and bound assertions. `signoff run --only lock,design,bench,mutants,coverage` passes at both
+  levels, with 99.3% of lines and 99.1% of branches covered at the top.
+- The floorplans, pins, power grids and placement of both levels, held to their targets by
+  `scripts/check_floorplan.tcl` (which also finds no path from an input port to an output
   port, review case R7).
-- `signoff run --early` on the placed tile: SIGNOFF PARTIAL with every judged item passing.
+- The tile's scan chain (8,875 flops), shifted through in `scripts/scan_shift.sh xbar_tile`.
+- The four-state reset simulation (`scripts/four_state_reset.sh`, Icarus), in CI with its
+  self-test.
 
-Open: scan stitching, clock trees, routing, GDS, hand-off views, the whole sign-off runs, the
-project's own scripts for flat timing, scan shift, four-state reset, IR sum and clock slew,
-and coverage.
+Open:
+- Tile timing after routing (setup, hold, slew) needs a post-route ECO stage.
+- The tile's gate-level simulation fails the credit assertion `CR_ORPHAN`, cause not found.
+- The bench's `test=reset_init` (a configuration reset during a running initialization) fails
+  on the RTL and is not yet in the run list.
+- The top's clock tree, routing, GDS and whole sign-off run; flat timing, port skew and the IR
+  sum need the routed top (`make signoff` runs them).
+- RTL freeze is not declared.
 
 ## Targets and measured results
 
@@ -60,10 +69,14 @@ and coverage.
 | Setup at SS, top placed | WNS no worse than -55 ps | +140.4 ps (`clk`), +467.7 ps (`cfg_clk`) | 269b6cb, run 05 |
 | SLVT share | at most 25% of cells | tile 13.8%, top 6.0% (placed) | runs 03 and 04 |
 | Routing layers | tile M1 to M6, top signals to M7 | set in the flows, held by the floorplan check | 1ad163c |
-| Timing closed in both modes, hold at FF | slack not negative after routing | not yet run | |
-| Static IR drop at 1.25 x peak | at most 3% (tile 0.4%, top 2.0% at workload power) | not yet run | |
-| DRC, LVS, antennas | clean | not yet run | |
-| Coverage | 90% of lines and branches | not yet measured | |
+| Tile setup at SS, routed | WNS not negative | -92.8 ps, 158 endpoints | 6cedf89, run 08 (`signoff run`) |
+| Tile hold at FF, routed, both modes | WNS not negative | -4.6 ps, 5 endpoints | 6cedf89, run 08 |
+| Tile clock slew at TT | at most 60 ps | 77.9 ps at 3 pins | 6cedf89, run 08 |
+| Tile DRC, LVS, IR drop | clean, within limits | pass | 6cedf89, run 08 |
+| Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes | 6cedf89, `scripts/scan_shift.sh xbar_tile` |
+| SLVT share, tile routed | at most 25% | 4.7% | 6cedf89, run 07-2 |
+| Top timing, IR, DRC, LVS after routing | as the tile | not yet run | |
+| Coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; tile pass | 68a2aa9, `signoff --only coverage` |
 
 Placement figures come from placement parasitics and ideal clocks, and every figure that rests
 on the SRAM's typical-only timing view or on the tile's abstract is an estimate. The runs are
@@ -73,12 +86,13 @@ listed in [runs/runs.csv](runs/runs.csv), with records in `runs/*.rst`.
 
 The project needs, on the machine: `signoff` (the sign-off command, /opt/signoff), OpenROAD
 and OpenROAD-flow-scripts (`FLOW_HOME`, default /opt/orfs/flow) with the ASAP7 platform,
-Yosys with `read_slang`, Verilator 5, KLayout and Python 3. Nothing else is fetched.
+Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3. Nothing else is fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants` at both levels, the tile through global placement with its stage gates, `signoff run --early` on the placed tile and on the top's netlist, the floorplan check and its deliberate failure, and a parse of every document |
-| `make tile` | the tile from RTL to its placed abstract and timing views |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global placement with its stage gates, `signoff run --early` on the placed tile and on the top's netlist, the floorplan check and its deliberate failure, the four-state reset simulation and its self-test, and a parse of every document |
+| `make signoff` | both levels to GDS, a whole `signoff run` of each, then the project's own checks (SLVT share, utilization, flat timing, port skew, IR sum, four-state reset, scan shift) |
+| `make tile` | the tile from RTL to GDS, its abstract and its timing views at three corners |
 | `make xbar_top-place` | the top through placement, with the tile's views |
 | `make all` | both levels |
 
