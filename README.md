@@ -109,7 +109,7 @@ Builds go under `build/`, which is never committed.
 | `constraints/` | SDC by level and mode (`func`, `shift`), in ps and fF |
 | `flow/` | ORFS configurations and the project's Tcl hooks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | CI and the floorplan check |
+| `scripts/` | CI, the floorplan check and the project's own sign-off scripts (scan shift, four-state reset, flat timing, port skew, SLVT share, utilization, IR sum) |
 | `runs/` | the table of runs, run records and layout pictures |
 | `doc/` | specification, interface and design review |
 | `tests/cases/` | inputs that the project's own checks are seen to fail on |
