@@ -10,7 +10,8 @@ found when the specification was worked through the same way, and are fixed in t
 specification. No requirement was eased.
 
 Bench runs are named ``test=<name>``. Every bench run named below passed in ``signoff run --only
-lock,design,bench`` at commit 4066236. The four-state reset simulation and the IR checks have not
+lock,design,bench`` at commit 4066236, and again, with the R4 run as described below, at
+commit 68a2aa9. The four-state reset simulation and the IR checks have not
 been run yet.
 
 .. list-table::
