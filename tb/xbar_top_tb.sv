@@ -19,6 +19,14 @@ module xbar_top_tb;
   localparam int INIT_MIN_CYCLES = 512;
   localparam int INIT_MAX_CYCLES = 540;
   localparam int RESET_SETTLE = 8;
+
+  // Reset pipelines of the RTL. The shapers' copy of cfg_rst_n changes four clk edges after
+  // the first cfg_clk edge that samples the port (a second cfg_clk register, then two clk
+  // registers). A shaper's initialization starts one edge after the first clk edge that
+  // samples rst_n high, because its reset passes two registers.
+  localparam int CFG_COPY_DELAY = 4;
+  localparam int INIT_START_DELAY = 1;
+  localparam int INIT_CYCLES = 512;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // Clocks
@@ -152,6 +160,7 @@ module xbar_top_tb;
   int cfg_reset_left = 20;
   bit cfg_reset_active = 1'b1;
   int cfg_reset_cycles = 0;
+  longint cfg_assert_edge = -1;
   longint cfg_release_edge = -1;
   int cfg_reset_count = 0;
 
@@ -181,6 +190,11 @@ module xbar_top_tb;
   bit defaults_pending = 1'b1;
   bit init_uses_defaults = 1'b1;
   bit cfg_reset_during_init = 1'b0;
+  bit defaults_clear_due = 1'b0;
+  longint init_start_edge = NEVER;
+
+  // Port state of the configuration reset at the last ticks, newest in bit 0
+  bit [CFG_COPY_DELAY + 3:0] cfg_reset_trail = '1;
 
   // Scoreboard
   cell_c source_q [PORTS][$];
@@ -625,6 +639,7 @@ module xbar_top_tb;
     origin_low = -NEVER;
     origin_high = NEVER;
     init_done = 1'b0;
+    init_start_edge = NEVER;
     ready_seen = '0;
     eg_hs_previous = '0;
     eg_stall_previous = '0;
@@ -632,9 +647,7 @@ module xbar_top_tb;
 
   function automatic void core_reset_end();
     core_release_edge = cycle + 1;
-    init_uses_defaults = defaults_pending;
-    cfg_reset_during_init = cfg_reset_active;
-    model_core_init();
+    init_start_edge = core_release_edge + INIT_START_DELAY;
     monitor_on = 1'b1;
   endfunction
 
@@ -680,12 +693,8 @@ module xbar_top_tb;
       if (ready_seen == 8'hff) begin
         init_done = 1'b1;
         init_done_edge = cycle;
-        if (init_uses_defaults && !cfg_reset_during_init && !cfg_reset_active)
-          defaults_pending = 1'b0;
       end
     end
-    if (cfg_reset_active && !core_reset_active && !init_done)
-      cfg_reset_during_init = 1'b1;
 
     // Ingress
     for (int port = 0; port < PORTS; port++) begin
@@ -804,7 +813,8 @@ module xbar_top_tb;
         cfg_rst_n = 1'b0;
         cfg_reset_left--;
         cfg_reset_cycles++;
-        defaults_pending = 1'b1;
+        if (cfg_reset_cycles == 1)
+          cfg_assert_edge = cycle + 2;
         model_depth = DEFAULT_DEPTH;
         model_shape_en = DEFAULT_SHAPE_EN;
       end else if (cfg_reset_active) begin
@@ -818,6 +828,31 @@ module xbar_top_tb;
           fail("AXI4-Lite ready or response valid during the configuration reset");
       end
       -> cfg_tick_ev;
+    end
+
+    // defaults_pending in this cycle, from the shapers' copy of the configuration reset
+    cfg_reset_trail = {cfg_reset_trail[CFG_COPY_DELAY + 2:0], cfg_reset_active};
+    if (cfg_reset_trail[CFG_COPY_DELAY + 3])
+      defaults_pending = 1'b1;
+    else if (defaults_clear_due)
+      defaults_pending = 1'b0;
+    defaults_clear_due = 1'b0;
+
+    // Rate choice sampled in the first cycle of the initialization, flag cleared after the last
+    if (cycle >= init_start_edge && cycle < init_start_edge + INIT_CYCLES) begin
+      bit copy_began;
+      copy_began = cfg_reset_trail[CFG_COPY_DELAY + 2] && !cfg_reset_trail[CFG_COPY_DELAY + 3];
+      if (cycle == init_start_edge) begin
+        init_uses_defaults = defaults_pending;
+        cfg_reset_during_init = copy_began;
+        model_core_init();
+      end else begin
+        cfg_reset_during_init |= copy_began;
+      end
+      if (cycle == init_start_edge + INIT_CYCLES - 1) begin
+        defaults_clear_due = init_uses_defaults && !cfg_reset_during_init && !cfg_reset_trail[CFG_COPY_DELAY + 2];
+        init_start_edge = NEVER;
+      end
     end
     -> clk_tick_ev;
   end
@@ -1979,11 +2014,56 @@ module xbar_top_tb;
     wait_init();
   endtask
 
+  // Core reset alone with a configuration reset whose copy in the shapers first shows in a
+  // given cycle of the initialization. Cycle 0 reads word 0 and samples defaults_pending,
+  // and word w is written in cycle 2w + 1. cfg_rst_n falls init_cycle - 4 cycles after rst_n
+  // rises, so cycle -2 has it fall 6 cycles before and cycle 8 has it fall 4 cycles after.
+  // cfg_rst_n can only change on a cfg_clk tick, so the core reset is made one cycle longer
+  // where the parity needs it.
+  task automatic core_reset_cfg_at(int init_cycle);
+    longint start;
+    longint cfg_tick;
+    int length;
+    @(clk_tick_ev);
+    start = cycle;
+    length = CORE_RESET_CYCLES;
+    cfg_tick = start + length + INIT_START_DELAY + init_cycle - CFG_COPY_DELAY;
+    if (((cfg_tick - start) % 2 == 1) != !cfg_clk) begin
+      length++;
+      cfg_tick++;
+    end
+    fork
+      core_reset(length);
+      begin
+        wait_cycles(int'(cfg_tick - start - 1));
+        cfg_reset();
+      end
+    join
+    wait_init();
+    if (cfg_assert_edge + CFG_COPY_DELAY != core_release_edge + INIT_START_DELAY + init_cycle)
+      fail($sformatf("bench: configuration reset copy lands on cycle %0d of the initialization, not %0d",
+                     cfg_assert_edge + CFG_COPY_DELAY - core_release_edge - INIT_START_DELAY, init_cycle));
+  endtask
+
+  // Rates of a few low and high flows at every shaper
+  int sample_flows [5] = '{0, 1, 2, 3, 200};
+
+  task automatic sample_rates_write(logic [15:0] base);
+    for (int port = 0; port < PORTS; port++)
+      foreach (sample_flows[index])
+        rate_write(port, sample_flows[index], base + 16'(port * 8 + index));
+  endtask
+
+  task automatic sample_rates_read();
+    for (int port = 0; port < PORTS; port++)
+      foreach (sample_flows[index])
+        rate_read(port, sample_flows[index]);
+  endtask
+
   // A configuration reset during an initialization leaves the rate choice that the
   // initialization sampled, and defaults_pending stays set for the next core reset.
   // Word w is rewritten about 2w cycles into the initialization, so flow 8 is rewritten
   // before the shapers see the configuration reset and flows 150 and 250 after it.
-  // The run is not in the design's list, because the RTL fails it (8 errors).
   task automatic run_reset_init();
     int flows [3];
     logic [15:0] rates [3];
@@ -2027,6 +2107,58 @@ module xbar_top_tb;
     send_cell(make_cell(2, 4, 10));
     wait_drain();
     check_cell_counters();
+
+    // Configuration reset rising in each of the first cycles of an initialization, and one
+    // or two cycles before it, with defaults_pending clear. From cycle 0 on the initialization
+    // keeps the rates it sampled and the flag stays set, so the next core reset alone writes
+    // the default. Earlier, every word gets the default and the flag is cleared, because the
+    // configuration reset ends during the initialization.
+    for (int init_cycle = -2; init_cycle <= 8; init_cycle++) begin
+      if (defaults_pending)
+        fail("bench: defaults_pending set before the overlapped reset");
+      sample_rates_write(16'h0100 + 16'((init_cycle + 2) * 64));
+      core_reset_cfg_at(init_cycle);
+      if (init_uses_defaults != (init_cycle < 0) || defaults_pending != (init_cycle >= 0))
+        fail($sformatf("bench: cycle %0d gives defaults %0b and defaults_pending %0b", init_cycle,
+                       init_uses_defaults, defaults_pending));
+      sample_rates_read();
+      for (int count = 0; count < 2; count++) begin
+        send_cell(make_cell(2, 4, 0));
+        send_cell(make_cell(2, 4, 200));
+      end
+      wait_drain();
+
+      if (init_cycle < 0)
+        sample_rates_write(16'h0600 + 16'((init_cycle + 2) * 64));
+      core_reset();
+      if (init_uses_defaults != (init_cycle >= 0))
+        fail($sformatf("bench: cycle %0d, the next core reset gives defaults %0b", init_cycle, init_uses_defaults));
+      sample_rates_read();
+      send_cell(make_cell(2, 4, 200));
+      wait_drain();
+    end
+
+    // The same with defaults_pending already set by a configuration reset alone. Every word
+    // gets the default, and the flag stays set only if the second configuration reset began
+    // during the initialization, even in its first cycle.
+    for (int init_cycle = -1; init_cycle <= 2; init_cycle++) begin
+      sample_rates_write(16'h1000 + 16'((init_cycle + 1) * 64));
+      cfg_reset();
+      core_reset_cfg_at(init_cycle);
+      if (!init_uses_defaults || defaults_pending != (init_cycle >= 0))
+        fail($sformatf("bench: cycle %0d after a configuration reset gives defaults %0b and defaults_pending %0b",
+                       init_cycle, init_uses_defaults, defaults_pending));
+      sample_rates_read();
+      sample_rates_write(16'h1400 + 16'((init_cycle + 1) * 64));
+      core_reset();
+      if (init_uses_defaults != (init_cycle >= 0))
+        fail($sformatf("bench: cycle %0d after a configuration reset, the next core reset gives defaults %0b",
+                       init_cycle, init_uses_defaults));
+      sample_rates_read();
+      send_cell(make_cell(2, 4, 1));
+      wait_drain();
+    end
+    check_cell_counters();
   endtask
 
   initial begin
@@ -2038,6 +2170,7 @@ module xbar_top_tb;
     case (test_name)
       "workload": watchdog_cycles = 330000;
       "resets": watchdog_cycles = 120000;
+      "reset_init": watchdog_cycles = 150000;
       default: watchdog_cycles = 60000;
     endcase
 
