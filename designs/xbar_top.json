@@ -83,7 +83,8 @@
       "+test=latency",
       "+test=contention",
       "+test=contention +seed=3",
-      "+test=eligibility"
+      "+test=eligibility",
+      "+test=reset_init"
     ],
     "timescale": "1ns/1ps"
   },

@@ -507,9 +507,11 @@ module xbar_shaper
   logic [7:0]           init_addr;
   logic                 init_phase;
   logic                 init_last;
-  logic                 init_kept;
+  logic                 init_start;
+  logic                 init_defaults;
+  logic                 init_cfg_began;
+  logic                 cfg_reset_q;
   logic                 defaults_pending;
-  logic                 defaults_written;
   logic [SWEEP_COUNT_WIDTH-1:0] sweep_count;
   logic                 sweep_pending;
   logic [7:0]           sweep_flow;
@@ -552,7 +554,7 @@ module xbar_shaper
   logic [63:0] engine_wdata;
   logic [15:0] init_incr;
 
-  assign init_incr = defaults_pending ? DEFAULT_INCR : ram_rdata[STATE_INCR_LSB +: 16];
+  assign init_incr = init_defaults ? DEFAULT_INCR : ram_rdata[STATE_INCR_LSB +: 16];
 
   always_comb begin
     engine_access = 1'b0;
@@ -735,33 +737,29 @@ module xbar_shaper
   end
 
   // Default rates
-  // defaults_pending survives a core reset and is set while the configuration domain is in
-  // reset. An initialization that wrote the default rate into every word clears it, and
-  // defaults_written keeps a configuration reset that outlasts that initialization from
-  // setting it again, which would later overwrite rates written after that reset.
+  // defaults_pending survives a core reset and is set while the registered copy of the
+  // configuration reset is asserted. An initialization samples it in its first cycle
+  // (init_defaults) and uses that choice for all 256 words. At its end it clears the flag if
+  // the sampled value was 1 and no configuration reset began during it (init_cfg_began), so a
+  // configuration reset that rises during an initialization leaves the flag set for the next
+  // one, and one that is still asserted at the end sets it again.
+  assign init_start = (engine_state == ENGINE_INIT) & !init_phase & (init_addr == 8'h00);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      init_kept <= 1'b0;
-    end else if ((engine_state == ENGINE_INIT) & init_phase & !defaults_pending) begin
-      init_kept <= 1'b1;
+    cfg_reset_q <= cfg_reset;
+    if (init_start) begin
+      init_defaults <= defaults_pending;
+      init_cfg_began <= cfg_reset & !cfg_reset_q;
+    end else if (cfg_reset & !cfg_reset_q) begin
+      init_cfg_began <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      defaults_written <= 1'b0;
-    end else if (!cfg_reset) begin
-      defaults_written <= 1'b0;
-    end else if ((engine_state == ENGINE_INIT) & init_last & !init_kept & defaults_pending) begin
-      defaults_written <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if ((engine_state == ENGINE_INIT) & init_last & !init_kept & defaults_pending) begin
-      defaults_pending <= 1'b0;
-    end else if (cfg_reset & !defaults_written) begin
+    if (cfg_reset) begin
       defaults_pending <= 1'b1;
+    end else if ((engine_state == ENGINE_INIT) & init_last & init_defaults & !init_cfg_began) begin
+      defaults_pending <= 1'b0;
     end
   end
 

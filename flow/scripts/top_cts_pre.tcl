@@ -24,3 +24,21 @@ if {$rams != 8} {
   error "xbar_top tree: found $rams SRAMs, not 8"
 }
 utl::info FLW 930 "xbar_top tree: clock pins of $rams SRAMs taken off the tree"
+
+# Legalization reach of the tree stage
+# The tree builder keeps its buffers off the tiles, so the register tree's
+# root and its first branches land on the tiles' south edge at the middle of
+# the die, right above the configuration region, which the legalizer keeps
+# other cells out of. The nearest free sites then lie beyond either side of
+# the region, 30 um away, and the stock reach of 500 sites by 100 rows (27 um)
+# stopped the stage on seven of those buffers (DPL-0036, run 10-2). Every
+# legalization of this session therefore reaches 1,000 sites by 200 rows.
+if {[info commands ::xbar_top_detailed_placement] eq ""} {
+  rename ::detailed_placement ::xbar_top_detailed_placement
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {1000 200}
+    }
+    ::xbar_top_detailed_placement {*}$args
+  }
+}

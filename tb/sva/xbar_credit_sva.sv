@@ -14,12 +14,19 @@ module xbar_credit_sva #(
   import xbar_sva_pkg::*;
 
   // Rules are judged only once a reset has acted, because a random start can show rst_n high
-  // with the logic behind it in an arbitrary state
+  // with the logic behind it in an arbitrary state. The reset copies in xbar_reset are not reset
+  // themselves, so a random start can also show rst_n low for one edge and high for the next
+  // before the port's reset arrives. A reset therefore counts once it is low on two edges in a row.
   logic reset_seen;
-  initial reset_seen = 1'b0;
+  logic low_before;
+  initial begin
+    reset_seen = 1'b0;
+    low_before = 1'b0;
+  end
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n && low_before)
       reset_seen <= 1'b1;
+    low_before <= !rst_n;
   end
   wire running = rst_n && reset_seen;
 
