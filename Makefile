@@ -30,6 +30,12 @@ TILE_STAMPS := $(TILE_WORK)/stamps
 TILE_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/base
 TILE_LOGS := $(TILE_WORK)/logs/asap7/xbar_tile/base
+# The routed tile after its post-route change (variant eco) and its
+# threshold-voltage pass (variant eco_vt): the latter is signed off
+TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco
+TILE_ECO_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco
+TILE_FINAL := $(TILE_WORK)/results/asap7/xbar_tile/eco_vt
+TILE_FINAL_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_vt
 TILE_CONFIG := $(CURDIR)/flow/xbar_tile/config.mk
 
 # The platform overwrites DONT_USE_CELLS in its own file, so the list is given
@@ -44,8 +50,8 @@ TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TILE_SETTIN
 # the gates again with tile-gates.
 TILE_CHECK = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_check.tcl \
   RUN_LOG_NAME_STEM=check_$(1) TILE_STAGE=$(1) TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc \
-  $(if $(2),CORNERS='$(2)') && \
-  test -s $(TILE_REPORTS)/check_$(1).pass
+  $(if $(2),CORNERS='$(2)') $(if $(3),FLOW_VARIANT=$(3)) && \
+  test -s $(TILE_WORK)/reports/asap7/xbar_tile/$(if $(3),$(3),base)/check_$(1).pass
 
 TILE_RTL := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('designs/xbar_tile.json'))['files'] if f.startswith('rtl/')))")
 TILE_SYNTH_HASH := $(call content_hash,$(TILE_RTL) constraints/xbar_tile.func.sdc flow/xbar_tile/config.mk,$(TILE_SETTINGS) $(TILE_RTL))
@@ -58,7 +64,9 @@ TILE_PLACE_HASH := $(call content_hash,flow/scripts/tile_scan_enable.tcl,$(TILE_
 TILE_CTS_HASH := $(call content_hash,flow/scripts/tile_cts_wire.tcl flow/scripts/tile_cts_repair.tcl,$(TILE_PLACE_HASH))
 TILE_GLOBAL_ROUTE_HASH := $(call content_hash,,$(TILE_CTS_HASH))
 TILE_ROUTE_HASH := $(call content_hash,,$(TILE_GLOBAL_ROUTE_HASH))
-TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_ROUTE_HASH))
+TILE_ECO_HASH := $(call content_hash,flow/scripts/tile_eco.tcl,$(TILE_ROUTE_HASH))
+TILE_VT_HASH := $(call content_hash,flow/scripts/tile_eco_vt.tcl,$(TILE_ECO_HASH))
+TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_VT_HASH))
 
 TILE_SYNTH := $(TILE_STAMPS)/synth-$(TILE_SYNTH_HASH)
 TILE_FLOORPLAN := $(TILE_STAMPS)/floorplan-$(TILE_FLOORPLAN_HASH)
@@ -67,10 +75,12 @@ TILE_PLACE := $(TILE_STAMPS)/place-$(TILE_PLACE_HASH)
 TILE_CTS := $(TILE_STAMPS)/cts-$(TILE_CTS_HASH)
 TILE_GLOBAL_ROUTE := $(TILE_STAMPS)/global_route-$(TILE_GLOBAL_ROUTE_HASH)
 TILE_ROUTE := $(TILE_STAMPS)/route-$(TILE_ROUTE_HASH)
+TILE_ECO := $(TILE_STAMPS)/eco-$(TILE_ECO_HASH)
+TILE_VT := $(TILE_STAMPS)/vt-$(TILE_VT_HASH)
 TILE_ABSTRACT := $(TILE_STAMPS)/abstract-$(TILE_ABSTRACT_HASH)
 
 .PHONY: tile tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route \
-  tile-abstract tile-gates tile-image ci-tile-place tile-clean
+  tile-eco tile-vt tile-abstract tile-gates tile-image ci-tile-place tile-clean
 tile: tile-abstract
 tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
@@ -79,6 +89,8 @@ tile-place: $(TILE_PLACE)
 tile-cts: $(TILE_CTS)
 tile-global-route: $(TILE_GLOBAL_ROUTE)
 tile-route: $(TILE_ROUTE)
+tile-eco: $(TILE_ECO)
+tile-vt: $(TILE_VT)
 tile-abstract: $(TILE_ABSTRACT)
 
 # CI: the tile through global placement
@@ -143,11 +155,37 @@ $(TILE_ROUTE): | $(TILE_GLOBAL_ROUTE)
 	$(call TILE_CHECK,route,WC TC BC)
 	touch $@
 
-# Abstract and timing views of the routed tile, one session a corner
-$(TILE_ABSTRACT): | $(TILE_ROUTE)
+# Post-route change on the routed tile (flow/scripts/tile_eco.tcl says what
+# and why), then the flow's own final report and GDS in the variant eco
+$(TILE_ECO): | $(TILE_ROUTE)
+	rm -f $(TILE_STAMPS)/eco-*
+	rm -rf $(TILE_ECO_RESULTS) $(TILE_ECO_REPORTS)
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  CORNERS='WC TC BC' TILE_ECO_SOURCE=$(TILE_RESULTS) TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc
+	test -s $(TILE_ECO_RESULTS)/6_1_fill.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	test -s $(TILE_ECO_RESULTS)/6_final.gds
+	$(call TILE_CHECK,route,WC TC BC,eco)
+	touch $@
+
+# Threshold-voltage pass on the changed tile (flow/scripts/tile_eco_vt.tcl),
+# then the final report and GDS in the variant eco_vt
+$(TILE_VT): | $(TILE_ECO)
+	rm -f $(TILE_STAMPS)/vt-*
+	rm -rf $(TILE_FINAL) $(TILE_FINAL_REPORTS)
+	$(TILE_ORFS) FLOW_VARIANT=eco_vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_vt \
+	  CORNERS='WC TC BC' TILE_ECO_SOURCE=$(TILE_ECO_RESULTS) TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc
+	test -s $(TILE_FINAL)/6_1_fill.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco_vt do-6_final.sdc do-6_report do-gds
+	test -s $(TILE_FINAL)/6_final.gds
+	$(call TILE_CHECK,route,WC TC BC,eco_vt)
+	touch $@
+
+# Abstract and timing views of the signed-off tile, one session a corner
+$(TILE_ABSTRACT): | $(TILE_VT)
 	rm -f $(TILE_STAMPS)/abstract-* $(TILE_WORK)/abstract/*
 	for corner in WC TC BC; do \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(TILE_ORFS) FLOW_VARIANT=eco_vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner TILE_VIEW_CORNER=$$corner TILE_VIEWS=$(TILE_WORK)/abstract \
 	    TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc; \
 	  test -s $(TILE_WORK)/abstract/xbar_tile_$$corner.lib; \
@@ -165,10 +203,12 @@ tile-gates:
 	$(call TILE_CHECK,cts,WC TC BC)
 	$(call TILE_CHECK,global_route,WC TC BC)
 	$(call TILE_CHECK,route,WC TC BC)
+	$(call TILE_CHECK,route,WC TC BC,eco)
+	$(call TILE_CHECK,route,WC TC BC,eco_vt)
 
 # Picture of the routed tile
-tile-image: | $(TILE_ROUTE)
-	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_image.tcl \
+tile-image: | $(TILE_VT)
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) FLOW_VARIANT=eco_vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_image.tcl \
 	  RUN_LOG_NAME_STEM=image TILE_IMAGE=$(TILE_WORK)/xbar_tile_route.png
 	test -s $(TILE_WORK)/xbar_tile_route.png
 

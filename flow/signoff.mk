@@ -28,7 +28,7 @@ signoff:
 	# Both levels to GDS
 	# The top's makefile reads the tile's views when it is parsed, so each level gets a make of its own.
 	$(call signoff_step,tile_build,$(MAKE) tile)
-	$(call signoff_step,top_build,$(MAKE) xbar_top-gds)
+	$(call signoff_step,top_build,$(MAKE) xbar_top-route)
 
 	# signoff, whole, tile first
 	$(call signoff_step,signoff_xbar_tile,$(call signoff_level,xbar_tile))
@@ -36,7 +36,7 @@ signoff:
 
 	# Project checks on the signed-off layouts
 	$(call signoff_step,slvt_share,python3 scripts/slvt_share.py)
-	$(call signoff_step,utilization,UTIL_TILE_START=$(TILE_RESULTS)/2_floorplan.odb UTIL_TILE=$(TILE_RESULTS)/6_final.odb \
+	$(call signoff_step,utilization,UTIL_TILE_START=$(TILE_RESULTS)/2_floorplan.odb UTIL_TILE=$(TILE_FINAL)/6_final.odb \
 	  UTIL_TOP=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/utilization.tcl)
 	$(call signoff_step,flat_timing,FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh flat_timing)
 	$(call signoff_step,port_skew,FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh port_skew)
@@ -47,7 +47,8 @@ signoff:
 
 	# Simulations
 	$(call signoff_step,four_state_reset,bash scripts/four_state_reset.sh)
-	$(call signoff_step,scan_shift,bash scripts/scan_shift.sh)
+	$(call signoff_step,scan_shift_tile,bash scripts/scan_shift.sh xbar_tile)
+	$(call signoff_step,scan_shift_top,bash scripts/scan_shift.sh xbar_top)
 
 	@passed=$$(grep -c '^PASS' $(CHECKS_DIR)/results || true); \
 	failed=$$(grep '^FAIL' $(CHECKS_DIR)/results | cut -d' ' -f2 | tr '\n' ' '); \
@@ -63,7 +64,7 @@ signoff-self-tests:
 	@rm -rf $(CHECKS_DIR)/self_tests && mkdir -p $(CHECKS_DIR)/self_tests
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy_tile.v tests/cases/slvt_heavy_top.v
 	! python3 scripts/ir_sum.py tests/cases/ir_sum_over/xbar_tile tests/cases/ir_sum_over/xbar_top
-	! UTIL_TILE_START=tests/cases/utilization_dense_tile.def UTIL_TILE=$(TILE_RESULTS)/6_final.odb \
+	! UTIL_TILE_START=tests/cases/utilization_dense_tile.def UTIL_TILE=$(TILE_FINAL)/6_final.odb \
 	  UTIL_TOP=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/utilization.tcl
 	FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh flat_timing --self-test
 	FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh port_skew --self-test

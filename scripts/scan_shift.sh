@@ -12,8 +12,10 @@ level=${1:-}
 [ "$level" = xbar_tile ] || [ "$level" = xbar_top ] || usage
 shift
 mode=normal
-odb=build/$level/results/asap7/$level/base/6_final.odb
-tile_odb=build/xbar_tile/results/asap7/xbar_tile/base/6_final.odb
+# The tile's signed-off layout is its post-route change with its threshold-voltage pass (variant eco_vt)
+odb=build/xbar_top/results/asap7/xbar_top/base/6_final.odb
+tile_odb=build/xbar_tile/results/asap7/xbar_tile/eco_vt/6_final.odb
+[ "$level" = xbar_tile ] && odb=$tile_odb
 record=build/xbar_tile/reports/asap7/xbar_tile/base/scan_chain.txt
 [ "$level" = xbar_top ] && record=build/xbar_top/reports/asap7/xbar_top/base/scan_chain_order.txt
 work=build/scan_shift/$level

@@ -32,12 +32,13 @@ utl::info FLW 930 "xbar_top tree: clock pins of $rams SRAMs taken off the tree"
 # other cells out of. The nearest free sites then lie beyond either side of
 # the region, 30 um away, and the stock reach of 500 sites by 100 rows (27 um)
 # stopped the stage on seven of those buffers (DPL-0036, run 10-2). Every
-# legalization of this session therefore reaches 1,000 sites by 200 rows.
+# legalization of this session therefore reaches 60 um each way (the option
+# counts in microns; run 10-3 passed with {1000 200}, which spans the die).
 if {[info commands ::xbar_top_detailed_placement] eq ""} {
   rename ::detailed_placement ::xbar_top_detailed_placement
   proc ::detailed_placement {args} {
     if {"-max_displacement" ni $args} {
-      lappend args -max_displacement {1000 200}
+      lappend args -max_displacement {60 60}
     }
     ::xbar_top_detailed_placement {*}$args
   }
