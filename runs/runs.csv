@@ -12,3 +12,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 07-1,25fbf3d,xbar_tile,cts,,,,,,,stopped in hold repair after the tree (RSZ-0060 at 5662 buffers); 3348 hold endpoints at FF led by the input registers (worst -56.4 ps); utilization 69% before repair (runs/07_tile_route.rst)
 07-2,6cedf89,xbar_tile,route,-92.8,-6190.0,-4.6,0,0,6385.2,HB delay cells freed for hold repair (1073 buffers); CTS -9.2 ps, global route -11.5 ps at SS; routed 73.2% utilization, 30801 cells, SLVT 4.7%; detailed route 2 h 04 min on 6 threads (runs/07_tile_route.rst)
 08,6cedf89,xbar_tile,signoff,-92.8,-6190.0,-4.6,0,0,6385.2,whole signoff run: SIGNOFF FAIL with 22 checks passed; failed gatesim slack clocks electrical record (runs/07_tile_route.rst)
+09-1,05b0eca,xbar_tile,eco,-138.7,-5625.3,-31.6,,0,6399.1,post-route change with repair_design and repair_timing on nets timed without wires; entry clocks delayed; discarded (runs/09_tile_eco.rst); uncommitted flow changes
+09-2,2fff826,xbar_tile,eco,-1.8,-1.8,5.5,,0,6395.5,entry clocks delayed; sizing and threshold-voltage swaps in place on the extracted parasitics; 106 hold buffers; 286 nets routed again in 67 min; clock slew 78.8 ps at TT (runs/09_tile_eco.rst)
+10-2,05b0eca,xbar_top,cts,,,,,,,stopped in the tree stage: DPL-0036 on 7 register-tree buffers above the configuration region (runs/10_top_route.rst); tile views of run 07-2 by hand
+10-3,05b0eca,xbar_top,global_route,-217.6,-8896.8,-263.8,4152,,8500.9,tree stage passed (CTS figures; latency 999 ps at SS); global route stopped on 4152 overflows, 85% over the tiles at zero capacity led by tile_time (runs/10_top_route.rst); tile views of run 07-2 by hand
+09-3,2fff826,xbar_tile,eco_vt,10.9,0.0,4.5,,0,6395.5,threshold-voltage pass: 7 swaps kept one by one (a whole round of 10 took hold at FF to 1.6 ps); hold 1.7 ps at SS; SLVT 4.9%; clock slew 78.8 ps at TT (runs/09_tile_eco.rst)
+11-1,2fff826,xbar_tile,signoff,10.9,0.0,1.7,0,0,6395.5,whole signoff run on eco_vt: SIGNOFF FAIL with 22 passed; slack and gatesim failed only on their stale pending rows; open clocks (78.8 ps at TT) electrical (80 slew pins) record; IR 0.38% (runs/09_tile_eco.rst)

@@ -16,25 +16,35 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 <img src="runs/xbar_tile_route.png" alt="routed xbar_tile" height="260">
 <img src="runs/xbar_top_place.png" alt="placed xbar_top" height="260">
 
-The routed tile (left, 49.3 x 183.1 um, run 07-2) and the placed top (right, 477.5 x 247.3 um:
-the eight tiles in one row, the SRAM columns at both ends, placement density in the bands around
-them, run 05).
+The routed tile after its post-route change (left, 49.3 x 183.1 um, run 09-3) and the placed
+top (right, 477.5 x 247.3 um: the eight tiles in one row, the SRAM columns at both ends,
+placement density in the bands around them, run 05).
 
 ## Status
 
-The design is **not signed off**. The tile is routed to GDS with its scan chain, clock tree,
-abstract and timing views at three corners, and its first whole `signoff run` (run 08) gives
-SIGNOFF FAIL: 22 checks pass (DRC, LVS, equivalence, crossings, routing, the grid, IR drop,
-power, coverage, mutants, bench among them), and setup (-92.8 ps at SS), hold (-4.6 ps at FF),
-clock slew, data slew and the gate-level simulation of the synthesized netlist fail. The top is
-placed (run 05); its flow from placement to GDS, with scan chains threaded through the tiles,
-is written but has been tried only through placement on a scratch build (run 10-1), so every
-routed check of the top is open. `signoff/pending` lists every known miss with its figure.
+The design is **not signed off**. RTL freeze is declared below.
+
+The tile is routed to GDS, changed after routing by two scripted stages (run 09), and has its
+abstract and timing views at three corners. Its whole `signoff run` on that layout (run 11-1)
+passes every setup and hold item (+10.9 ps setup at SS, +1.7 ps hold), DRC, LVS, IR drop,
+equivalence and the gate-level simulation, and misses the clock-pin slew at TT (78.8 ps against
+60 at three pins) and the Liberty data slew (80 pins), so the tile is not signed off either.
+
+The top is synthesized, placed with its scan chains threaded through the tiles, and has its clock trees (run 10-3), but its global route stopped on 4,152 overflows:
+85% of them lie over the tiles, where the tile's abstract leaves no capacity, and are led by the
+per-tile time base, whose pins sit in the middle of the tile's west edge and can be reached
+only along the 0.67 um channel between two tiles (runs/10_top_route.rst). So the top has no
+routed database, GDS, extraction or whole sign-off run, and every routed check of the top is
+open. `signoff/pending` lists every known miss with its figure.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
   and bound assertions. `signoff run --only lock,design,bench,mutants,coverage` passes at both
-  levels, with 99.3% of lines and 99.1% of branches covered at the top.
+  levels in CI, with 99.5% of lines and 99.3% of branches covered at the top.
+- The configuration reset during an initialization (`test=reset_init`, in the run list since
+  05b0eca): the shaper samples `defaults_pending` in the initialization's first cycle and keeps
+  it set when a configuration reset begins during it, as the specification says. The bench
+  sweeps the reset over the first cycles of an initialization.
 - The floorplans, pins, power grids and placement of both levels, held to their targets by
   `scripts/check_floorplan.tcl` (which also finds no path from an input port to an output
   port, review case R7).
@@ -43,13 +53,26 @@ Closed so far:
   self-test.
 
 Open:
-- Tile timing after routing (setup, hold, slew) needs a post-route ECO stage.
-- The tile's gate-level simulation fails the credit assertion `CR_ORPHAN`, cause not found.
-- The bench's `test=reset_init` (a configuration reset during a running initialization) fails
-  on the RTL and is not yet in the run list.
-- The top's clock tree, routing, GDS and whole sign-off run; flat timing, port skew and the IR
-  sum need the routed top (`make signoff` runs them).
-- RTL freeze is not declared.
+- The tile: clock-pin slew at TT (three pins at the far end of one leaf net) and data slew (80
+  pins whose drivers have no larger size) need a further post-route change; then its first
+  `--record` run.
+- The top: the tile's pin plan (top-driven pins to the north or south edge), then the top's
+  clock tree (about 1 ns of latency, `cfg_clk` 180 ps after `clk`), routing, GDS and its whole
+  sign-off run; flat timing, port skew, the IR sum and the top's scan shift need the routed top.
+- `make signoff` has not been run end to end (it needs the routed top).
+
+## RTL freeze
+
+RTL freeze is declared at commit 05b0eca: the RTL in `rtl/` at that commit is the frozen RTL,
+and any later change needs a reason from a report, a review case or a failing test.
+
+| item | value |
+|---|---|
+| `QUEUE_DEPTH` | 3 (`rtl/xbar_pkg.sv`; runs/qd_choice.rst) |
+| Tile cells | 22,178 at synthesis, 30,882 routed (run 09-2) |
+| Top's own cells | 39,389 at synthesis, 42,078 placed (run 10-3) |
+| Tile outline | die 49.302 x 183.060 um, core 48.222 x 180.900 um |
+| Top outline | die 477.522 x 247.320 um, core 466.722 x 243.000 um (5.400, 2.160 to 472.122, 245.160) |
 
 ## Targets and measured results
 
@@ -59,24 +82,28 @@ Open:
 | Egress throughput, workload | 100% of line rate | 100% | 269b6cb, same run (`bench_egress_rate_pct`) |
 | One input to one output (R1) | 100% | 100% (single stream and permutation) | 269b6cb, same run |
 | Tile latency, first beat (R15) | at most 9 cycles | 7 at all four phases (13 from ingress) | 269b6cb, same run |
-| Mutants caught, all modules | at least 85% | top 86.7%, tile 100% | 269b6cb, `signoff --only mutants` at both levels |
-| Mutants caught, control logic | at least 70% | top 90%, tile 90% | 269b6cb, same runs |
+| Mutants caught, all modules | at least 85% | top 86.7% (26 of 30), tile 100% | 05b0eca, CI on a clean clone (`signoff --only mutants` at both levels) |
+| Mutants caught, control logic | at least 70% | top 90%, tile 95% | 05b0eca, same runs |
 | Tile cells | about 25,000 | 22,558 at synthesis, 23,472 placed | runs 02 and 03 |
-| Top's own cells | about 17,000 (ceiling 34,000) | 39,095 at synthesis | run 05 |
+| Top's own cells | about 17,000 (ceiling 34,000) | 39,389 at synthesis, over the ceiling | 05b0eca, run 10-3 |
 | Tile outline | 3.75:1 at 54% | 3.75:1, 53.9% at floorplan, 54.9% placed | 1ad163c, run 03 |
 | Tile pitch and channels | 50 um, channels at most 12 um | 50 um (within one site), channels 0.67 um | f49cb75, run 04 |
 | Setup at SS, tile placed | WNS no worse than -55 ps | +151.5 ps, TNS 0 | 1ad163c, run 03 |
 | Setup at SS, top placed | WNS no worse than -55 ps | +140.4 ps (`clk`), +467.7 ps (`cfg_clk`) | 269b6cb, run 05 |
 | SLVT share | at most 25% of cells | tile 13.8%, top 6.0% (placed) | runs 03 and 04 |
 | Routing layers | tile M1 to M6, top signals to M7 | set in the flows, held by the floorplan check | 1ad163c |
-| Tile setup at SS, routed | WNS not negative | -92.8 ps, 158 endpoints | 6cedf89, run 08 (`signoff run`) |
-| Tile hold at FF, routed, both modes | WNS not negative | -4.6 ps, 5 endpoints | 6cedf89, run 08 |
-| Tile clock slew at TT | at most 60 ps | 77.9 ps at 3 pins | 6cedf89, run 08 |
-| Tile DRC, LVS, IR drop | clean, within limits | pass | 6cedf89, run 08 |
-| Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes | 6cedf89, `scripts/scan_shift.sh xbar_tile` |
-| SLVT share, tile routed | at most 25% | 4.7% | 6cedf89, run 07-2 |
-| Top timing, IR, DRC, LVS after routing | as the tile | not yet run | |
-| Coverage | 90% of lines and branches | top 99.3% lines, 99.1% branches; tile pass | 68a2aa9, `signoff --only coverage` |
+| Tile setup at SS, routed | WNS not negative | +10.9 ps (sign-off); -92.8 ps before the post-route change (run 08) | 2fff826, run 11-1 (`signoff run`) on run 09-3 |
+| Tile hold, routed, both modes | WNS not negative | +1.7 ps at SS, +5.8 ps at TT, +4.5 ps at FF (sign-off); -4.6 ps at FF in run 08 | 2fff826, run 11-1 |
+| Tile clock slew at TT | at most 60 ps | 78.8 ps at 3 pins (missed) | 2fff826, run 11-1 |
+| Tile data slew, Liberty limit | at most 0.32 ns | 80 pins over at SS, worst 0.493 ns (missed) | 2fff826, run 11-1 |
+| Tile port skew at SS | at most 55.6 ps | 30.3 ps | 2fff826, run 11-1 |
+| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.38% | 2fff826, run 11-1 |
+| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | 2fff826, run 11-1 |
+| Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS, 10,923 cycles) | 2fff826, `scripts/scan_shift.sh xbar_tile` on run 09-3 |
+| SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
+| Top routed: timing, IR, DRC, LVS | as the tile | not run: global route stopped on 4,152 overflows | 05b0eca, run 10-3 |
+| Top after the tree, placement parasitics | as the tile | setup -217.6 ps at SS, hold -263.8 ps at FF, clock latency 999 ps | 05b0eca, run 10-3 |
+| Coverage | 90% of lines and branches | top 99.5% lines, 99.3% branches; tile 99.6% lines, 100% branches | 05b0eca, CI on a clean clone |
 
 Placement figures come from placement parasitics and ideal clocks, and every figure that rests
 on the SRAM's typical-only timing view or on the tile's abstract is an estimate. The runs are
@@ -92,7 +119,8 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3. N
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global placement with its stage gates, `signoff run --early` on the placed tile and on the top's netlist, the floorplan check and its deliberate failure, the four-state reset simulation and its self-test, and a parse of every document |
 | `make signoff` | both levels to GDS, a whole `signoff run` of each, then the project's own checks (SLVT share, utilization, flat timing, port skew, IR sum, four-state reset, scan shift) |
-| `make tile` | the tile from RTL to GDS, its abstract and its timing views at three corners |
+| `make tile` | the tile from RTL to GDS, its post-route change and threshold-voltage pass (`tile-eco`, `tile-vt`), its abstract and its timing views at three corners |
+| `make xbar_top-route` | the top through the tree, routing, extraction and GDS (stops at global route today, run 10-3) |
 | `make xbar_top-place` | the top through placement, with the tile's views |
 | `make all` | both levels |
 
