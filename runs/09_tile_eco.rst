@@ -142,7 +142,12 @@ Every setup and hold item passed: setup +10.9 ps at SS, hold +1.7 ps at SS, +5.8
 0 DRC; LVS, equivalence, crossings, routing, power, bench, coverage and mutants passed. The
 gate-level runs passed from zero, ones and random starts, with the bound checkers that now
 count a reset only after two low edges. The two pending rows whose checks now pass were
-removed and the run repeated (run 11-2); its verdict is in the README's table.
+removed and the run repeated at 23bab16 (run 11-2, 44 minutes beside a CI run)::
+
+    PASS  slack        30 of 30 items passed
+    PASS  gatesim      20 of 20 items passed
+    OPEN  clocks       8 of 10 items passed
+    SIGNOFF OPEN xbar_tile (not signed off): 24 passed; open: clocks, electrical, record
 
 The worst data slew rose from 0.427 to 0.493 ns while the count fell from 82 to 80 pins: the
 sizing in place fixed the drivers that had a larger size, and a pin whose driver had none was

@@ -18,3 +18,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 10-3,05b0eca,xbar_top,global_route,-217.6,-8896.8,-263.8,4152,,8500.9,tree stage passed (CTS figures; latency 999 ps at SS); global route stopped on 4152 overflows, 85% over the tiles at zero capacity led by tile_time (runs/10_top_route.rst); tile views of run 07-2 by hand
 09-3,2fff826,xbar_tile,eco_vt,10.9,0.0,4.5,,0,6395.5,threshold-voltage pass: 7 swaps kept one by one (a whole round of 10 took hold at FF to 1.6 ps); hold 1.7 ps at SS; SLVT 4.9%; clock slew 78.8 ps at TT (runs/09_tile_eco.rst)
 11-1,2fff826,xbar_tile,signoff,10.9,0.0,1.7,0,0,6395.5,whole signoff run on eco_vt: SIGNOFF FAIL with 22 passed; slack and gatesim failed only on their stale pending rows; open clocks (78.8 ps at TT) electrical (80 slew pins) record; IR 0.38% (runs/09_tile_eco.rst)
+11-2,23bab16,xbar_tile,signoff,10.9,0.0,1.7,0,0,6395.5,whole signoff run repeated with the stale pending rows removed: SIGNOFF OPEN with 24 passed; open clocks (78.8 ps at TT) electrical (80 slew pins) record (runs/09_tile_eco.rst)

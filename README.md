@@ -25,8 +25,8 @@ placement density in the bands around them, run 05).
 The design is **not signed off**. RTL freeze is declared below.
 
 The tile is routed to GDS, changed after routing by two scripted stages (run 09), and has its
-abstract and timing views at three corners. Its whole `signoff run` on that layout (run 11-1)
-passes every setup and hold item (+10.9 ps setup at SS, +1.7 ps hold), DRC, LVS, IR drop,
+abstract and timing views at three corners. Its whole `signoff run` on that layout (run 11-2: SIGNOFF OPEN,
+24 checks passed) passes every setup and hold item (+10.9 ps setup at SS, +1.7 ps hold), DRC, LVS, IR drop,
 equivalence and the gate-level simulation, and misses the clock-pin slew at TT (78.8 ps against
 60 at three pins) and the Liberty data slew (80 pins), so the tile is not signed off either.
 
@@ -92,13 +92,13 @@ and any later change needs a reason from a report, a review case or a failing te
 | Setup at SS, top placed | WNS no worse than -55 ps | +140.4 ps (`clk`), +467.7 ps (`cfg_clk`) | 269b6cb, run 05 |
 | SLVT share | at most 25% of cells | tile 13.8%, top 6.0% (placed) | runs 03 and 04 |
 | Routing layers | tile M1 to M6, top signals to M7 | set in the flows, held by the floorplan check | 1ad163c |
-| Tile setup at SS, routed | WNS not negative | +10.9 ps (sign-off); -92.8 ps before the post-route change (run 08) | 2fff826, run 11-1 (`signoff run`) on run 09-3 |
-| Tile hold, routed, both modes | WNS not negative | +1.7 ps at SS, +5.8 ps at TT, +4.5 ps at FF (sign-off); -4.6 ps at FF in run 08 | 2fff826, run 11-1 |
-| Tile clock slew at TT | at most 60 ps | 78.8 ps at 3 pins (missed) | 2fff826, run 11-1 |
-| Tile data slew, Liberty limit | at most 0.32 ns | 80 pins over at SS, worst 0.493 ns (missed) | 2fff826, run 11-1 |
-| Tile port skew at SS | at most 55.6 ps | 30.3 ps | 2fff826, run 11-1 |
-| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.38% | 2fff826, run 11-1 |
-| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | 2fff826, run 11-1 |
+| Tile setup at SS, routed | WNS not negative | +10.9 ps (sign-off); -92.8 ps before the post-route change (run 08) | 23bab16, run 11-2 (`signoff run`) on run 09-3 |
+| Tile hold, routed, both modes | WNS not negative | +1.7 ps at SS, +5.8 ps at TT, +4.5 ps at FF (sign-off); -4.6 ps at FF in run 08 | 23bab16, run 11-2 |
+| Tile clock slew at TT | at most 60 ps | 78.8 ps at 3 pins (missed) | 23bab16, run 11-2 |
+| Tile data slew, Liberty limit | at most 0.32 ns | 80 pins over at SS, worst 0.493 ns (missed) | 23bab16, run 11-2 |
+| Tile port skew at SS | at most 55.6 ps | 30.3 ps | 23bab16, run 11-2 |
+| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.38% | 23bab16, run 11-2 |
+| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | 23bab16, run 11-2 |
 | Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS, 10,923 cycles) | 2fff826, `scripts/scan_shift.sh xbar_tile` on run 09-3 |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
 | Top routed: timing, IR, DRC, LVS | as the tile | not run: global route stopped on 4,152 overflows | 05b0eca, run 10-3 |
