@@ -30,12 +30,19 @@ TILE_STAMPS := $(TILE_WORK)/stamps
 TILE_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/base
 TILE_LOGS := $(TILE_WORK)/logs/asap7/xbar_tile/base
-# The routed tile after its post-route change (variant eco) and its
-# threshold-voltage pass (variant eco_vt): the latter is signed off
+# The routed tile after its post-route change (variant eco), its
+# threshold-voltage pass (variant eco_vt), the move of its top-driven pins to
+# the south edge (variant eco_pins) and a hold repair after it (variant
+# eco_hold): the last is signed off
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco
 TILE_ECO_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco
-TILE_FINAL := $(TILE_WORK)/results/asap7/xbar_tile/eco_vt
-TILE_FINAL_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_vt
+TILE_VT_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_vt
+TILE_VT_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_vt
+TILE_PINS_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_pins
+TILE_PINS_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_pins
+TILE_FINAL_VARIANT := eco_hold
+TILE_FINAL := $(TILE_WORK)/results/asap7/xbar_tile/$(TILE_FINAL_VARIANT)
+TILE_FINAL_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/$(TILE_FINAL_VARIANT)
 TILE_CONFIG := $(CURDIR)/flow/xbar_tile/config.mk
 
 # The platform overwrites DONT_USE_CELLS in its own file, so the list is given
@@ -66,7 +73,9 @@ TILE_GLOBAL_ROUTE_HASH := $(call content_hash,,$(TILE_CTS_HASH))
 TILE_ROUTE_HASH := $(call content_hash,,$(TILE_GLOBAL_ROUTE_HASH))
 TILE_ECO_HASH := $(call content_hash,flow/scripts/tile_eco.tcl,$(TILE_ROUTE_HASH))
 TILE_VT_HASH := $(call content_hash,flow/scripts/tile_eco_vt.tcl,$(TILE_ECO_HASH))
-TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_VT_HASH))
+TILE_PINS_HASH := $(call content_hash,flow/scripts/tile_eco_pins.tcl,$(TILE_VT_HASH))
+TILE_HOLD_HASH := $(call content_hash,flow/scripts/tile_eco_hold.tcl,$(TILE_PINS_HASH))
+TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_HOLD_HASH))
 
 TILE_SYNTH := $(TILE_STAMPS)/synth-$(TILE_SYNTH_HASH)
 TILE_FLOORPLAN := $(TILE_STAMPS)/floorplan-$(TILE_FLOORPLAN_HASH)
@@ -77,10 +86,12 @@ TILE_GLOBAL_ROUTE := $(TILE_STAMPS)/global_route-$(TILE_GLOBAL_ROUTE_HASH)
 TILE_ROUTE := $(TILE_STAMPS)/route-$(TILE_ROUTE_HASH)
 TILE_ECO := $(TILE_STAMPS)/eco-$(TILE_ECO_HASH)
 TILE_VT := $(TILE_STAMPS)/vt-$(TILE_VT_HASH)
+TILE_PINS := $(TILE_STAMPS)/pins-$(TILE_PINS_HASH)
+TILE_HOLD := $(TILE_STAMPS)/hold-$(TILE_HOLD_HASH)
 TILE_ABSTRACT := $(TILE_STAMPS)/abstract-$(TILE_ABSTRACT_HASH)
 
 .PHONY: tile tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route \
-  tile-eco tile-vt tile-abstract tile-gates tile-image ci-tile-place tile-clean
+  tile-eco tile-vt tile-pins tile-hold tile-abstract tile-gates tile-image ci-tile-place tile-clean
 tile: tile-abstract
 tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
@@ -91,6 +102,8 @@ tile-global-route: $(TILE_GLOBAL_ROUTE)
 tile-route: $(TILE_ROUTE)
 tile-eco: $(TILE_ECO)
 tile-vt: $(TILE_VT)
+tile-pins: $(TILE_PINS)
+tile-hold: $(TILE_HOLD)
 tile-abstract: $(TILE_ABSTRACT)
 
 # CI: the tile through global placement
@@ -172,20 +185,47 @@ $(TILE_ECO): | $(TILE_ROUTE)
 # then the final report and GDS in the variant eco_vt
 $(TILE_VT): | $(TILE_ECO)
 	rm -f $(TILE_STAMPS)/vt-*
-	rm -rf $(TILE_FINAL) $(TILE_FINAL_REPORTS)
+	rm -rf $(TILE_VT_RESULTS) $(TILE_VT_REPORTS)
 	$(TILE_ORFS) FLOW_VARIANT=eco_vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_vt \
 	  CORNERS='WC TC BC' TILE_ECO_SOURCE=$(TILE_ECO_RESULTS) TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc
-	test -s $(TILE_FINAL)/6_1_fill.odb
+	test -s $(TILE_VT_RESULTS)/6_1_fill.odb
 	$(TILE_ORFS) FLOW_VARIANT=eco_vt do-6_final.sdc do-6_report do-gds
-	test -s $(TILE_FINAL)/6_final.gds
+	test -s $(TILE_VT_RESULTS)/6_final.gds
 	$(call TILE_CHECK,route,WC TC BC,eco_vt)
 	touch $@
 
+# Move of the top-driven pins to the south edge (flow/scripts/tile_eco_pins.tcl
+# says what and why), then the final report and GDS in the variant eco_pins
+$(TILE_PINS): | $(TILE_VT)
+	rm -f $(TILE_STAMPS)/pins-*
+	rm -rf $(TILE_PINS_RESULTS) $(TILE_PINS_REPORTS)
+	$(TILE_ORFS) FLOW_VARIANT=eco_pins run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_pins.tcl \
+	  RUN_LOG_NAME_STEM=6_0_pins TILE_ECO_SOURCE=$(TILE_VT_RESULTS)
+	test -s $(TILE_PINS_RESULTS)/6_1_fill.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco_pins do-6_final.sdc do-6_report do-gds
+	test -s $(TILE_PINS_RESULTS)/6_final.gds
+	$(call TILE_CHECK,route,WC TC BC,eco_pins)
+	touch $@
+
+# Hold repair after the pin move (flow/scripts/tile_eco_hold.tcl), then the
+# final report and GDS in the variant eco_hold
+$(TILE_HOLD): | $(TILE_PINS)
+	rm -f $(TILE_STAMPS)/hold-*
+	rm -rf $(TILE_FINAL) $(TILE_FINAL_REPORTS)
+	$(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=6_0_hold CORNERS='WC TC BC' TILE_ECO_SOURCE=$(TILE_PINS_RESULTS) \
+	  TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc
+	test -s $(TILE_FINAL)/6_1_fill.odb
+	$(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) do-6_final.sdc do-6_report do-gds
+	test -s $(TILE_FINAL)/6_final.gds
+	$(call TILE_CHECK,route,WC TC BC,$(TILE_FINAL_VARIANT))
+	touch $@
+
 # Abstract and timing views of the signed-off tile, one session a corner
-$(TILE_ABSTRACT): | $(TILE_VT)
+$(TILE_ABSTRACT): | $(TILE_HOLD)
 	rm -f $(TILE_STAMPS)/abstract-* $(TILE_WORK)/abstract/*
 	for corner in WC TC BC; do \
-	  $(TILE_ORFS) FLOW_VARIANT=eco_vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner TILE_VIEW_CORNER=$$corner TILE_VIEWS=$(TILE_WORK)/abstract \
 	    TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc; \
 	  test -s $(TILE_WORK)/abstract/xbar_tile_$$corner.lib; \
@@ -205,10 +245,12 @@ tile-gates:
 	$(call TILE_CHECK,route,WC TC BC)
 	$(call TILE_CHECK,route,WC TC BC,eco)
 	$(call TILE_CHECK,route,WC TC BC,eco_vt)
+	$(call TILE_CHECK,route,WC TC BC,eco_pins)
+	$(call TILE_CHECK,route,WC TC BC,$(TILE_FINAL_VARIANT))
 
 # Picture of the routed tile
-tile-image: | $(TILE_VT)
-	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) FLOW_VARIANT=eco_vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_image.tcl \
+tile-image: | $(TILE_HOLD)
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_image.tcl \
 	  RUN_LOG_NAME_STEM=image TILE_IMAGE=$(TILE_WORK)/xbar_tile_route.png
 	test -s $(TILE_WORK)/xbar_tile_route.png
 

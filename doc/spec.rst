@@ -645,9 +645,15 @@ planned area, so the average of 0.13 um2 holds only if the other cells are small
 
 Queues 0 to 3 sit along the south edge beside their row pins and queues 4 to 7 along the north
 edge. The selector sits at mid-height, and the egress sits at the north edge under its pins.
-``chain_in``, ``time_now``, ``tile_id``, ``clk``, ``rst_n`` and the scan ports enter on the west
-long edge, and ``chain_out`` leaves on the east one. Routing and the tile grid use M1 to M6, with
-the supply pins on M6.
+``chain_in`` enters on the west long edge and ``chain_out`` leaves on the east one at the same
+height, so the chain crosses each channel straight on M4. ``time_now``, ``tile_id``, ``clk``,
+``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` sit at the west end of the south edge, on free
+M3 and M5 slots between the row pins, facing the top's south band where their drivers and loads
+stand. The plan put them on the west edge too, but the tiles stand 0.67 um apart, and global
+routing of the top counted those channels as no capacity and stopped on 4,152 overflows (run
+10-3, ``runs/10_top_route.rst``). The floorplan stage still places them on the west edge, and a
+post-route stage of the tile moves them (``flow/scripts/tile_eco_pins.tcl``). Routing and the
+tile grid use M1 to M6, with the supply pins on M6.
 
 The short edges are dense. The south edge carries 364 pins (four row buses of 90 pins and four
 credit pins), and the north edge 455 (the same plus 91 egress pins), one every 88 nm on a 40 um

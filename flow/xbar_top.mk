@@ -7,7 +7,7 @@ TOP_REPORTS := $(TOP_BUILD)/reports/asap7/xbar_top/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/xbar_top/base
 TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
 TOP_CONFIG := $(TOP_ROOT)/flow/xbar_top/config.mk
-TOP_CORES := 4
+TOP_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/xbar_tile/results/asap7/xbar_tile/base/1_2_yosys.v"
-odb = "build/xbar_tile/results/asap7/xbar_tile/eco_vt/6_final.odb"
-gds = "build/xbar_tile/results/asap7/xbar_tile/eco_vt/6_final.gds"
+odb = "build/xbar_tile/results/asap7/xbar_tile/eco_hold/6_final.odb"
+gds = "build/xbar_tile/results/asap7/xbar_tile/eco_hold/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -56,9 +56,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# Repair puts buffers and tie cells on the tiles' west pins, up to 92 um from
-# the nearest row in a band, so legalization may move a cell 100 um. The
-# detailed improver ignores placement regions, so it stays off.
+# Legalization may move a cell up to 100 um, from the channels between tiles
+# to the bands. The detailed improver ignores placement regions, so it stays
+# off.
 export PLACE_DENSITY = 0.60
 # The routability mode reads the tile row, blocked on M1 to M6, as overflow
 # (over half the bins) and inflates the cells, and with it on the placer
@@ -89,6 +89,10 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
-# Global routing stops on any overflow.
+# Global routing stops on any overflow. Its repair is skipped: the tree of
+# this pass leaves the clock-gated registers over 600 ps ahead of the others
+# (runs/12_top_route.rst), which no data-path repair can mend, and in run 10-3
+# the tree stage's repair spent 22 minutes on it.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/common_global_connect.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/top_final_pre.tcl
