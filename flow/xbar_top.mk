@@ -143,11 +143,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts.sha
 xbar_top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Global route with repair; it stops on any overflow
-$(eval $(call top_stamp,global_route,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,global_route,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/top_global_route_pre.tcl,$(TOP_DONT_USE)))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/global_route.sha
 	rm -f $@ $(TOP_RESULTS)/route.guide
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) PRE_GLOBAL_ROUTE_TCL=$(TOP_SCRIPTS)/top_global_route_pre.tcl do-5_1_grt
 	$(call top_gate,$@,global_route)
 	$(call top_check,global_route,WC BC,func)
 

@@ -19,3 +19,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 09-3,2fff826,xbar_tile,eco_vt,10.9,0.0,4.5,,0,6395.5,threshold-voltage pass: 7 swaps kept one by one (a whole round of 10 took hold at FF to 1.6 ps); hold 1.7 ps at SS; SLVT 4.9%; clock slew 78.8 ps at TT (runs/09_tile_eco.rst)
 11-1,2fff826,xbar_tile,signoff,10.9,0.0,1.7,0,0,6395.5,whole signoff run on eco_vt: SIGNOFF FAIL with 22 passed; slack and gatesim failed only on their stale pending rows; open clocks (78.8 ps at TT) electrical (80 slew pins) record; IR 0.38% (runs/09_tile_eco.rst)
 11-2,23bab16,xbar_tile,signoff,10.9,0.0,1.7,0,0,6395.5,whole signoff run repeated with the stale pending rows removed: SIGNOFF OPEN with 24 passed; open clocks (78.8 ps at TT) electrical (80 slew pins) record (runs/09_tile_eco.rst)
+12-1,02497e7,xbar_tile,eco_pins,10.9,0.0,-7.1,,0,6395.5,top-driven pins moved to the south edge after routing; 24 nets routed again; hold at SS -7.1 ps from the clock pin's new wire (runs/12_top_route.rst)
+12-2,02497e7,xbar_tile,eco_hold,10.9,0.0,6.0,,0,6398.0,hold repair after the pin move: 24 cells and 48 nets; hold +13.4/+10.9/+6.0 ps at SS/TT/FF (runs/12_top_route.rst)
+12-3,02497e7,xbar_top,global_route,120.4,0.0,-7.8,0,,,global route of the placed top outside the flow (eco_pins views): no overflow in 2 min 26 s; placement setup +120.4 ps at SS (runs/12_top_route.rst)
+13-1,02497e7,xbar_tile,signoff,10.9,0.0,5.5,0,0,6398.0,whole signoff run on eco_hold: SIGNOFF OPEN with 24 passed; open clocks (78.8 ps at TT) electrical (81 slew pins at SS) record; hold +5.5 ps at FF; IR 0.38% (runs/12_top_route.rst)
+12-4,02497e7,xbar_top,global_route,-320.9,-14022.5,-91.7,0,,8045.4,tree with clock gates on the register tree and tiles balanced (hold -26.5 ps at FF after the tree); global route with raised capacity: no overflow; detailed route 25061 violations after its first pass (runs/12_top_route.rst)

@@ -16,7 +16,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 <img src="runs/xbar_tile_route.png" alt="routed xbar_tile" height="260">
 <img src="runs/xbar_top_place.png" alt="placed xbar_top" height="260">
 
-The routed tile after its post-route change (left, 49.3 x 183.1 um, run 09-3) and the placed
+The routed tile after its post-route stages (left, 49.3 x 183.1 um, run 12-2) and the placed
 top (right, 477.5 x 247.3 um: the eight tiles in one row, the SRAM columns at both ends,
 placement density in the bands around them, run 05).
 
@@ -24,18 +24,23 @@ placement density in the bands around them, run 05).
 
 The design is **not signed off**. RTL freeze is declared below.
 
-The tile is routed to GDS, changed after routing by two scripted stages (run 09), and has its
-abstract and timing views at three corners. Its whole `signoff run` on that layout (run 11-2: SIGNOFF OPEN,
-24 checks passed) passes every setup and hold item (+10.9 ps setup at SS, +1.7 ps hold), DRC, LVS, IR drop,
-equivalence and the gate-level simulation, and misses the clock-pin slew at TT (78.8 ps against
-60 at three pins) and the Liberty data slew (80 pins), so the tile is not signed off either.
+The tile is routed to GDS and changed after routing by four scripted stages (runs 09 and 12):
+a sizing and threshold-voltage change, a threshold-voltage pass, the move of its top-driven pins
+to the south edge, and a hold repair. Its whole `signoff run` on that layout (run 13-1: SIGNOFF
+OPEN, 24 checks passed) passes every setup and hold item (+10.9 ps setup at SS, +5.5 ps hold at
+FF), DRC, LVS, IR drop, equivalence and the gate-level simulation, and misses the clock-pin slew
+at TT (78.8 ps against 60 at three pins) and the Liberty data slew (81 pins), so the tile is not
+signed off either.
 
-The top is synthesized, placed with its scan chains threaded through the tiles, and has its clock trees (run 10-3), but its global route stopped on 4,152 overflows:
-85% of them lie over the tiles, where the tile's abstract leaves no capacity, and are led by the
-per-tile time base, whose pins sit in the middle of the tile's west edge and can be reached
-only along the 0.67 um channel between two tiles (runs/10_top_route.rst). So the top has no
-routed database, GDS, extraction or whole sign-off run, and every routed check of the top is
-open. `signoff/pending` lists every known miss with its figure.
+The top is synthesized, placed with its scan chains threaded through the tiles, and has its
+clock trees. Moving the tile's top-driven pins from its west edge to its south edge cleared the
+global route: the placed top routes globally with no overflow (run 12-3; 4,152 overflows in
+run 10-3), and after the tree, with the capacity of the configuration region raised, so does
+the top of run 12-4. The tree hook now puts the shaper's clock gates on the register tree and
+balances the tiles against the top's registers, which took hold at FF after the tree from
+-263.8 to -26.5 ps. The top has no detailed route, GDS or whole sign-off run yet, so every routed
+check of the top is open (runs/12_top_route.rst). `signoff/pending` lists every known miss
+with its figure.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -56,9 +61,12 @@ Open:
 - The tile: clock-pin slew at TT (three pins at the far end of one leaf net) and data slew (80
   pins whose drivers have no larger size) need a further post-route change; then its first
   `--record` run.
-- The top: the tile's pin plan (top-driven pins to the north or south edge), then the top's
-  clock tree (about 1 ns of latency, `cfg_clk` 180 ps after `clk`), routing, GDS and its whole
-  sign-off run; flat timing, port skew, the IR sum and the top's scan shift need the routed top.
+- The top: detailed routing, GDS and its whole sign-off run; the clock tree's 1.1 ns of mean
+  latency and its timing (setup -320.9 ps at SS, hold -91.7 ps at FF at global route); flat
+  timing, port skew, the IR sum and the top's scan shift need the routed top.
+- The tile's slew items, then one more tile stage, which means building the top again.
+- The stamps of the top's stages after the floorplan do not name the tile's views, so a change
+  of the views alone does not place the top again (runs/12_top_route.rst).
 - `make signoff` has not been run end to end (it needs the routed top).
 
 ## RTL freeze
@@ -92,17 +100,18 @@ and any later change needs a reason from a report, a review case or a failing te
 | Setup at SS, top placed | WNS no worse than -55 ps | +140.4 ps (`clk`), +467.7 ps (`cfg_clk`) | 269b6cb, run 05 |
 | SLVT share | at most 25% of cells | tile 13.8%, top 6.0% (placed) | runs 03 and 04 |
 | Routing layers | tile M1 to M6, top signals to M7 | set in the flows, held by the floorplan check | 1ad163c |
-| Tile setup at SS, routed | WNS not negative | +10.9 ps (sign-off); -92.8 ps before the post-route change (run 08) | 23bab16, run 11-2 (`signoff run`) on run 09-3 |
-| Tile hold, routed, both modes | WNS not negative | +1.7 ps at SS, +5.8 ps at TT, +4.5 ps at FF (sign-off); -4.6 ps at FF in run 08 | 23bab16, run 11-2 |
-| Tile clock slew at TT | at most 60 ps | 78.8 ps at 3 pins (missed) | 23bab16, run 11-2 |
-| Tile data slew, Liberty limit | at most 0.32 ns | 80 pins over at SS, worst 0.493 ns (missed) | 23bab16, run 11-2 |
-| Tile port skew at SS | at most 55.6 ps | 30.3 ps | 23bab16, run 11-2 |
-| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.38% | 23bab16, run 11-2 |
-| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | 23bab16, run 11-2 |
-| Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS, 10,923 cycles) | 2fff826, `scripts/scan_shift.sh xbar_tile` on run 09-3 |
+| Tile setup at SS, routed | WNS not negative | +10.9 ps (sign-off); -92.8 ps before the post-route change (run 08) | 02497e7, run 13-1 (`signoff run`) on run 12-2 |
+| Tile hold, routed, both modes | WNS not negative | +13.4 ps at SS, +10.9 ps at TT, +5.5 ps at FF (sign-off); -7.1 ps at SS after the pin move (run 12-1) | 02497e7, run 13-1 |
+| Tile clock slew at TT | at most 60 ps | 78.8 ps at 3 pins (missed) | 02497e7, run 13-1 |
+| Tile data slew, Liberty limit | at most 0.32 ns | 81 pins over at SS, worst 0.493 ns (missed) | 02497e7, run 13-1 |
+| Tile port skew at SS | at most 55.6 ps | 30.7 ps | 02497e7, run 13-1 |
+| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.38% | 02497e7, run 13-1 |
+| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | 02497e7, run 13-1 |
+| Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS, 10,923 cycles) | 02497e7, `scripts/scan_shift.sh xbar_tile` on run 12-2 |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
-| Top routed: timing, IR, DRC, LVS | as the tile | not run: global route stopped on 4,152 overflows | 05b0eca, run 10-3 |
-| Top after the tree, placement parasitics | as the tile | setup -217.6 ps at SS, hold -263.8 ps at FF, clock latency 999 ps | 05b0eca, run 10-3 |
+| Top global route | no overflow | 0 (4,152 in run 10-3) | 02497e7, run 12-3; run 12-4 with the region's capacity raised |
+| Top routed: timing, IR, DRC, LVS | as the tile | not run: detailed route not finished | run 12-4 |
+| Top after the tree, placement parasitics | as the tile | setup -161.3 ps at SS, hold -26.5 ps at FF, clock latency 1,107 ps (run 10-3: -217.6, -263.8, 999) | 02497e7, run 12-4 |
 | Coverage | 90% of lines and branches | top 99.5% lines, 99.3% branches; tile 99.6% lines, 100% branches | 05b0eca, CI on a clean clone |
 
 Placement figures come from placement parasitics and ideal clocks, and every figure that rests
@@ -119,8 +128,8 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3. N
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global placement with its stage gates, `signoff run --early` on the placed tile and on the top's netlist, the floorplan check and its deliberate failure, the four-state reset simulation and its self-test, and a parse of every document |
 | `make signoff` | both levels to GDS, a whole `signoff run` of each, then the project's own checks (SLVT share, utilization, flat timing, port skew, IR sum, four-state reset, scan shift) |
-| `make tile` | the tile from RTL to GDS, its post-route change and threshold-voltage pass (`tile-eco`, `tile-vt`), its abstract and its timing views at three corners |
-| `make xbar_top-route` | the top through the tree, routing, extraction and GDS (stops at global route today, run 10-3) |
+| `make tile` | the tile from RTL to GDS, its post-route stages (`tile-eco`, `tile-vt`, `tile-pins`, `tile-hold`), its abstract and its timing views at three corners |
+| `make xbar_top-route` | the top through the tree, routing, extraction and GDS (run 12-4) |
 | `make xbar_top-place` | the top through placement, with the tile's views |
 | `make all` | both levels |
 
