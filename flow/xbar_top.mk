@@ -153,17 +153,24 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/global_route.sha
 
 xbar_top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 
-# Detailed route with antenna repair, filler cells, extraction and GDS
+# Detailed route with antenna repair, filler cells and extraction
 TOP_ROUTE_INPUTS := $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/top_final_pre.tcl
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE)))
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/stamps/route.sha
-	rm -f $@ $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
+$(TOP_RESULTS)/6_final.spef: $(TOP_BUILD)/stamps/route.sha
+	rm -f $@ $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
-	  do-6_final.sdc do-6_report do-gds
+	  do-6_final.sdc do-6_report
 	$(call top_gate,$(TOP_RESULTS)/6_final.odb,route)
-	$(call top_gate,$(TOP_RESULTS)/6_final.spef,route)
 	$(call top_gate,$@,route)
+
+# GDS, with the tile's own layout merged in
+$(eval $(call top_stamp,gds,$(TOP_RESULTS)/6_final.spef $(TILE_FINAL)/6_final.gds $(TOP_CONFIG),))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/stamps/gds.sha
+	rm -f $@
+	$(TOP_ORFS) ADDITIONAL_GDS=$(TILE_FINAL)/6_final.gds do-gds
+	$(call top_gate,$@,gds)
 
 # Final report: timing of both modes at each corner on the extracted layout
 $(eval $(call top_stamp,final,$(TOP_RESULTS)/6_final.gds $(TOP_SCRIPTS)/top_check.tcl \

@@ -166,8 +166,69 @@ The stage's own repair is skipped (``SKIP_INCREMENTAL_REPAIR``), so these figure
 tree stage left them. Detailed routing began with 25,061 violations after its first pass
 (mostly end-of-line keep-out, shorts and spacing on M2 to M4) in 36 minutes on eight threads.
 
-The detailed route had not finished when this record was written, so the top has no GDS,
-extraction or whole sign-off run from these runs yet.
+Detailed routing then converged (4,434 violations after the second pass, 121 after the seventh)
+and ended with none after 14 passes, in 2 hours 14 minutes on eight threads; filler, extraction and the final
+report followed. The GDS merge stopped at first because the flow was not given the tile's
+layout (``LEF Cell 'xbar_tile' has no matching GDS/OAS cell``): the GDS is now a stage of its
+own that merges the tile's ``eco_hold`` GDS (``flow/xbar_top.mk``). The final gate read the
+extracted layout at three corners::
+
+    drc_markers 0
+    setup_wns_ps_WC -398.1   setup_tns_ps_WC -20705.3
+    hold_wns_ps_BC -114.0    hold_tns_ps_BC -95860.8
+    mean_latency_ps_clk_WC 1178.8   clock_slew_ps_WC 157.8 (u_tile3/clk)
+
+and then stopped on its own ``check_setup`` gate, whose messages it did not print; a separate
+``check_setup -verbose`` at the slow corner on the same database printed nothing, so the cause
+is not found yet. The picture of the routed top is ``runs/xbar_top_route.png``.
+
+Whole sign-off of the top (run 13-2)
+------------------------------------
+
+``signoff run signoff/xbar_top.toml -j 8`` at 1bef399 on that layout, with the tile's
+``eco_hold`` views and GDS. Every routed check ran for the first time. Antenna, placement,
+power grid, crossings, parasitics, macros, corners, power, the gate-level simulation, routing,
+LVS, IR drop, exceptions, constraints and SDC pass; each of them failed only because its
+pending row from run 10-3 no longer had anything under it. What is open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup -398.1 ps at SS (``u_cfg.op_addr`` to ``u_cfg.ram_req_valid``, 343 endpoints); hold
+       -114.1 ps at FF (``u_timebase.tile_time`` to the tiles' ``time_now`` pins, 2,557
+       endpoints); ``in_ready`` output hold -37.6 ps at FF
+   * - clocks
+     - port skew 211.7 ps at SS against 55.6 (425 of 634 port registers); clock-pin slew
+       73.9 ps at TT at 41 pins against 60
+   * - electrical
+     - data slew over 0.32 ns at 654 pins at SS, worst 0.706 ns (``place11030/A``)
+   * - structure
+     - 8 scan lockup latches and 142 unread inputs not listed under ``[[allow]]``
+   * - equiv, rtl
+     - the tiles' ``scan_in`` pins differ from the synthesized netlist and the RTL, where the
+       scan ports are tied off until the chains are stitched
+
+The static IR drop from the bumps to the tiles' pins read 1.89% on VDD (13.2 mV) and 11.1 mV
+on VSS, against the top's share of 2.0%; with the tile's 0.38% that is 2.27% of the 2.4%
+allowed at the workload's power, read from the two IR logs (``scripts/ir_sum.py`` needs the
+run's ``report.json``). Mutants pass at the top. The DRC deck on the top's GDS had been running
+for over 45 minutes with its other checks done when this record was written, so the run has no
+verdict line here.
+
+Own checks on these layouts: ``scripts/scan_shift.sh xbar_top`` passes (eight chains of 10,065
+or 10,066 flops through the tiles, 80,527 in all, 12,114 shift cycles), ``scripts/slvt_share.py``
+passes (tile 4.9%, top 6.0%, whole 5.1% of 304,290 cells) and ``scripts/utilization.tcl``
+passes. ``scripts/flat_check.sh flat_timing`` failed at its first session (func, SS)::
+
+    FLAT TIMING FAIL func SS: 5577 drivers without parasitics and 0 partly without
+
+The drivers are those of nets with no load: 951 dummy clock loads inside the tiles, 706 at the
+top, 200 unused SRAM output bits and the unread inputs. The script counts them as unannotated,
+so it read no slack; it has to count only drivers with a load. ``port_skew`` loads the
+hierarchy through the same file and was not run.
 
 Not run or not checked
 ----------------------

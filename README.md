@@ -14,11 +14,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst).
 
 <img src="runs/xbar_tile_route.png" alt="routed xbar_tile" height="260">
-<img src="runs/xbar_top_place.png" alt="placed xbar_top" height="260">
+<img src="runs/xbar_top_route.png" alt="routed xbar_top" height="260">
 
-The routed tile after its post-route stages (left, 49.3 x 183.1 um, run 12-2) and the placed
-top (right, 477.5 x 247.3 um: the eight tiles in one row, the SRAM columns at both ends,
-placement density in the bands around them, run 05).
+The routed tile after its post-route stages (left, 49.3 x 183.1 um, run 12-2) and the routed
+top (right, 477.5 x 247.3 um: the eight tiles in one row, the SRAM columns at both ends, the
+row buses in the bands above and below, run 12-4).
 
 ## Status
 
@@ -32,15 +32,15 @@ FF), DRC, LVS, IR drop, equivalence and the gate-level simulation, and misses th
 at TT (78.8 ps against 60 at three pins) and the Liberty data slew (81 pins), so the tile is not
 signed off either.
 
-The top is synthesized, placed with its scan chains threaded through the tiles, and has its
-clock trees. Moving the tile's top-driven pins from its west edge to its south edge cleared the
-global route: the placed top routes globally with no overflow (run 12-3; 4,152 overflows in
-run 10-3), and after the tree, with the capacity of the configuration region raised, so does
-the top of run 12-4. The tree hook now puts the shaper's clock gates on the register tree and
-balances the tiles against the top's registers, which took hold at FF after the tree from
--263.8 to -26.5 ps. The top has no detailed route, GDS or whole sign-off run yet, so every routed
-check of the top is open (runs/12_top_route.rst). `signoff/pending` lists every known miss
-with its figure.
+The top is routed to GDS (run 12-4) and has its first whole `signoff run` (run 13-2). Moving the
+tile's top-driven pins from its west edge to its south edge cleared the global route (4,152
+overflows in run 10-3, none now); the tree hook puts the shaper's clock gates on the register
+tree and balances the tiles against the top's registers; detailed routing ended with no
+violation. In run 13-2 the routed checks that had never run (antenna, grid, crossings, power,
+gate-level simulation, routing, LVS, IR drop, parasitics, corners) pass, and the top misses
+timing (setup -398.1 ps at SS, hold -114.1 ps at FF), port skew (211.7 ps) and clock-pin slew,
+data slew (654 pins), and the structure and equivalence items listed in `signoff/pending`. The
+clock tree, with 1.18 ns of mean latency, is the main open item (runs/12_top_route.rst).
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -53,7 +53,8 @@ Closed so far:
 - The floorplans, pins, power grids and placement of both levels, held to their targets by
   `scripts/check_floorplan.tcl` (which also finds no path from an input port to an output
   port, review case R7).
-- The tile's scan chain (8,875 flops), shifted through in `scripts/scan_shift.sh xbar_tile`.
+- The scan chains of both levels (the tile's 8,875 flops, the top's eight chains of 80,527 flops
+  through the tiles), shifted through in `scripts/scan_shift.sh`.
 - The four-state reset simulation (`scripts/four_state_reset.sh`, Icarus), in CI with its
   self-test.
 
@@ -61,13 +62,14 @@ Open:
 - The tile: clock-pin slew at TT (three pins at the far end of one leaf net) and data slew (80
   pins whose drivers have no larger size) need a further post-route change; then its first
   `--record` run.
-- The top: detailed routing, GDS and its whole sign-off run; the clock tree's 1.1 ns of mean
-  latency and its timing (setup -320.9 ps at SS, hold -91.7 ps at FF at global route); flat
-  timing, port skew, the IR sum and the top's scan shift need the routed top.
+- The top: its clock tree (1.18 ns of mean latency, port skew 211.7 ps), timing, data and
+  clock slew, the `[[allow]]` entries for the lockup latches and unread inputs, the tiles'
+  `scan_in` pins in equivalence, and the final gate's `check_setup` stop; flat timing (5,577
+  drivers without parasitics when the tiles are read under the top).
+- `make signoff` has not been run end to end.
 - The tile's slew items, then one more tile stage, which means building the top again.
 - The stamps of the top's stages after the floorplan do not name the tile's views, so a change
   of the views alone does not place the top again (runs/12_top_route.rst).
-- `make signoff` has not been run end to end (it needs the routed top).
 
 ## RTL freeze
 
@@ -110,7 +112,11 @@ and any later change needs a reason from a report, a review case or a failing te
 | Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS, 10,923 cycles) | 02497e7, `scripts/scan_shift.sh xbar_tile` on run 12-2 |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
 | Top global route | no overflow | 0 (4,152 in run 10-3) | 02497e7, run 12-3; run 12-4 with the region's capacity raised |
-| Top routed: timing, IR, DRC, LVS | as the tile | not run: detailed route not finished | run 12-4 |
+| Top setup and hold, routed | WNS not negative | setup -398.1 ps at SS, hold -114.1 ps at FF (missed) | 1bef399, run 13-2 (`signoff run`) on run 12-4 |
+| Top port skew at SS | at most 55.6 ps | 211.7 ps (missed) | 1bef399, run 13-2 |
+| Top LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | LVS, gate-level pass; IR 1.89% on VDD, 11.1 mV on VSS | 1bef399, run 13-2 |
+| Top scan chains | every flop on a chain | 8 chains of 10,065 to 10,066 flops through the tiles, 80,527 in all, shift passes | 1bef399, `scripts/scan_shift.sh xbar_top` on run 12-4 |
+| SLVT share, routed | at most 25% | tile 4.9%, top 6.0%, whole 5.1% | 1bef399, `scripts/slvt_share.py` on runs 13-1 and 13-2 |
 | Top after the tree, placement parasitics | as the tile | setup -161.3 ps at SS, hold -26.5 ps at FF, clock latency 1,107 ps (run 10-3: -217.6, -263.8, 999) | 02497e7, run 12-4 |
 | Coverage | 90% of lines and branches | top 99.5% lines, 99.3% branches; tile 99.6% lines, 100% branches | 05b0eca, CI on a clean clone |
 
