@@ -213,22 +213,49 @@ pending row from run 10-3 no longer had anything under it. What is open:
 
 The static IR drop from the bumps to the tiles' pins read 1.89% on VDD (13.2 mV) and 11.1 mV
 on VSS, against the top's share of 2.0%; with the tile's 0.38% that is 2.27% of the 2.4%
-allowed at the workload's power, read from the two IR logs (``scripts/ir_sum.py`` needs the
-run's ``report.json``). Mutants pass at the top. The DRC deck on the top's GDS had been running
-for over 45 minutes with its other checks done when this record was written, so the run has no
-verdict line here.
+allowed at the workload's power, read from the two IR logs. ``scripts/ir_sum.py``, which adds
+each tile's drop to the top's drop at that tile, passes::
+
+    IR SUM PASS worst 0.622% at u_tile0 VSS (tile 0.377% + top 0.246%) at the workload's power,
+    0.778% at 1.25 x; limit 3% at 1.25 x; 0 of 16 tile rails over
+
+Mutants pass at the top, and so does DRC (the deck on 240 of the die's 1,200 windows, 70
+minutes). The run ended::
+
+    SIGNOFF FAIL xbar_top (not signed off): 7 passed; failed: gatesim, crossings, placement,
+    macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained,
+    exceptions; open: equiv, rtl, structure, slack, clocks, electrical, levels, record
+
+Each check listed as failed failed only on its pending row from run 10-3, which had nothing
+under it any more; ``signoff/pending`` is rewritten from this run, so the same layout should now
+read SIGNOFF OPEN with 23 checks passed. That repeat was not run.
 
 Own checks on these layouts: ``scripts/scan_shift.sh xbar_top`` passes (eight chains of 10,065
 or 10,066 flops through the tiles, 80,527 in all, 12,114 shift cycles), ``scripts/slvt_share.py``
 passes (tile 4.9%, top 6.0%, whole 5.1% of 304,290 cells) and ``scripts/utilization.tcl``
-passes. ``scripts/flat_check.sh flat_timing`` failed at its first session (func, SS)::
+passes. ``scripts/flat_check.sh flat_timing`` first stopped at its first session (func, SS)::
 
     FLAT TIMING FAIL func SS: 5577 drivers without parasitics and 0 partly without
 
-The drivers are those of nets with no load: 951 dummy clock loads inside the tiles, 706 at the
-top, 200 unused SRAM output bits and the unread inputs. The script counts them as unannotated,
-so it read no slack; it has to count only drivers with a load. ``port_skew`` loads the
-hierarchy through the same file and was not run.
+Those drivers were all drivers of nets with no load: 951 dummy clock loads inside the tiles, 706
+at the top, 200 unused SRAM output bits and the unread inputs. ``scripts/flat_load.tcl`` now
+counts only unannotated drivers that have a load, and its self-test, which leaves out
+``u_tile7``'s parasitics, still fails as it should (30,232 drivers without parasitics). Flat
+timing of the whole hierarchy then read::
+
+    FLAT TIMING FAIL func SS setup -398.1 ps (TNS -59001.7), hold -97.6 ps (TNS -2552.7)
+    FLAT TIMING FAIL func FF setup -23.4 ps (TNS -23.4), hold -129.7 ps (TNS -107349.1)
+    FLAT TIMING FAIL shift SS setup 4043.6 ps (TNS 0.0), hold -97.6 ps (TNS -2549.0)
+
+The shift session at FF had not ended when this record was written. Port skew across the
+levels::
+
+    PORT SKEW FAIL func SS: worst 217.5 ps from the top's mean (bar 55.6 ps) at
+    u_timebase.tile_time[114]$_DFF_P_ on clk (arrival 961.4 ps, top's mean 1178.8 ps); tile means
+    -59.0 to +99.7 ps from the top's; 4891 of 8097 registers between levels over
+
+Flat hold at FF is 15.7 ps worse than the top's own run (-129.7 against -114.1 ps), inside the
+tiles' paths and the top's alike.
 
 Not run or not checked
 ----------------------

@@ -24,4 +24,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 12-3,02497e7,xbar_top,global_route,120.4,0.0,-7.8,0,,,global route of the placed top outside the flow (eco_pins views): no overflow in 2 min 26 s; placement setup +120.4 ps at SS (runs/12_top_route.rst)
 13-1,02497e7,xbar_tile,signoff,10.9,0.0,5.5,0,0,6398.0,whole signoff run on eco_hold: SIGNOFF OPEN with 24 passed; open clocks (78.8 ps at TT) electrical (81 slew pins at SS) record; hold +5.5 ps at FF; IR 0.38% (runs/12_top_route.rst)
 12-4,02497e7,xbar_top,route,-398.1,-20705.3,-114.0,0,0,8045.4,tree (at 02497e7) with clock gates on the register tree and tiles balanced (hold -26.5 ps at FF after the tree); global route with raised capacity: no overflow; detailed route 0 violations after 14 passes; GDS merged with the tile (global-route and GDS stages as in 1bef399 and after) (runs/12_top_route.rst)
-13-2,1bef399,xbar_top,signoff,-398.1,-20705.3,-114.1,0,,8045.4,whole signoff run on the routed top: routed checks pass (antenna grid crossings power gatesim routing lvs ir parasitics corners) and fail only on stale pending rows; open slack clocks (port skew 211.7 ps) electrical (654 slew pins) structure equiv rtl; IR 1.89%; DRC still running at the record (runs/12_top_route.rst)
+13-2,1bef399,xbar_top,signoff,-398.1,-20705.3,-114.1,0,0,8045.4,whole signoff run on the routed top: routed checks pass (antenna grid crossings power gatesim routing lvs ir parasitics corners) and fail only on stale pending rows; open slack clocks (port skew 211.7 ps) electrical (654 slew pins) structure equiv rtl; IR 1.89%; SIGNOFF FAIL with 7 passed, every failed check only on its stale pending row; DRC passes; IR sum 0.778% at 1.25 x (runs/12_top_route.rst)
+13-3,5bfd7c7,both,flat,-398.1,-59001.7,-129.7,,,,flat timing of the whole hierarchy on runs 13-1 and 13-2 (annotation count of loaded drivers only): FAIL setup -398.1 ps at func SS and hold -129.7 ps at func FF; port skew 217.5 ps across the levels; IR sum PASS 0.778% at 1.25 x (runs/12_top_route.rst)

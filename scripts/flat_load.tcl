@@ -131,11 +131,48 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# Every net with a driver must carry parasitics
+# Every net with a driver and a load must carry parasitics
+# A driver with no load (a dummy clock load, an unused SRAM output bit, an
+# unread input port) has no wire to extract, so it is left out of the count.
+proc flat_has_load {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} {
+    set net [get_nets -quiet -of_objects $pins]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    flat_fail "report_parasitic_annotation named $name, which is neither a pin nor a port"
+  }
+  if {![llength $net]} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $outputs] > 0}]
+}
+
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> flat_unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> flat_listed]} {
   flat_fail "report_parasitic_annotation gave no count: [string range $annotation 0 200]"
 }
+set flat_partial 0
 regexp {Found (\d+) partially unannotated drivers} $annotation -> flat_partial
+set flat_unannotated 0
+set flat_unloaded 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} continue
+  set name [string trim $line]
+  if {$section ne "unannotated" || $name eq ""} continue
+  if {[flat_has_load $name]} {
+    incr flat_unannotated
+  } else {
+    incr flat_unloaded
+  }
+}
+if {$flat_unannotated + $flat_unloaded != $flat_listed} {
+  flat_fail "report_parasitic_annotation counted $flat_listed unannotated drivers and listed [expr {$flat_unannotated + $flat_unloaded}]"
+}
+puts "$flat_unloaded unannotated drivers have no load and are not counted"

@@ -32,12 +32,13 @@ FF), DRC, LVS, IR drop, equivalence and the gate-level simulation, and misses th
 at TT (78.8 ps against 60 at three pins) and the Liberty data slew (81 pins), so the tile is not
 signed off either.
 
-The top is routed to GDS (run 12-4) and has its first whole `signoff run` (run 13-2). Moving the
+The top is routed to GDS (run 12-4) and has its first whole `signoff run` (run 13-2: SIGNOFF FAIL,
+where every failed check failed only on a stale pending row, since rewritten). Moving the
 tile's top-driven pins from its west edge to its south edge cleared the global route (4,152
 overflows in run 10-3, none now); the tree hook puts the shaper's clock gates on the register
 tree and balances the tiles against the top's registers; detailed routing ended with no
 violation. In run 13-2 the routed checks that had never run (antenna, grid, crossings, power,
-gate-level simulation, routing, LVS, IR drop, parasitics, corners) pass, and the top misses
+gate-level simulation, routing, LVS, DRC, IR drop, parasitics, corners) pass, and the top misses
 timing (setup -398.1 ps at SS, hold -114.1 ps at FF), port skew (211.7 ps) and clock-pin slew,
 data slew (654 pins), and the structure and equivalence items listed in `signoff/pending`. The
 clock tree, with 1.18 ns of mean latency, is the main open item (runs/12_top_route.rst).
@@ -64,8 +65,8 @@ Open:
   `--record` run.
 - The top: its clock tree (1.18 ns of mean latency, port skew 211.7 ps), timing, data and
   clock slew, the `[[allow]]` entries for the lockup latches and unread inputs, the tiles'
-  `scan_in` pins in equivalence, and the final gate's `check_setup` stop; flat timing (5,577
-  drivers without parasitics when the tiles are read under the top).
+  `scan_in` pins in equivalence, and the final gate's `check_setup` stop; flat timing of the
+  whole hierarchy (hold -129.7 ps at FF) and port skew across the levels (217.5 ps).
 - `make signoff` has not been run end to end.
 - The tile's slew items, then one more tile stage, which means building the top again.
 - The stamps of the top's stages after the floorplan do not name the tile's views, so a change
@@ -114,7 +115,10 @@ and any later change needs a reason from a report, a review case or a failing te
 | Top global route | no overflow | 0 (4,152 in run 10-3) | 02497e7, run 12-3; run 12-4 with the region's capacity raised |
 | Top setup and hold, routed | WNS not negative | setup -398.1 ps at SS, hold -114.1 ps at FF (missed) | 1bef399, run 13-2 (`signoff run`) on run 12-4 |
 | Top port skew at SS | at most 55.6 ps | 211.7 ps (missed) | 1bef399, run 13-2 |
-| Top LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | LVS, gate-level pass; IR 1.89% on VDD, 11.1 mV on VSS | 1bef399, run 13-2 |
+| Top DRC, LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | pass; IR 1.89% on VDD | 1bef399, run 13-2 |
+| Flat timing, whole hierarchy | WNS not negative | setup -398.1 ps at SS, hold -129.7 ps at FF (missed) | 5bfd7c7 with the annotation count of the next commit, `scripts/flat_check.sh flat_timing` on runs 13-1 and 13-2 |
+| Port skew across the levels | at most 55.6 ps | 217.5 ps (missed) | same, `scripts/flat_check.sh port_skew` |
+| IR drop, tile and top added | at most 3% at 1.25 x peak | 0.778% (0.622% at the workload's power, u_tile0 VSS) | 1bef399, `scripts/ir_sum.py` on runs 13-1 and 13-2 |
 | Top scan chains | every flop on a chain | 8 chains of 10,065 to 10,066 flops through the tiles, 80,527 in all, shift passes | 1bef399, `scripts/scan_shift.sh xbar_top` on run 12-4 |
 | SLVT share, routed | at most 25% | tile 4.9%, top 6.0%, whole 5.1% | 1bef399, `scripts/slvt_share.py` on runs 13-1 and 13-2 |
 | Top after the tree, placement parasitics | as the tile | setup -161.3 ps at SS, hold -26.5 ps at FF, clock latency 1,107 ps (run 10-3: -217.6, -263.8, 999) | 02497e7, run 12-4 |
