@@ -246,9 +246,9 @@ timing of the whole hierarchy then read::
     FLAT TIMING FAIL func SS setup -398.1 ps (TNS -59001.7), hold -97.6 ps (TNS -2552.7)
     FLAT TIMING FAIL func FF setup -23.4 ps (TNS -23.4), hold -129.7 ps (TNS -107349.1)
     FLAT TIMING FAIL shift SS setup 4043.6 ps (TNS 0.0), hold -97.6 ps (TNS -2549.0)
+    FLAT TIMING FAIL shift FF setup 4421.4 ps (TNS 0.0), hold -129.7 ps (TNS -108562.4)
 
-The shift session at FF had not ended when this record was written. Port skew across the
-levels::
+Port skew across the levels::
 
     PORT SKEW FAIL func SS: worst 217.5 ps from the top's mean (bar 55.6 ps) at
     u_timebase.tile_time[114]$_DFF_P_ on clk (arrival 961.4 ps, top's mean 1178.8 ps); tile means
