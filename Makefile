@@ -33,7 +33,7 @@ TILE_LOGS := $(TILE_WORK)/logs/asap7/xbar_tile/base
 # The routed tile after its post-route change (variant eco), its
 # threshold-voltage pass (variant eco_vt), the move of its top-driven pins to
 # the south edge (variant eco_pins) and a hold repair after it (variant
-# eco_hold): the last is signed off
+# eco_hold): sign-off reads the last
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco
 TILE_ECO_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco
 TILE_VT_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_vt
