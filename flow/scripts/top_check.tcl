@@ -81,6 +81,87 @@ gate sdc [expr {$sdc_messages eq ""}] "reading $::env(TOP_SDC) printed messages"
 sta::redirect_string_begin
 check_setup -verbose
 set setup_messages [string trim [sta::redirect_string_end]]
+
+# Shift mode holds scan_en at 1, and OpenSTA passes no clock edge through a
+# clock gate whose test enable is held at 1, so the registers behind the
+# shapers' 80 clock gates are unclocked here and every scan path that starts
+# at one is an unconstrained endpoint (sign-off times them; 'signoff help
+# closing', ASAP7). Such an endpoint is excused when the first register or
+# latch behind it, through buffers and inverters, is clocked through a clock
+# gate. Any other endpoint, and any other finding, fails.
+proc check_plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+# Whether an instance's clock reaches it through a clock gate
+proc check_gated {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL"} { return 0 }
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# The sequential instance that drives a net, through buffers and inverters
+proc check_source {net} {
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+if {$mode eq "shift" && [regexp {^Warning: There are (\d+) unconstrained endpoints\.\s*\n(.*)$} $setup_messages -> count listing]} {
+  set names {}
+  set rest {}
+  foreach line [split $listing "\n"] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+      lappend names $name
+    } elseif {[string trim $line] ne ""} {
+      lappend rest $line
+    }
+  }
+  if {[llength $names] != $count} {
+    error "gate 'check_setup': read [llength $names] unconstrained endpoints of the $count listed"
+  }
+  set by_name [dict create]
+  foreach inst $instances {
+    dict set by_name [check_plain [$inst getName]] $inst
+  }
+  set unexcused {}
+  foreach name $names {
+    if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] && [dict exists $by_name $inst_name]} {
+      set iterm [[dict get $by_name $inst_name] findITerm $pin_name]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    } else {
+      set bterm [$block findBTerm $name]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    set source [expr {$net eq "NULL" ? "" : [check_source $net]}]
+    if {$source eq "" || ![check_gated $source]} {
+      lappend unexcused $name
+    }
+  }
+  puts "check_setup in shift mode: $count unconstrained endpoints, [expr {$count - [llength $unexcused]}] of them behind a register clocked through a clock gate"
+  lappend summary shift_gated_endpoints [expr {$count - [llength $unexcused]}]
+  set setup_messages [join [concat $rest [lmap name $unexcused {format "  unconstrained, not behind a clock gate: %s" $name}]] "\n"]
+}
 puts $setup_messages
 finding check_setup [expr {$setup_messages eq ""}] "check_setup found problems"
 
