@@ -33,13 +33,19 @@ TILE_LOGS := $(TILE_WORK)/logs/asap7/xbar_tile/base
 # The routed tile after its post-route change (variant eco), its
 # threshold-voltage pass (variant eco_vt), the move of its top-driven pins to
 # the south edge (variant eco_pins) and a hold repair after it (variant
-# eco_hold): sign-off reads the last
+# eco_hold): sign-off and the top read the last. A slew and hold repair after
+# that (variant eco_slew, make tile-slew) is built apart and is not yet the
+# final variant: the top was built on eco_hold in run 14 (runs/14_top_tree.rst)
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco
 TILE_ECO_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco
 TILE_VT_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_vt
 TILE_VT_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_vt
 TILE_PINS_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_pins
 TILE_PINS_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_pins
+TILE_HOLD_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_hold
+TILE_HOLD_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_hold
+TILE_SLEW_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_slew
+TILE_SLEW_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_slew
 TILE_FINAL_VARIANT := eco_hold
 TILE_FINAL := $(TILE_WORK)/results/asap7/xbar_tile/$(TILE_FINAL_VARIANT)
 TILE_FINAL_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/$(TILE_FINAL_VARIANT)
@@ -75,6 +81,7 @@ TILE_ECO_HASH := $(call content_hash,flow/scripts/tile_eco.tcl,$(TILE_ROUTE_HASH
 TILE_VT_HASH := $(call content_hash,flow/scripts/tile_eco_vt.tcl,$(TILE_ECO_HASH))
 TILE_PINS_HASH := $(call content_hash,flow/scripts/tile_eco_pins.tcl,$(TILE_VT_HASH))
 TILE_HOLD_HASH := $(call content_hash,flow/scripts/tile_eco_hold.tcl,$(TILE_PINS_HASH))
+TILE_SLEW_HASH := $(call content_hash,flow/scripts/tile_eco_slew.tcl,$(TILE_HOLD_HASH))
 TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_HOLD_HASH))
 
 TILE_SYNTH := $(TILE_STAMPS)/synth-$(TILE_SYNTH_HASH)
@@ -88,10 +95,11 @@ TILE_ECO := $(TILE_STAMPS)/eco-$(TILE_ECO_HASH)
 TILE_VT := $(TILE_STAMPS)/vt-$(TILE_VT_HASH)
 TILE_PINS := $(TILE_STAMPS)/pins-$(TILE_PINS_HASH)
 TILE_HOLD := $(TILE_STAMPS)/hold-$(TILE_HOLD_HASH)
+TILE_SLEW := $(TILE_STAMPS)/slew-$(TILE_SLEW_HASH)
 TILE_ABSTRACT := $(TILE_STAMPS)/abstract-$(TILE_ABSTRACT_HASH)
 
 .PHONY: tile tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route \
-  tile-eco tile-vt tile-pins tile-hold tile-abstract tile-gates tile-image ci-tile-place tile-clean
+  tile-eco tile-vt tile-pins tile-hold tile-slew tile-abstract tile-gates tile-image ci-tile-place tile-clean
 tile: tile-abstract
 tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
@@ -104,6 +112,7 @@ tile-eco: $(TILE_ECO)
 tile-vt: $(TILE_VT)
 tile-pins: $(TILE_PINS)
 tile-hold: $(TILE_HOLD)
+tile-slew: $(TILE_SLEW)
 tile-abstract: $(TILE_ABSTRACT)
 
 # CI: the tile through global placement
@@ -211,14 +220,28 @@ $(TILE_PINS): | $(TILE_VT)
 # final report and GDS in the variant eco_hold
 $(TILE_HOLD): | $(TILE_PINS)
 	rm -f $(TILE_STAMPS)/hold-*
-	rm -rf $(TILE_FINAL) $(TILE_FINAL_REPORTS)
-	$(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_hold.tcl \
+	rm -rf $(TILE_HOLD_RESULTS) $(TILE_HOLD_REPORTS)
+	$(TILE_ORFS) FLOW_VARIANT=eco_hold run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=6_0_hold CORNERS='WC TC BC' TILE_ECO_SOURCE=$(TILE_PINS_RESULTS) \
 	  TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc
-	test -s $(TILE_FINAL)/6_1_fill.odb
-	$(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) do-6_final.sdc do-6_report do-gds
-	test -s $(TILE_FINAL)/6_final.gds
-	$(call TILE_CHECK,route,WC TC BC,$(TILE_FINAL_VARIANT))
+	test -s $(TILE_HOLD_RESULTS)/6_1_fill.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco_hold do-6_final.sdc do-6_report do-gds
+	test -s $(TILE_HOLD_RESULTS)/6_final.gds
+	$(call TILE_CHECK,route,WC TC BC,eco_hold)
+	touch $@
+
+# Slew and hold repair (flow/scripts/tile_eco_slew.tcl says what and why),
+# then the final report and GDS in the variant eco_slew
+$(TILE_SLEW): | $(TILE_HOLD)
+	rm -f $(TILE_STAMPS)/slew-*
+	rm -rf $(TILE_SLEW_RESULTS) $(TILE_SLEW_REPORTS)
+	$(TILE_ORFS) FLOW_VARIANT=eco_slew run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_slew.tcl \
+	  RUN_LOG_NAME_STEM=6_0_slew CORNERS='WC TC BC' TILE_ECO_SOURCE=$(TILE_HOLD_RESULTS) \
+	  TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc
+	test -s $(TILE_SLEW_RESULTS)/6_1_fill.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco_slew do-6_final.sdc do-6_report do-gds
+	test -s $(TILE_SLEW_RESULTS)/6_final.gds
+	$(call TILE_CHECK,route,WC TC BC,eco_slew)
 	touch $@
 
 # Abstract and timing views of the signed-off tile, one session a corner
@@ -246,10 +269,11 @@ tile-gates:
 	$(call TILE_CHECK,route,WC TC BC,eco)
 	$(call TILE_CHECK,route,WC TC BC,eco_vt)
 	$(call TILE_CHECK,route,WC TC BC,eco_pins)
+	$(call TILE_CHECK,route,WC TC BC,eco_hold)
 	$(call TILE_CHECK,route,WC TC BC,$(TILE_FINAL_VARIANT))
 
 # Picture of the routed tile
-tile-image: | $(TILE_HOLD)
+tile-image: | $(TILE_SLEW)
 	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_image.tcl \
 	  RUN_LOG_NAME_STEM=image TILE_IMAGE=$(TILE_WORK)/xbar_tile_route.png
 	test -s $(TILE_WORK)/xbar_tile_route.png

@@ -7,7 +7,7 @@ TOP_REPORTS := $(TOP_BUILD)/reports/asap7/xbar_top/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/xbar_top/base
 TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
 TOP_CONFIG := $(TOP_ROOT)/flow/xbar_top/config.mk
-TOP_CORES := 8
+TOP_CORES := 10
 FLOW_HOME ?= /opt/orfs/flow
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -22,6 +22,8 @@ TOP_TILE_SOURCE := $(TOP_ROOT)/build/xbar_tile/abstract
 TOP_TILE_SOURCE_FILES := $(addprefix $(TOP_TILE_SOURCE)/,xbar_tile.lef xbar_tile_WC.lib xbar_tile_TC.lib xbar_tile_BC.lib)
 TOP_TILE_LEF := $(TOP_BUILD)/tile/xbar_tile.lef
 TOP_TILE_LIB := $(TOP_BUILD)/tile/xbar_tile_WC.lib
+# The copies that every stage after the floorplan reads, named in their stamps
+TOP_TILE_VIEWS := $(addprefix $(TOP_BUILD)/tile/,xbar_tile.lef xbar_tile_WC.lib xbar_tile_TC.lib xbar_tile_BC.lib)
 
 $(TOP_TILE_SOURCE_FILES): $(TILE_ABSTRACT)
 
@@ -103,8 +105,11 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sha
 
 xbar_top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
+# The floorplan stage makes the copies
+$(TOP_TILE_VIEWS): $(TOP_RESULTS)/2_floorplan.odb ;
+
 # Placement, scan chains and the scan enable tree
-TOP_PLACE_INPUTS := $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/top_global_place_post.tcl \
+TOP_PLACE_INPUTS := $(TOP_RESULTS)/2_floorplan.odb $(TOP_TILE_VIEWS) $(TOP_CONFIG) $(TOP_SCRIPTS)/top_global_place_post.tcl \
   $(TOP_SCRIPTS)/top_scan_stitch.tcl $(TOP_SCRIPTS)/tile_scan_enable.tcl $(TOP_SCRIPTS)/common_global_connect.tcl
 $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS),$(TOP_DONT_USE)))
 
@@ -130,8 +135,8 @@ $(TOP_BUILD)/place_report.txt: $(TOP_BUILD)/stamps/report.sha
 xbar_top-place: $(TOP_BUILD)/place_report.txt
 
 # Clock trees and repair at both corners
-TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/top_cts_pre.tcl \
-  $(TOP_SCRIPTS)/top_cts_post.tcl
+TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.odb $(TOP_TILE_VIEWS) $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/top_cts_pre.tcl \
+  $(TOP_SCRIPTS)/top_cts_post.tcl $(TOP_SCRIPTS)/top_cts_tree.tcl
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS),$(TOP_DONT_USE)))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts.sha
@@ -143,7 +148,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts.sha
 xbar_top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Global route with repair; it stops on any overflow
-$(eval $(call top_stamp,global_route,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/top_global_route_pre.tcl,$(TOP_DONT_USE)))
+$(eval $(call top_stamp,global_route,$(TOP_RESULTS)/4_cts.odb $(TOP_TILE_VIEWS) $(TOP_CONFIG) $(TOP_SCRIPTS)/top_global_route_pre.tcl,$(TOP_DONT_USE)))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/global_route.sha
 	rm -f $@ $(TOP_RESULTS)/route.guide
@@ -154,7 +159,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/global_route.sha
 xbar_top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 
 # Detailed route with antenna repair, filler cells and extraction
-TOP_ROUTE_INPUTS := $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/top_final_pre.tcl
+TOP_ROUTE_INPUTS := $(TOP_RESULTS)/5_1_grt.odb $(TOP_TILE_VIEWS) $(TOP_CONFIG) $(TOP_SCRIPTS)/top_final_pre.tcl
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS),$(TOP_DONT_USE)))
 
 $(TOP_RESULTS)/6_final.spef: $(TOP_BUILD)/stamps/route.sha

@@ -26,3 +26,12 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 12-4,02497e7,xbar_top,route,-398.1,-20705.3,-114.0,0,0,8045.4,tree (at 02497e7) with clock gates on the register tree and tiles balanced (hold -26.5 ps at FF after the tree); global route with raised capacity: no overflow; detailed route 0 violations after 14 passes; GDS merged with the tile (global-route and GDS stages as in 1bef399 and after) (runs/12_top_route.rst)
 13-2,1bef399,xbar_top,signoff,-398.1,-20705.3,-114.1,0,0,8045.4,whole signoff run on the routed top: routed checks pass (antenna grid crossings power gatesim routing lvs ir parasitics corners) and fail only on stale pending rows; open slack clocks (port skew 211.7 ps) electrical (654 slew pins) structure equiv rtl; IR 1.89%; SIGNOFF FAIL with 7 passed, every failed check only on its stale pending row; DRC passes; IR sum 0.778% at 1.25 x (runs/12_top_route.rst)
 13-3,5bfd7c7,both,flat,-398.1,-59001.7,-129.7,,,,flat timing of the whole hierarchy on runs 13-1 and 13-2 (annotation count of loaded drivers only): FAIL setup -398.1 ps at func SS and hold -129.7 ps at func FF; port skew 217.5 ps across the levels; IR sum PASS 0.778% at 1.25 x (runs/12_top_route.rst)
+14-1,0922b56,xbar_top,probe,,,,,,,probe of run 12-4's routed top at SS: registers clocked 1020.7 to 1494.8 ps and tile clock pins 861.4 to 1025.9 ps; the tree builder's macro tree held the tiles and the 80 clock gates in clusters of 4 within 366 um (runs/14_top_tree.rst)
+14-2,0922b56,xbar_top,cts,,,,,,,tree builder alone on run 12-3's placement in a scratch folder: tiles off the net and clock gates clustered by 10 within 60 um give ungated registers 526.7 to 740.0 ps and gated 531.0 to 670.4 ps at SS (runs/14_top_tree.rst)
+14-3,0922b56,xbar_top,cts,,,,,,,branch balance and tile chains (flow/scripts/top_cts_tree.tcl in the working tree) tried on run 14-2's tree: 244 delay buffers give 688.8 to 711.9 ps (5% to 95%) at SS; balanced at FF 481.1 to 498.2 ps at FF and 726.1 to 789.0 ps at SS (runs/14_top_tree.rst)
+14-4,0922b56,xbar_top,cts,,,,,,,the tree stage with the hook on run 12-3's placement in a scratch folder (balanced at SS): hold repair stopped at RSZ-0060 after 9941 hold buffers (runs/14_top_tree.rst)
+14-5,0922b56,xbar_top,cts,-85.7,-1190.0,-64.3,,,7861.5,top placed again on eco_hold views (42226 cells; setup +130.7 ps at SS placed) and its tree stage balanced at FF: tiles 180 ps late and cfg_clk 127 ps late at SS; stopped in global route (runs/14_top_tree.rst)
+14-6,0922b56,xbar_top,cts,,,,,,,tree stage with chains chosen over both corners: tile pins 4 to 11 ps early at SS and 20 to 47 ps early at FF; stopped on the cfg_clk step (0.8 ps from the first buffer) (runs/14_top_tree.rst)
+14-7,0922b56,xbar_top,global_route,-520.1,-12129.8,-132.6,0,,7866.8,tree stage: setup -432.2 ps at SS through four HB4 hold cells on a cfg_clk to clk path and hold -18.8 ps at FF; global route (clock nets from M4, no repair): setup -520.1 ps at SS and hold -132.6 ps at FF from a long clock branch; detailed route stopped (runs/14_top_tree.rst)
+14-8,0922b56,xbar_top,global_route,,,,0,,,global route with clock nets on M5 to M7 and the stage's repair: its legalization stopped on 3 repair buffers over the tiles (DPL-0036 with a reach of 60 um) (runs/14_top_tree.rst)
+14-9,0922b56,xbar_top,global_route,,,,0,,,as run 14-8 with a reach of 120 um in the hook: the same 3 buffers failed; the reach did not reach the repair's legalization (stock 500 sites by 100 rows); repair skipped again (runs/14_top_tree.rst)

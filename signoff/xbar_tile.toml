@@ -2,10 +2,15 @@ include = "signoff/xbar_tile.limits.toml"
 design = "designs/xbar_tile.json"
 patience = 2
 
+# The tile's final post-route variant (Makefile, TILE_FINAL_VARIANT); another
+# one is judged with -D variant=NAME
+[vars]
+variant = "eco_hold"
+
 [files]
 synth = "build/xbar_tile/results/asap7/xbar_tile/base/1_2_yosys.v"
-odb = "build/xbar_tile/results/asap7/xbar_tile/eco_hold/6_final.odb"
-gds = "build/xbar_tile/results/asap7/xbar_tile/eco_hold/6_final.gds"
+odb = "build/xbar_tile/results/asap7/xbar_tile/$variant/6_final.odb"
+gds = "build/xbar_tile/results/asap7/xbar_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,4 +1,5 @@
-# After the clock tree: SRAM clocks, cfg_clk balance, then timing repair
+# After the clock tree: SRAM clocks, the clk tree's branch balance and the
+# tiles' branch (top_cts_tree.tcl), cfg_clk balance, then repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -70,30 +71,6 @@ proc nearest_leaf {leaves x y} {
   return [list $best $best_distance]
 }
 
-# Clock gates onto the register tree
-# The tree builder puts every clock gate on the macro tree with the tiles and
-# balances it against the tiles' internal insertion, which the gates don't
-# have, while the register tree came out hundreds of picoseconds later than it
-# planned: in run 10-3 the gated shaper registers were clocked 627 ps before
-# the ungated ones at FF. Each gate moves to the register tree's leaf nearest
-# to it, so its registers trail the ungated ones by the gate and its own small
-# tree.
-set moved_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set pin [$inst findITerm CLK]
-  set net [$pin getNet]
-  if {$net eq "NULL" || [dict exists $leaves $net]} continue
-  lassign [tree_root $net] root gated
-  if {$root ne "clk" || $gated} continue
-  lassign [box_centre [$pin getBBox]] x y
-  lassign [nearest_leaf $leaves $x $y] best distance
-  $pin disconnect
-  $pin connect $best
-  incr moved_gates
-}
-utl::info FLW 933 "xbar_top tree: $moved_gates clock gates moved onto the register tree"
-
 # Buffers of the tree that now drive nothing
 set removed 0
 set again 1
@@ -154,147 +131,67 @@ if {$rams != 8} {
 # The configuration tree is small, so it arrives long before the clk
 # registers, which wait for the tiles' internal latency. Every path between
 # the two domains would lose that difference as hold or setup, so buffers go
-# in at the cfg_clk port until the mean arrivals at the registers agree at
-# the slow corner.
+# in at the cfg_clk port until the mean arrivals at the registers agree.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-set corner [lindex $::env(CORNERS) 0]
+set corner [lindex $::env(CORNERS) end]
 set port_net [[$block findBTerm cfg_clk] getNet]
 lassign [box_centre [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]] port_x port_y
 set core [$block getCoreArea]
 set location [list [expr {([$core xMin] + 0.5 * $dbu) / $dbu}] [expr {double($port_y) / $dbu}]]
 
-# Tiles against the top's registers
-# A tile's registers are clocked at its clk pin plus its own insertion, which
-# its Liberty view gives as the clock-tree path of clk (the midpoint of the
-# earliest and the latest rise at the slow corner). Buffers go in ahead of the
-# tiles' branch, or ahead of the registers' branch, until the two agree.
-proc tile_insertion {lib_file} {
-  set stream [open $lib_file]
-  set text [read $stream]
-  close $stream
-  set found {}
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "xbar_top tree: $lib_file has no ${kind}_clock_tree_path rise"
-    }
-    lappend found $value
-  }
-  return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
-}
-
-proc tile_pin_mean {corner} {
-  set times {}
-  foreach pin [get_pins u_tile*/clk] {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $arrivals clk $corner]} {
-      error "xbar_top tree: no clock arrival at [get_full_name $pin]"
-    }
-    lappend times [sta::time_sta_ui [dict get $arrivals clk $corner]]
-  }
-  if {[llength $times] != 8} {
-    error "xbar_top tree: found [llength $times] tile clock pins, not 8"
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / 8.0}]
-}
-
-set tile_lib [lsearch -inline -glob $::env(ADDITIONAL_LIBS) *xbar_tile_WC.lib]
-if {$tile_lib eq ""} {
-  error "xbar_top tree: ADDITIONAL_LIBS names no slow-corner view of the tile"
-}
-set insertion [tile_insertion $tile_lib]
-set tile_root [$block findInst clkbuf_0_clk]
-if {$tile_root eq "NULL"} {
-  error "xbar_top tree: the macro tree's root clkbuf_0_clk is missing"
-}
-# The register tree branches off where the macro tree's root net meets it,
-# possibly above buffers that repair added on the port's net
-set branch $tile_root
-set shared_net [[$branch findITerm A] getNet]
-set register_loads {}
-for {set depth 0} {$depth < 10} {incr depth} {
-  set register_loads {}
-  set driver ""
-  foreach iterm [$shared_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal] && [$iterm getInst] ne $branch} {
-      lappend register_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  if {[llength $register_loads] || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-  set branch $driver
-  set shared_net [[$branch findITerm A] getNet]
-}
-if {![llength $register_loads]} {
-  error "xbar_top tree: the register tree does not branch off above clkbuf_0_clk"
-}
-set tile_loads [list [get_pins [$branch getName]/A]]
-utl::info FLW 937 "xbar_top tree: tiles and registers part at net [$shared_net getName], tiles behind [$branch getName]"
-lassign [box_centre [$branch getBBox]] root_x root_y
-set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
-
+# Branch balance and the tiles' own branch (top_cts_tree.tcl)
 estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk $corner]
-set tiles_mean [expr {[tile_pin_mean $corner] + $insertion}]
-utl::info FLW 935 [format "xbar_top tree: mean arrival at %s: registers %.1f ps, tiles %.1f ps (%.1f ps inside)" \
-  $corner $register_mean $tiles_mean $insertion]
-set added 0
-set step 0.0
-while {$added < 40} {
-  set gap [expr {$register_mean - $tiles_mean}]
-  if {abs($gap) <= $step / 2} break
-  if {$gap > 0} {
-    set loads $tile_loads
-  } else {
-    set loads $register_loads
-  }
-  insert_buffer -net [$shared_net getName] -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -location $root_location \
-    -buffer_name tile_balance_$added -net_name tile_balance_net_$added
-  # With one load the command picks its own names, so the new buffer is found
-  # as the load's driver
-  set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
-  set loads [list [get_pins [get_full_name [get_cells -of_objects $driver]]/A]]
-  if {$gap > 0} {
-    set tile_loads $loads
-  } else {
-    set register_loads $loads
-  }
-  incr added
-  estimate_parasitics -placement
-  set before [list $register_mean $tiles_mean]
-  set register_mean [mean_clock_arrival clk $corner]
-  set tiles_mean [expr {[tile_pin_mean $corner] + $insertion}]
-  set step [expr {abs(($register_mean - $tiles_mean) - $gap)}]
-  if {$step <= 0} {
-    error "xbar_top tree: a balance buffer made no difference"
-  }
-}
-utl::info FLW 936 [format "xbar_top tree: %d balance buffers, mean arrival at %s: registers %.1f ps, tiles %.1f ps" \
-  $added $corner $register_mean $tiles_mean]
+source [file join [file dirname [info script]] top_cts_tree.tcl]
 
+# A chain of delay buffers slows down more from the fast to the slow corner
+# than the clk tree does (run 14-5: balanced at the fast corner, cfg_clk came
+# 127 ps after clk at the slow one), so the chain gets the number of buffers
+# that makes the larger of the two corners' gaps smallest. The first buffer
+# takes the port's wire off the port's driver and adds little (0.8 ps at SS in
+# run 14-6), so the step of one buffer at each corner is measured on the
+# second.
 estimate_parasitics -placement
-set clk_mean [mean_clock_arrival clk $corner]
-set cfg_mean [mean_clock_arrival cfg_clk $corner]
-set added 0
-set step 0.0
-while {$added < 40} {
-  set gap [expr {$clk_mean - $cfg_mean}]
-  if {$gap <= $step / 2} break
+set clk_means [tree_corner_means clk]
+foreach i {0 1} {
   insert_buffer -net [$port_net getName] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
-    -buffer_name cfg_clk_delay_$added -net_name cfg_clk_delay_net_$added
-  incr added
+    -buffer_name cfg_clk_delay_$i -net_name cfg_clk_delay_net_$i
   estimate_parasitics -placement
-  set before $cfg_mean
-  set cfg_mean [mean_clock_arrival cfg_clk $corner]
-  set step [expr {$cfg_mean - $before}]
-  if {$step <= 0} {
-    error "xbar_top tree: a delay buffer at cfg_clk made no difference"
+  set cfg_with($i) [tree_corner_means cfg_clk]
+}
+set steps [dict create]
+foreach corner $::env(CORNERS) {
+  set step [expr {[dict get $cfg_with(1) $corner] - [dict get $cfg_with(0) $corner]}]
+  if {$step <= 1.0} {
+    error "xbar_top tree: a delay buffer at cfg_clk added [format %.1f $step] ps at $corner"
+  }
+  dict set steps $corner $step
+}
+set cfg_means $cfg_with(0)
+set best ""
+for {set count 2} {$count <= 80} {incr count} {
+  set miss 0.0
+  foreach corner $::env(CORNERS) {
+    set at [expr {[dict get $cfg_means $corner] + ($count - 1) * [dict get $steps $corner]}]
+    set miss [expr {max($miss, abs($at - [dict get $clk_means $corner]))}]
+  }
+  if {$best eq "" || $miss < [lindex $best 0] - 0.01} {
+    set best [list $miss $count]
   }
 }
-utl::info FLW 932 [format "xbar_top tree: %d buffers at cfg_clk, mean arrival at %s: clk %.1f ps, cfg_clk %.1f ps" \
-  $added $corner $clk_mean $cfg_mean]
+lassign $best miss added
+for {set i 2} {$i < $added} {incr i} {
+  insert_buffer -net [$port_net getName] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+    -buffer_name cfg_clk_delay_$i -net_name cfg_clk_delay_net_$i
+}
+estimate_parasitics -placement
+set clk_means [tree_corner_means clk]
+set cfg_means [tree_corner_means cfg_clk]
+set text {}
+foreach corner $::env(CORNERS) {
+  lappend text [format "%s clk %.1f ps, cfg_clk %.1f ps" $corner [dict get $clk_means $corner] [dict get $cfg_means $corner]]
+}
+utl::info FLW 932 "xbar_top tree: $added buffers at cfg_clk, mean arrivals: [join $text {; }]"
 
 # Timing repair once the tree is built
 # The port budgets count from the mean clock arrival at the top's registers,
@@ -310,8 +207,15 @@ foreach net [$block getNets] {
   }
 }
 
+# Hold repair with the HB delay cells freed and the limit on new cells
+# raised, as in the tile (tile_cts_repair.tcl): with plain buffers only, the
+# repair after the balanced tree reached its limit of 20% new cells (RSZ-0060
+# at 9,941 hold buffers, run 14-4).
 estimate_parasitics -placement
-repair_timing_helper
+repair_design_helper
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+estimate_parasitics -placement
+repair_timing_helper -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose

@@ -3,27 +3,35 @@
 # Clock wire estimate on M5, as in the tile
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins off the tree
-# The tree builder puts every macro on one macro tree and balances it against
-# the registers only on average, so the SRAMs would be clocked well before
-# their shaper's flops. Their clock pins are taken off the clock net here and
-# hung on the register tree next to each SRAM once the tree is built. The
-# tiles stay on, so their Liberty insertion delay is balanced.
+# SRAM and tile clock pins off the tree
+# The tree builder puts every macro and every clock gate on one macro tree. It
+# balances the SRAMs against the registers only on average, so they would be
+# clocked well before their shaper's flops, and with the tiles on it the
+# macro tree spanned the die in clusters of 366 um, which the register tree
+# then waited for (1.18 ns of latency in run 12-4). The SRAMs' clock pins are
+# taken off the clock net here and hung on the register tree next to each SRAM
+# once the tree is built; the tiles get a branch of their own then
+# (top_cts_tree.tcl). The clock gates stay on the macro tree, in clusters of
+# up to 10 within 60 um (CTS_ARGS), which the tree builder balances against
+# the registers.
 set block [ord::get_db_block]
-set rams 0
+set counts [dict create fakeram_256x64 0 xbar_tile 0]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set master [[$inst getMaster] getName]
+  if {![dict exists $counts $master]} continue
   set pin [$inst findITerm clk]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     error "xbar_top tree: [$inst getName] has no clock net"
   }
   $pin disconnect
-  incr rams
+  dict incr counts $master
 }
-if {$rams != 8} {
-  error "xbar_top tree: found $rams SRAMs, not 8"
+dict for {master count} $counts {
+  if {$count != 8} {
+    error "xbar_top tree: found $count instances of $master, not 8"
+  }
 }
-utl::info FLW 930 "xbar_top tree: clock pins of $rams SRAMs taken off the tree"
+utl::info FLW 930 "xbar_top tree: clock pins of 8 SRAMs and 8 tiles taken off the tree"
 
 # Legalization reach of the tree stage
 # The tree builder keeps its buffers off the tiles, so the register tree's

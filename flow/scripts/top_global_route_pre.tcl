@@ -8,3 +8,12 @@
 # layers above a tenth.
 set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# Clock nets on M5 to M7
+# The tree stage estimates clock wires on M5, and the platform routes clock
+# nets from M4 up. In run 14-7 the global route put long branches of the tree
+# low enough that one repair buffer on a branch took 200 ps at FF where the
+# estimate gave about 40, and hold at FF fell from -18.8 ps after the tree to
+# -132.6 ps. On M5 to M7 the routed clock wires are no more resistive than the
+# estimate.
+set_routing_layers -clock M5-M7

@@ -83,10 +83,18 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/common_global_connec
 # Hold is repaired with 10 ps to spare at the fast corner, for the change
 # from placement to extracted parasitics.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The stock arguments, with the clock gates clustered in groups of up to 10
+# within 60 um: the default clusters of 4 within 366 um gave the gates' tree
+# 588 um of wire to each sink.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 10 -macro_clustering_max_diameter 60
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_post.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Slews are repaired to 20% inside the limit at placement and again after the
+# tree: run 13-2 read 654 pins over 0.32 ns at SS on the routed top, where the
+# global-route repair is skipped.
+export SLEW_MARGIN = 20
 
 # Routing
 # Global routing stops on any overflow. Its repair is skipped: the tree of

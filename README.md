@@ -35,13 +35,26 @@ signed off either.
 The top is routed to GDS (run 12-4) and has its first whole `signoff run` (run 13-2: SIGNOFF FAIL,
 where every failed check failed only on a stale pending row, since rewritten). Moving the
 tile's top-driven pins from its west edge to its south edge cleared the global route (4,152
-overflows in run 10-3, none now); the tree hook puts the shaper's clock gates on the register
-tree and balances the tiles against the top's registers; detailed routing ended with no
-violation. In run 13-2 the routed checks that had never run (antenna, grid, crossings, power,
-gate-level simulation, routing, LVS, DRC, IR drop, parasitics, corners) pass, and the top misses
-timing (setup -398.1 ps at SS, hold -114.1 ps at FF), port skew (211.7 ps) and clock-pin slew,
-data slew (654 pins), and the structure and equivalence items listed in `signoff/pending`. The
-clock tree, with 1.18 ns of mean latency, is the main open item (runs/12_top_route.rst).
+overflows in run 10-3, none now); detailed routing ended with no violation. In run 13-2 the
+routed checks that had never run (antenna, grid, crossings, power, gate-level simulation,
+routing, LVS, DRC, IR drop, parasitics, corners) pass, and the top misses timing (setup -398.1
+ps at SS, hold -114.1 ps at FF), port skew (211.7 ps), clock-pin slew and data slew (654 pins).
+On that layout, structure and equivalence now pass with the `[[allow]]` entries for the lockup
+latches and unread inputs and the tiles' `scan_in` held in the comparison (`signoff run --only
+structure` and `--only equiv`, runs/14_top_tree.rst).
+
+The clock tree of run 12-4 was the cause of most of the top's misses: its tree builder put the
+tiles and the 80 clock gates on one macro tree, clustered within 366 um, and the register tree
+waited for it (1.0 to 1.5 ns of latency). The tree stage is rebuilt (runs 14-1 to 14-8,
+runs/14_top_tree.rst): the tiles come off the net before the tree builder, the clock gates are
+clustered within 60 um, a hook balances the branches from the root down and from the leaves up
+at FF (5% to 95% of the registers within 45 ps at FF), each tile gets a chain of its own from
+the `clk` port aimed at the top's mean less the tile's insertion at both corners, and
+`cfg_clk` is balanced over both corners. Delay buffers slow down more from FF to SS than the
+tree does, so the chains miss by up to 47 ps at one corner. The global-route stage now routes
+clock nets on M5 to M7 and repairs with the global route's parasitics. The top built with that
+stage (run 14-9) had not finished routing when this was written, so no figure of the rebuilt
+top is in the table below; the top's last routed figures are those of run 12-4.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -60,17 +73,16 @@ Closed so far:
   self-test.
 
 Open:
-- The tile: clock-pin slew at TT (three pins at the far end of one leaf net) and data slew (80
-  pins whose drivers have no larger size) need a further post-route change; then its first
-  `--record` run.
-- The top: its clock tree (1.18 ns of mean latency, port skew 211.7 ps), timing, data and
-  clock slew, the `[[allow]]` entries for the lockup latches and unread inputs, the tiles'
-  `scan_in` pins in equivalence, and the final gate's `check_setup` stop; flat timing of the
-  whole hierarchy (hold -129.7 ps at FF) and port skew across the levels (217.5 ps).
+- The tile: clock-pin slew at TT (three pins at the far end of one leaf net) and data slew (81
+  pins); a post-route stage for both (`make tile-slew`, variant `eco_slew`,
+  `flow/scripts/tile_eco_slew.tcl`) is built apart and is not yet the final variant, so the
+  top is still built on `eco_hold`; then the tile's first `--record` run.
+- The top: routing and sign-off of the rebuilt tree (run 14-9); the tree stage's hold repair
+  stops early (`RSZ-0064`) and puts HB4 delay cells on `cfg_clk` to `clk` paths that then miss
+  setup at SS (run 14-7); flat timing of the whole hierarchy and port skew across the levels on
+  the rebuilt top (run 13-3 read hold -129.7 ps at FF and 217.5 ps on run 12-4).
 - `make signoff` has not been run end to end.
-- The tile's slew items, then one more tile stage, which means building the top again.
-- The stamps of the top's stages after the floorplan do not name the tile's views, so a change
-  of the views alone does not place the top again (runs/12_top_route.rst).
+- The top's own cells (51,336 after the tree in run 14-7) stay over the plan's ceiling of 34,000.
 
 ## RTL freeze
 
