@@ -224,3 +224,25 @@ three of its buffers on nets that cross the tile row (``load_slew20958``, ``load
 set in the stage's hook did not take effect (the log shows the stock reach), so the
 legalization there is not the hook's ``detailed_placement`` command. The stage's repair is
 skipped again, and run 14-10 routes the clock nets on M5 to M7 without it.
+
+The tile's slew stage (run 14-11)
+---------------------------------
+
+``make tile-slew`` (``flow/scripts/tile_eco_slew.tcl``, variant ``eco_slew``) on the tile's
+``eco_hold`` layout, with the extraction of every corner. Before routing, by its own estimate
+(new wires have no parasitics there)::
+
+    tile slew eco: routed        3 clock pins over 60 ps, 105 pins over 300 ps
+    tile slew eco: hold finished 0 clock pins over 60 ps, 0 pins over 300 ps
+    tile slew eco: hold finished WC setup 10.9 ps, hold 19.4 ps; TC hold 16.6 ps; BC hold 12.0 ps
+    tile slew eco: 663 new or resized cells; 176 cells legalized over 5 um from where they were put
+    tile slew eco: 1303 nets to route again
+
+Of the 663 cells, 34 are for slew (one BUFx24 that takes the three far sinks of the clock
+gate's leaf net, 33 BUFx6f on ten data nets) and 629 are hold buffers, for the 630 endpoints
+under 12 ps (most of them scan inputs) that the stage's margin of 12 ps named. The hold
+repair, the repeaters and the legalization that followed touched 1,303
+nets, far more than the 24 to 48 of the earlier post-route stages, and detailed routing
+started at 11,449 violations. It came down to 1 after 37 passes and stayed there to the 43rd
+pass (4 h 20 min on six threads), when it was stopped. The stage is in the Makefile but is
+not the tile's final variant, and the tile is not signed off.

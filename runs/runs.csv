@@ -10,12 +10,12 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 06-4,4066236,xbar_tile,global_route,,,,0,,6394.0,diagnosis on the 06-3 CTS database with the tree's non-default rules removed: no overflow at 54.9% of capacity and 423704 um; uncommitted flow changes
 10-1,89c9051,xbar_top,place,-364.0,-1144.9,-7.6,,,6486.1,scratch build on the tile's floorplan abstract and scratch views (estimate); 8 chains of 1190 flops ending on the tiles; scan_out ports of tiles 3-7 miss the 500 ps budget (runs/10_top_route.rst); uncommitted flow changes
 07-1,25fbf3d,xbar_tile,cts,,,,,,,stopped in hold repair after the tree (RSZ-0060 at 5662 buffers); 3348 hold endpoints at FF led by the input registers (worst -56.4 ps); utilization 69% before repair (runs/07_tile_route.rst)
-07-2,6cedf89,xbar_tile,route,-92.8,-6190.0,-4.6,0,0,6385.2,HB delay cells freed for hold repair (1073 buffers); CTS -9.2 ps, global route -11.5 ps at SS; routed 73.2% utilization, 30801 cells, SLVT 4.7%; detailed route 2 h 04 min on 6 threads (runs/07_tile_route.rst)
+07-2,6cedf89,xbar_tile,route,-92.8,-6190.0,-4.6,0,0,6385.2,"HB delay cells freed for hold repair (1073 buffers); CTS -9.2 ps, global route -11.5 ps at SS; routed 73.2% utilization, 30801 cells, SLVT 4.7%; detailed route 2 h 04 min on 6 threads (runs/07_tile_route.rst)"
 08,6cedf89,xbar_tile,signoff,-92.8,-6190.0,-4.6,0,0,6385.2,whole signoff run: SIGNOFF FAIL with 22 checks passed; failed gatesim slack clocks electrical record (runs/07_tile_route.rst)
 09-1,05b0eca,xbar_tile,eco,-138.7,-5625.3,-31.6,,0,6399.1,post-route change with repair_design and repair_timing on nets timed without wires; entry clocks delayed; discarded (runs/09_tile_eco.rst); uncommitted flow changes
 09-2,2fff826,xbar_tile,eco,-1.8,-1.8,5.5,,0,6395.5,entry clocks delayed; sizing and threshold-voltage swaps in place on the extracted parasitics; 106 hold buffers; 286 nets routed again in 67 min; clock slew 78.8 ps at TT (runs/09_tile_eco.rst)
 10-2,05b0eca,xbar_top,cts,,,,,,,stopped in the tree stage: DPL-0036 on 7 register-tree buffers above the configuration region (runs/10_top_route.rst); tile views of run 07-2 by hand
-10-3,05b0eca,xbar_top,global_route,-217.6,-8896.8,-263.8,4152,,8500.9,tree stage passed (CTS figures; latency 999 ps at SS); global route stopped on 4152 overflows, 85% over the tiles at zero capacity led by tile_time (runs/10_top_route.rst); tile views of run 07-2 by hand
+10-3,05b0eca,xbar_top,global_route,-217.6,-8896.8,-263.8,4152,,8500.9,"tree stage passed (CTS figures; latency 999 ps at SS); global route stopped on 4152 overflows, 85% over the tiles at zero capacity led by tile_time (runs/10_top_route.rst); tile views of run 07-2 by hand"
 09-3,2fff826,xbar_tile,eco_vt,10.9,0.0,4.5,,0,6395.5,threshold-voltage pass: 7 swaps kept one by one (a whole round of 10 took hold at FF to 1.6 ps); hold 1.7 ps at SS; SLVT 4.9%; clock slew 78.8 ps at TT (runs/09_tile_eco.rst)
 11-1,2fff826,xbar_tile,signoff,10.9,0.0,1.7,0,0,6395.5,whole signoff run on eco_vt: SIGNOFF FAIL with 22 passed; slack and gatesim failed only on their stale pending rows; open clocks (78.8 ps at TT) electrical (80 slew pins) record; IR 0.38% (runs/09_tile_eco.rst)
 11-2,23bab16,xbar_tile,signoff,10.9,0.0,1.7,0,0,6395.5,whole signoff run repeated with the stale pending rows removed: SIGNOFF OPEN with 24 passed; open clocks (78.8 ps at TT) electrical (80 slew pins) record (runs/09_tile_eco.rst)
@@ -24,7 +24,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 12-3,02497e7,xbar_top,global_route,120.4,0.0,-7.8,0,,,global route of the placed top outside the flow (eco_pins views): no overflow in 2 min 26 s; placement setup +120.4 ps at SS (runs/12_top_route.rst)
 13-1,02497e7,xbar_tile,signoff,10.9,0.0,5.5,0,0,6398.0,whole signoff run on eco_hold: SIGNOFF OPEN with 24 passed; open clocks (78.8 ps at TT) electrical (81 slew pins at SS) record; hold +5.5 ps at FF; IR 0.38% (runs/12_top_route.rst)
 12-4,02497e7,xbar_top,route,-398.1,-20705.3,-114.0,0,0,8045.4,tree (at 02497e7) with clock gates on the register tree and tiles balanced (hold -26.5 ps at FF after the tree); global route with raised capacity: no overflow; detailed route 0 violations after 14 passes; GDS merged with the tile (global-route and GDS stages as in 1bef399 and after) (runs/12_top_route.rst)
-13-2,1bef399,xbar_top,signoff,-398.1,-20705.3,-114.1,0,0,8045.4,whole signoff run on the routed top: routed checks pass (antenna grid crossings power gatesim routing lvs ir parasitics corners) and fail only on stale pending rows; open slack clocks (port skew 211.7 ps) electrical (654 slew pins) structure equiv rtl; IR 1.89%; SIGNOFF FAIL with 7 passed, every failed check only on its stale pending row; DRC passes; IR sum 0.778% at 1.25 x (runs/12_top_route.rst)
+13-2,1bef399,xbar_top,signoff,-398.1,-20705.3,-114.1,0,0,8045.4,"whole signoff run on the routed top: routed checks pass (antenna grid crossings power gatesim routing lvs ir parasitics corners) and fail only on stale pending rows; open slack clocks (port skew 211.7 ps) electrical (654 slew pins) structure equiv rtl; IR 1.89%; SIGNOFF FAIL with 7 passed, every failed check only on its stale pending row; DRC passes; IR sum 0.778% at 1.25 x (runs/12_top_route.rst)"
 13-3,5bfd7c7,both,flat,-398.1,-59001.7,-129.7,,,,flat timing of the whole hierarchy on runs 13-1 and 13-2 (annotation count of loaded drivers only): FAIL setup -398.1 ps at func SS and hold -129.7 ps at func FF; port skew 217.5 ps across the levels; IR sum PASS 0.778% at 1.25 x (runs/12_top_route.rst)
 14-1,0922b56,xbar_top,probe,,,,,,,probe of run 12-4's routed top at SS: registers clocked 1020.7 to 1494.8 ps and tile clock pins 861.4 to 1025.9 ps; the tree builder's macro tree held the tiles and the 80 clock gates in clusters of 4 within 366 um (runs/14_top_tree.rst)
 14-2,0922b56,xbar_top,cts,,,,,,,tree builder alone on run 12-3's placement in a scratch folder: tiles off the net and clock gates clustered by 10 within 60 um give ungated registers 526.7 to 740.0 ps and gated 531.0 to 670.4 ps at SS (runs/14_top_tree.rst)
@@ -32,6 +32,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 14-4,0922b56,xbar_top,cts,,,,,,,the tree stage with the hook on run 12-3's placement in a scratch folder (balanced at SS): hold repair stopped at RSZ-0060 after 9941 hold buffers (runs/14_top_tree.rst)
 14-5,0922b56,xbar_top,cts,-85.7,-1190.0,-64.3,,,7861.5,top placed again on eco_hold views (42226 cells; setup +130.7 ps at SS placed) and its tree stage balanced at FF: tiles 180 ps late and cfg_clk 127 ps late at SS; stopped in global route (runs/14_top_tree.rst)
 14-6,0922b56,xbar_top,cts,,,,,,,tree stage with chains chosen over both corners: tile pins 4 to 11 ps early at SS and 20 to 47 ps early at FF; stopped on the cfg_clk step (0.8 ps from the first buffer) (runs/14_top_tree.rst)
-14-7,0922b56,xbar_top,global_route,-520.1,-12129.8,-132.6,0,,7866.8,tree stage: setup -432.2 ps at SS through four HB4 hold cells on a cfg_clk to clk path and hold -18.8 ps at FF; global route (clock nets from M4, no repair): setup -520.1 ps at SS and hold -132.6 ps at FF from a long clock branch; detailed route stopped (runs/14_top_tree.rst)
+14-7,0922b56,xbar_top,global_route,-520.1,-12129.8,-132.6,0,,7866.8,"tree stage: setup -432.2 ps at SS through four HB4 hold cells on a cfg_clk to clk path and hold -18.8 ps at FF; global route (clock nets from M4, no repair): setup -520.1 ps at SS and hold -132.6 ps at FF from a long clock branch; detailed route stopped (runs/14_top_tree.rst)"
 14-8,0922b56,xbar_top,global_route,,,,0,,,global route with clock nets on M5 to M7 and the stage's repair: its legalization stopped on 3 repair buffers over the tiles (DPL-0036 with a reach of 60 um) (runs/14_top_tree.rst)
 14-9,0922b56,xbar_top,global_route,,,,0,,,as run 14-8 with a reach of 120 um in the hook: the same 3 buffers failed; the reach did not reach the repair's legalization (stock 500 sites by 100 rows); repair skipped again (runs/14_top_tree.rst)
+14-10,341fe0d,xbar_top,global_route,-573.1,-10942.2,-87.3,0,,,tree of run 14-7; clock nets on M5 to M7 and no stage repair: setup -573.1 ps at SS and hold -87.3 ps at FF at global route (runs/14_top_tree.rst)
+14-11,341fe0d,xbar_tile,eco,,,,,1,,tile slew stage on eco_hold: 663 new or resized cells and 1303 nets rerouted; detailed routing down to 1 violation after 37 passes and stopped at the 43rd; not the final variant (runs/14_top_tree.rst)

@@ -75,8 +75,10 @@ Closed so far:
 Open:
 - The tile: clock-pin slew at TT (three pins at the far end of one leaf net) and data slew (81
   pins); a post-route stage for both (`make tile-slew`, variant `eco_slew`,
-  `flow/scripts/tile_eco_slew.tcl`) is built apart and is not yet the final variant, so the
-  top is still built on `eco_hold`; then the tile's first `--record` run.
+  `flow/scripts/tile_eco_slew.tcl`) is built apart and is not the final variant: it touched
+  1,303 nets, and detailed routing kept one violation from its 37th pass to its 43rd, when it
+  was stopped (run 14-11). The top is built on `eco_hold`. Then the tile's first `--record`
+  run.
 - The top: routing and sign-off of the rebuilt tree (run 14-9); the tree stage's hold repair
   stops early (`RSZ-0064`) and puts HB4 delay cells on `cfg_clk` to `clk` paths that then miss
   setup at SS (run 14-7); flat timing of the whole hierarchy and port skew across the levels on
@@ -133,7 +135,8 @@ and any later change needs a reason from a report, a review case or a failing te
 | IR drop, tile and top added | at most 3% at 1.25 x peak | 0.778% (0.622% at the workload's power, u_tile0 VSS) | 1bef399, `scripts/ir_sum.py` on runs 13-1 and 13-2 |
 | Top scan chains | every flop on a chain | 8 chains of 10,065 to 10,066 flops through the tiles, 80,527 in all, shift passes | 1bef399, `scripts/scan_shift.sh xbar_top` on run 12-4 |
 | SLVT share, routed | at most 25% | tile 4.9%, top 6.0%, whole 5.1% | 1bef399, `scripts/slvt_share.py` on runs 13-1 and 13-2 |
-| Top after the tree, placement parasitics | as the tile | setup -161.3 ps at SS, hold -26.5 ps at FF, clock latency 1,107 ps (run 10-3: -217.6, -263.8, 999) | 02497e7, run 12-4 |
+| Top after the tree, placement parasitics | as the tile | setup -432.2 ps at SS, hold -7.7 ps at SS and -18.8 ps at FF, clock latency 882 ps at SS, 51,336 cells (run 12-4: -161.3, -26.5 at FF, 1,107, 57,042) | 341fe0d, run 14-7 |
+| Top at global route | setup and hold not negative | setup -573.1 ps at SS, hold -87.3 ps at FF, no overflow (missed) | 341fe0d, run 14-10 |
 | Coverage | 90% of lines and branches | top 99.5% lines, 99.3% branches; tile 99.6% lines, 100% branches | 05b0eca, CI on a clean clone |
 
 Placement figures come from placement parasitics and ideal clocks, and every figure that rests
