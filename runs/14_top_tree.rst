@@ -246,3 +246,24 @@ nets, far more than the 24 to 48 of the earlier post-route stages, and detailed 
 started at 11,449 violations. It came down to 1 after 37 passes and stayed there to the 43rd
 pass (4 h 20 min on six threads), when it was stopped. The stage is in the Makefile but is
 not the tile's final variant, and the tile is not signed off.
+
+Hold cells of the tree stage (run 14-12)
+----------------------------------------
+
+The tree stage of run 14-7 was repeated in a scratch folder with only the HB1 and HB2 delay
+cells freed for its hold repair (a copy of ``top_cts_post.tcl`` with that one change, not
+committed). The repair put in 173 hold buffers (18 in run 14-7) and again could not repair every
+hold check within its margin (``RSZ-0064``, worst -30.8 ps in its own table); after
+legalization the stage read setup -255.95 ps at SS (TNS -2,245.9 ps) and hold -31.16 ps,
+against -432.2 ps and -19.9 ps in run 14-7. The setup miss still starts at ``cfg_clk``
+registers in the configuration block. Neither variant is closed; the committed hook frees all
+four HB cells.
+
+Not run or not checked
+----------------------
+
+Detailed routing of the rebuilt top (run 14-10's global route) was started and stopped at its
+first pass, so the rebuilt top has no routed layout, no GDS, no whole ``signoff run``, and no
+flat timing or port skew across the levels. ``signoff run --only rtl`` was not repeated after
+the ``[[inserted]]`` hold was added. The top's SRAMs' clock arrivals after the branch balance
+were not measured apart from the registers'.

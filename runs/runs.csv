@@ -37,3 +37,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 14-9,0922b56,xbar_top,global_route,,,,0,,,as run 14-8 with a reach of 120 um in the hook: the same 3 buffers failed; the reach did not reach the repair's legalization (stock 500 sites by 100 rows); repair skipped again (runs/14_top_tree.rst)
 14-10,341fe0d,xbar_top,global_route,-573.1,-10942.2,-87.3,0,,,tree of run 14-7; clock nets on M5 to M7 and no stage repair: setup -573.1 ps at SS and hold -87.3 ps at FF at global route (runs/14_top_tree.rst)
 14-11,341fe0d,xbar_tile,eco,,,,,1,,tile slew stage on eco_hold: 663 new or resized cells and 1303 nets rerouted; detailed routing down to 1 violation after 37 passes and stopped at the 43rd; not the final variant (runs/14_top_tree.rst)
+14-12,9aaee98,xbar_top,cts,-255.95,-2245.88,-31.16,,,,tree stage of run 14-7 in a scratch folder with only HB1 and HB2 freed for hold repair (hook copy not committed): 173 hold buffers; setup -255.95 ps at SS against -432.2 ps (runs/14_top_tree.rst)

@@ -52,9 +52,11 @@ at FF (5% to 95% of the registers within 45 ps at FF), each tile gets a chain of
 the `clk` port aimed at the top's mean less the tile's insertion at both corners, and
 `cfg_clk` is balanced over both corners. Delay buffers slow down more from FF to SS than the
 tree does, so the chains miss by up to 47 ps at one corner. The global-route stage now routes
-clock nets on M5 to M7 and repairs with the global route's parasitics. The top built with that
-stage (run 14-9) had not finished routing when this was written, so no figure of the rebuilt
-top is in the table below; the top's last routed figures are those of run 12-4.
+clock nets on M5 to M7 (its own repair stops on a legalization over the tiles, runs 14-8 and
+14-9, and stays skipped). The rebuilt top was global-routed (run 14-10: no overflow, setup
+-573.1 ps at SS, hold -87.3 ps at FF) and its detailed routing was stopped at the first pass,
+so it has no routed layout or sign-off run yet; the top's last routed figures are those of run
+12-4.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -79,9 +81,10 @@ Open:
   1,303 nets, and detailed routing kept one violation from its 37th pass to its 43rd, when it
   was stopped (run 14-11). The top is built on `eco_hold`. Then the tile's first `--record`
   run.
-- The top: routing and sign-off of the rebuilt tree (run 14-9); the tree stage's hold repair
-  stops early (`RSZ-0064`) and puts HB4 delay cells on `cfg_clk` to `clk` paths that then miss
-  setup at SS (run 14-7); flat timing of the whole hierarchy and port skew across the levels on
+- The top: routing and sign-off of the rebuilt tree; the tree stage's hold repair stops early
+  (`RSZ-0064`) and puts HB4 delay cells on `cfg_clk` to `clk` paths that then miss setup at SS
+  (-432.2 ps in run 14-7; -255.95 ps with HB1 and HB2 only, run 14-12); the tiles' chains and
+  `cfg_clk` miss their targets by up to 47 ps at one corner; flat timing of the whole hierarchy and port skew across the levels on
   the rebuilt top (run 13-3 read hold -129.7 ps at FF and 217.5 ps on run 12-4).
 - `make signoff` has not been run end to end.
 - The top's own cells (51,336 after the tree in run 14-7) stay over the plan's ceiling of 34,000.
