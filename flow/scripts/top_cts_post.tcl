@@ -210,10 +210,14 @@ foreach net [$block getNets] {
 # Hold repair with the HB delay cells freed and the limit on new cells
 # raised, as in the tile (tile_cts_repair.tcl): with plain buffers only, the
 # repair after the balanced tree reached its limit of 20% new cells (RSZ-0060
-# at 9,941 hold buffers, run 14-4).
+# at 9,941 hold buffers, run 14-4). Only HB1 and HB2 are freed: the repair
+# puts its delay cells on logic shared with setup paths, and with HB3 and HB4
+# as well (164 to 187 ps each at SS) the cfg_clk to clk paths missed setup by
+# 432.2 ps at SS after this stage (run 14-7), with HB1 and HB2 only by 255.95
+# ps (run 14-12).
 estimate_parasitics -placement
 repair_design_helper
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 40
 
