@@ -32,10 +32,9 @@ TILE_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/base
 TILE_LOGS := $(TILE_WORK)/logs/asap7/xbar_tile/base
 # The routed tile after its post-route change (variant eco), its
 # threshold-voltage pass (variant eco_vt), the move of its top-driven pins to
-# the south edge (variant eco_pins) and a hold repair after it (variant
-# eco_hold): sign-off and the top read the last. A slew and hold repair after
-# that (variant eco_slew, make tile-slew) is built apart and is not yet the
-# final variant: the top was built on eco_hold in run 14 (runs/14_top_tree.rst)
+# the south edge (variant eco_pins), a hold repair after it (variant
+# eco_hold) and a slew repair (variant eco_slew): sign-off and the top read
+# the last (runs/15_top_signoff.rst)
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco
 TILE_ECO_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco
 TILE_VT_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_vt
@@ -46,7 +45,7 @@ TILE_HOLD_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_hold
 TILE_HOLD_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_hold
 TILE_SLEW_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_slew
 TILE_SLEW_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_slew
-TILE_FINAL_VARIANT := eco_hold
+TILE_FINAL_VARIANT := eco_slew
 TILE_FINAL := $(TILE_WORK)/results/asap7/xbar_tile/$(TILE_FINAL_VARIANT)
 TILE_FINAL_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/$(TILE_FINAL_VARIANT)
 TILE_CONFIG := $(CURDIR)/flow/xbar_tile/config.mk
@@ -82,7 +81,7 @@ TILE_VT_HASH := $(call content_hash,flow/scripts/tile_eco_vt.tcl,$(TILE_ECO_HASH
 TILE_PINS_HASH := $(call content_hash,flow/scripts/tile_eco_pins.tcl,$(TILE_VT_HASH))
 TILE_HOLD_HASH := $(call content_hash,flow/scripts/tile_eco_hold.tcl,$(TILE_PINS_HASH))
 TILE_SLEW_HASH := $(call content_hash,flow/scripts/tile_eco_slew.tcl,$(TILE_HOLD_HASH))
-TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_HOLD_HASH))
+TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_SLEW_HASH))
 
 TILE_SYNTH := $(TILE_STAMPS)/synth-$(TILE_SYNTH_HASH)
 TILE_FLOORPLAN := $(TILE_STAMPS)/floorplan-$(TILE_FLOORPLAN_HASH)
@@ -245,7 +244,7 @@ $(TILE_SLEW): | $(TILE_HOLD)
 	touch $@
 
 # Abstract and timing views of the signed-off tile, one session a corner
-$(TILE_ABSTRACT): | $(TILE_HOLD)
+$(TILE_ABSTRACT): | $(TILE_SLEW)
 	rm -f $(TILE_STAMPS)/abstract-* $(TILE_WORK)/abstract/*
 	for corner in WC TC BC; do \
 	  $(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \

@@ -23,7 +23,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "xbar_tile"
 lef = "build/xbar_tile/abstract/xbar_tile.lef"
-gds = "build/xbar_tile/results/asap7/xbar_tile/eco_hold/6_final.gds"
+gds = "build/xbar_tile/results/asap7/xbar_tile/eco_slew/6_final.gds"
 lib = { slow = "build/xbar_tile/abstract/xbar_tile_WC.lib", typical = "build/xbar_tile/abstract/xbar_tile_TC.lib", fast = "build/xbar_tile/abstract/xbar_tile_BC.lib" }
 
 [[inserted]]
