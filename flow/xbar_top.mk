@@ -136,7 +136,7 @@ xbar_top-place: $(TOP_BUILD)/place_report.txt
 
 # Clock trees and repair at both corners
 TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.odb $(TOP_TILE_VIEWS) $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/top_cts_pre.tcl \
-  $(TOP_SCRIPTS)/top_cts_post.tcl $(TOP_SCRIPTS)/top_cts_tree.tcl
+  $(TOP_SCRIPTS)/top_cts_post.tcl $(TOP_SCRIPTS)/top_cts_tree.tcl $(TOP_SCRIPTS)/top_cts_hold.tcl
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS),$(TOP_DONT_USE)))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts.sha

@@ -1,5 +1,6 @@
 # After the clock tree: SRAM clocks, the clk tree's branch balance and the
-# tiles' branch (top_cts_tree.tcl), cfg_clk balance, then repair
+# tiles' branch (top_cts_tree.tcl), cfg_clk balance, repair, then hold off the setup
+# paths and at the endpoints (top_cts_hold.tcl)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -220,6 +221,11 @@ repair_design_helper
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 40
+detailed_placement
+
+# Hold buffers off the setup paths that miss, and hold at the endpoints,
+# on the legalized placement
+source [file join [file dirname [info script]] top_cts_hold.tcl]
 
 detailed_placement
 check_placement -verbose
