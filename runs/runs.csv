@@ -38,3 +38,15 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 14-10,341fe0d,xbar_top,global_route,-573.1,-10942.2,-87.3,0,,,tree of run 14-7; clock nets on M5 to M7 and no stage repair: setup -573.1 ps at SS and hold -87.3 ps at FF at global route (runs/14_top_tree.rst)
 14-11,341fe0d,xbar_tile,eco,,,,,1,,tile slew stage on eco_hold: 663 new or resized cells and 1303 nets rerouted; detailed routing down to 1 violation after 37 passes and stopped at the 43rd; not the final variant (runs/14_top_tree.rst)
 14-12,9aaee98,xbar_top,cts,-255.95,-2245.88,-31.16,,,,tree stage of run 14-7 in a scratch folder with only HB1 and HB2 freed for hold repair (hook copy not committed): 173 hold buffers; setup -255.95 ps at SS against -432.2 ps (runs/14_top_tree.rst)
+15-1,295d661,xbar_top,cts,-256.0,-2244.2,-31.2,,,7856.5,tree stage in the flow with only HB1 and HB2 for hold repair: 173 hold buffers and 53874 cells; hold 7.4 ps at SS; latency clk 882.2 ps and cfg_clk 924.6 ps at SS (runs/15_top_signoff.rst)
+15-2,295d661,xbar_top,global_route,-545.9,-11100.8,-136.2,0,,7856.5,global route of run 15-1 with clock nets on M5 to M7 and no stage repair; latency clk 903.0 ps and cfg_clk 970.6 ps at SS; clock slew 131.7 ps (runs/15_top_signoff.rst)
+15-3,295d661,xbar_tile,signoff,10.9,0.0,5.5,0,0,6398.0,whole signoff run on eco_hold repeated: SIGNOFF OPEN with 24 passed; open clocks (78.8 ps at TT) electrical (81 slew pins) record (runs/15_top_signoff.rst)
+15-4,550e0fc,xbar_tile,eco,8.5,0.0,6.0,,0,6403.3,tile slew stage with a hold margin of 5 ps: 35 new or resized cells; 48 nets rerouted; detailed routing from 1120 violations to 0 at its seventh pass; clock slew 54.8 ps at TT (runs/15_top_signoff.rst)
+15-5,550e0fc,xbar_tile,signoff,8.5,0.0,5.4,,,6403.3,signoff --only electrical clocks slack on eco_slew: every item passes; fails only on the two stale pending rows of the tile (runs/15_top_signoff.rst)
+15-6,550e0fc,xbar_tile,signoff,8.5,0.0,5.4,0,0,6403.3,whole signoff run on eco_slew with the tile's pending rows taken off and --record: SIGNOFF PASS with 26 passed; 44 figures to runs/signoff.csv (runs/15_top_signoff.rst)
+15-7a,550e0fc,xbar_top,cts,-255.95,-2235.9,-5.07,,,,scratch tree stage with the hold hook before legalization: no setup path missing in the hook; stage ends at -255.95 ps after legalization (runs/15_top_signoff.rst)
+15-7b,550e0fc,xbar_top,cts,-658.28,-1067.8,-5.07,,,,scratch tree stage with the hold hook after legalization: 144 hold buffers out; endpoint cells of the tiles' pins at the tile's origin (one HB1 571.9 ps) (runs/15_top_signoff.rst)
+15-8,295d661,xbar_top,route,-681.6,-22627.3,-193.4,0,0,7856.5,detailed route of run 15-2: 0 violations after 9 passes (155 min on 10 threads with the final report and GDS); hold -62.6 ps at SS and -137.7 ps at TT; setup -66.6 ps at TT; clock slew 123.1 ps (runs/15_top_signoff.rst)
+15-7c,2fcba20,xbar_top,cts,-1.10,-1.87,-5.07,,,,scratch tree stage with the hold hook after legalization and endpoint cells at their pins: 144 hold buffers out; 378 endpoint cells in; 27 endpoints left for want of setup slack (runs/15_top_signoff.rst)
+15-9,550e0fc,xbar_top,signoff,-681.6,-22740.0,-193.4,0,0,7856.5,"whole signoff run in make signoff on run 15-8 and the eco_hold tile: SIGNOFF OPEN with 25 passed (DRC LVS IR 1.95% equiv rtl structure gatesim power); open slack clocks (port skew 116.9 ps at SS; clock slew 119.8 ps at TT) electrical (483 pins) levels record (runs/15_top_signoff.rst)"
+15-10,550e0fc,both,signoff,-681.6,-50354.3,-193.4,,,,"make signoff end to end (138 min): 9 steps passed; failed signoff_xbar_tile (OPEN) signoff_xbar_top (OPEN) flat_timing port_skew (117.9 ps at SS and 174.0 ps at FF); ir_sum 0.780% at 1.25 x; both scan shifts pass (runs/15_top_signoff.rst)"

@@ -18,45 +18,37 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 The routed tile after its post-route stages (left, 49.3 x 183.1 um, run 12-2) and the routed
 top (right, 477.5 x 247.3 um: the eight tiles in one row, the SRAM columns at both ends, the
-row buses in the bands above and below, run 12-4).
+row buses in the bands above and below, run 15-8).
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared below.
+The design is **not signed off**: the tile is, the top is not. RTL freeze is declared below.
 
-The tile is routed to GDS and changed after routing by four scripted stages (runs 09 and 12):
-a sizing and threshold-voltage change, a threshold-voltage pass, the move of its top-driven pins
-to the south edge, and a hold repair. Its whole `signoff run` on that layout (run 13-1: SIGNOFF
-OPEN, 24 checks passed) passes every setup and hold item (+10.9 ps setup at SS, +5.5 ps hold at
-FF), DRC, LVS, IR drop, equivalence and the gate-level simulation, and misses the clock-pin slew
-at TT (78.8 ps against 60 at three pins) and the Liberty data slew (81 pins), so the tile is not
-signed off either.
+The tile is signed off. Its whole `signoff run` on the variant `eco_slew` ended SIGNOFF PASS
+with 26 checks passed (run 15-6), and its figures are recorded in `runs/signoff.csv`. That
+variant is the routed tile after four post-route stages (runs 09 and 12) and a slew stage
+(runs/15_top_signoff.rst): 35 new or resized cells and 48 nets routed again took the three
+clock pins over 60 ps at TT and the 81 data pins over 0.32 ns to none; setup +8.5 ps at SS,
+hold +5.4 ps at FF.
 
-The top is routed to GDS (run 12-4) and has its first whole `signoff run` (run 13-2: SIGNOFF FAIL,
-where every failed check failed only on a stale pending row, since rewritten). Moving the
-tile's top-driven pins from its west edge to its south edge cleared the global route (4,152
-overflows in run 10-3, none now); detailed routing ended with no violation. In run 13-2 the
-routed checks that had never run (antenna, grid, crossings, power, gate-level simulation,
-routing, LVS, DRC, IR drop, parasitics, corners) pass, and the top misses timing (setup -398.1
-ps at SS, hold -114.1 ps at FF), port skew (211.7 ps), clock-pin slew and data slew (654 pins).
-On that layout, structure and equivalence now pass with the `[[allow]]` entries for the lockup
-latches and unread inputs and the tiles' `scan_in` held in the comparison (`signoff run --only
-structure` and `--only equiv`, runs/14_top_tree.rst).
+The top is routed to GDS on the tile's earlier views (`eco_hold`) with the rebuilt clock tree
+of runs 14 (run 15-8: no router violation), and `make signoff` ran end to end on it and the
+`eco_hold` tile at commit 550e0fc (run 15-10).
+The top's whole run (run 15-9) ended SIGNOFF OPEN with 25 checks passed: DRC, LVS, IR drop
+(1.95%), equivalence with the RTL and the netlist, structure, gate-level simulation, power and
+the routed checks pass; open are timing (setup -681.6 ps at SS, hold -193.4 ps at FF), the
+clocks (port skew 173.4 ps at FF, clock-pin slew 119.8 ps at TT), data slew (483 pins at SS)
+and the levels item (that run read the `eco_hold` tile, which is OPEN). `make signoff` took
+138 min and ended MAKE SIGNOFF FAIL with 9 steps passed (SLVT share, utilization, IR sum,
+clock slew, four-state reset, both scan shifts, both builds) and 4 failed: the two levels'
+runs (both OPEN on that commit), flat timing and port skew across the levels.
 
-The clock tree of run 12-4 was the cause of most of the top's misses: its tree builder put the
-tiles and the 80 clock gates on one macro tree, clustered within 366 um, and the register tree
-waited for it (1.0 to 1.5 ns of latency). The tree stage is rebuilt (runs 14-1 to 14-8,
-runs/14_top_tree.rst): the tiles come off the net before the tree builder, the clock gates are
-clustered within 60 um, a hook balances the branches from the root down and from the leaves up
-at FF (5% to 95% of the registers within 45 ps at FF), each tile gets a chain of its own from
-the `clk` port aimed at the top's mean less the tile's insertion at both corners, and
-`cfg_clk` is balanced over both corners. Delay buffers slow down more from FF to SS than the
-tree does, so the chains miss by up to 47 ps at one corner. The global-route stage now routes
-clock nets on M5 to M7 (its own repair stops on a legalization over the tiles, runs 14-8 and
-14-9, and stays skipped). The rebuilt top was global-routed (run 14-10: no overflow, setup
--573.1 ps at SS, hold -87.3 ps at FF) and its detailed routing was stopped at the first pass,
-so it has no routed layout or sign-off run yet; the top's last routed figures are those of run
-12-4.
+After those runs the tile's final variant became `eco_slew` and the tree stage got a hook that
+takes the hold repair's buffers off the setup paths that miss at SS and repairs hold at the
+endpoints (commit 2fcba20; in a scratch tree stage, setup -1.10 ps at SS and hold -5.07 ps at
+FF against -255.95 and -31.16 ps, run 15-7c). The top has not yet been built on either, so its
+layout in the build is stale against the repository: `make` builds it again from the
+floorplan.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -75,19 +67,17 @@ Closed so far:
   self-test.
 
 Open:
-- The tile: clock-pin slew at TT (three pins at the far end of one leaf net) and data slew (81
-  pins); a post-route stage for both (`make tile-slew`, variant `eco_slew`,
-  `flow/scripts/tile_eco_slew.tcl`) is built apart and is not the final variant: it touched
-  1,303 nets, and detailed routing kept one violation from its 37th pass to its 43rd, when it
-  was stopped (run 14-11). The top is built on `eco_hold`. Then the tile's first `--record`
-  run.
-- The top: routing and sign-off of the rebuilt tree; the tree stage's hold repair stops early
-  (`RSZ-0064`) and puts HB4 delay cells on `cfg_clk` to `clk` paths that then miss setup at SS
-  (-432.2 ps in run 14-7; -255.95 ps with HB1 and HB2 only, run 14-12); the tiles' chains and
-  `cfg_clk` miss their targets by up to 47 ps at one corner; flat timing of the whole hierarchy and port skew across the levels on
-  the rebuilt top (run 13-3 read hold -129.7 ps at FF and 217.5 ps on run 12-4).
-- `make signoff` has not been run end to end.
-- The top's own cells (51,336 after the tree in run 14-7) stay over the plan's ceiling of 34,000.
+- The top, built again on the tile's `eco_slew` views and the tree stage's hold hook, then
+  routed and signed off whole. At global route the rebuilt tree lost hold and setup against
+  the tree stage (run 15-2: setup -545.9 ps at SS and hold -136.2 ps at FF, against -256.0
+  and -31.2 ps; the gap between the two trees' mean arrivals at SS grew from 42.4 to 67.6 ps
+  and the clock slew from 91.6 to 131.7 ps), and the global-route stage's own repair stays
+  skipped (its legalization fails over the tiles,
+  runs 14-8 and 14-9). The tiles' chains and `cfg_clk` miss their targets by up to 47 ps at
+  one corner, and `cfg_clk` to `clk` paths get the full derate on both trees.
+- Flat timing of the whole hierarchy and port skew across the levels (run 15-10 on the top of
+  run 15-8); the top's clock-pin slew (119.8 ps at TT at 28 pins) and data slew (483 pins).
+- The top's own cells (53,874 routed) stay over the plan's ceiling of 34,000.
 
 ## RTL freeze
 
@@ -113,33 +103,35 @@ and any later change needs a reason from a report, a review case or a failing te
 | Mutants caught, all modules | at least 85% | top 86.7% (26 of 30), tile 100% | 05b0eca, CI on a clean clone (`signoff --only mutants` at both levels) |
 | Mutants caught, control logic | at least 70% | top 90%, tile 95% | 05b0eca, same runs |
 | Tile cells | about 25,000 | 22,558 at synthesis, 23,472 placed | runs 02 and 03 |
-| Top's own cells | about 17,000 (ceiling 34,000) | 39,389 at synthesis, over the ceiling | 05b0eca, run 10-3 |
+| Top's own cells | about 17,000 (ceiling 34,000) | 39,389 at synthesis, 53,874 routed, over the ceiling | 05b0eca, run 10-3; 295d661, run 15-8 |
 | Tile outline | 3.75:1 at 54% | 3.75:1, 53.9% at floorplan, 54.9% placed | 1ad163c, run 03 |
 | Tile pitch and channels | 50 um, channels at most 12 um | 50 um (within one site), channels 0.67 um | f49cb75, run 04 |
 | Setup at SS, tile placed | WNS no worse than -55 ps | +151.5 ps, TNS 0 | 1ad163c, run 03 |
 | Setup at SS, top placed | WNS no worse than -55 ps | +140.4 ps (`clk`), +467.7 ps (`cfg_clk`) | 269b6cb, run 05 |
 | SLVT share | at most 25% of cells | tile 13.8%, top 6.0% (placed) | runs 03 and 04 |
 | Routing layers | tile M1 to M6, top signals to M7 | set in the flows, held by the floorplan check | 1ad163c |
-| Tile setup at SS, routed | WNS not negative | +10.9 ps (sign-off); -92.8 ps before the post-route change (run 08) | 02497e7, run 13-1 (`signoff run`) on run 12-2 |
-| Tile hold, routed, both modes | WNS not negative | +13.4 ps at SS, +10.9 ps at TT, +5.5 ps at FF (sign-off); -7.1 ps at SS after the pin move (run 12-1) | 02497e7, run 13-1 |
-| Tile clock slew at TT | at most 60 ps | 78.8 ps at 3 pins (missed) | 02497e7, run 13-1 |
-| Tile data slew, Liberty limit | at most 0.32 ns | 81 pins over at SS, worst 0.493 ns (missed) | 02497e7, run 13-1 |
-| Tile port skew at SS | at most 55.6 ps | 30.7 ps | 02497e7, run 13-1 |
-| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.38% | 02497e7, run 13-1 |
-| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | 02497e7, run 13-1 |
-| Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS, 10,923 cycles) | 02497e7, `scripts/scan_shift.sh xbar_tile` on run 12-2 |
+| Tile setup at SS, routed | WNS not negative | +8.5 ps (sign-off, `eco_slew`); -92.8 ps before the post-route change (run 08) | 550e0fc with the tile's pending rows off (commit ac46e78), run 15-6 (`signoff run`, `eco_slew`) |
+| Tile hold, routed, both modes | WNS not negative | +10.4 ps at SS, +11.0 ps at TT, +5.4 ps at FF (sign-off); -7.1 ps at SS after the pin move (run 12-1) | same, run 15-6 |
+| Tile clock slew at TT | at most 60 ps | 54.8 ps, 0 of 8,875 pins over (78.8 ps at 3 pins on `eco_hold`, run 15-3) | same, run 15-6 |
+| Tile data slew, Liberty limit | at most 0.32 ns | no pin over (81 pins over at SS on `eco_hold`, run 15-3) | same, run 15-6 |
+| Tile port skew at SS | at most 55.6 ps | 30.8 ps | same, run 15-6 |
+| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.377% (VSS) | same, run 15-6 |
+| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | same, run 15-6 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, figures in `runs/signoff.csv` | 550e0fc with the tile's pending rows off (commit ac46e78), run 15-6 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed; open slack, clocks, electrical, levels, record | 550e0fc, run 15-9 |
+| Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS) | 550e0fc, `scripts/scan_shift.sh xbar_tile` in run 15-10 (on `eco_hold`) |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
-| Top global route | no overflow | 0 (4,152 in run 10-3) | 02497e7, run 12-3; run 12-4 with the region's capacity raised |
-| Top setup and hold, routed | WNS not negative | setup -398.1 ps at SS, hold -114.1 ps at FF (missed) | 1bef399, run 13-2 (`signoff run`) on run 12-4 |
-| Top port skew at SS | at most 55.6 ps | 211.7 ps (missed) | 1bef399, run 13-2 |
-| Top DRC, LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | pass; IR 1.89% on VDD | 1bef399, run 13-2 |
-| Flat timing, whole hierarchy | WNS not negative | setup -398.1 ps at SS, hold -129.7 ps at FF (missed) | 5bfd7c7 with the annotation count of the next commit, `scripts/flat_check.sh flat_timing` on runs 13-1 and 13-2 |
-| Port skew across the levels | at most 55.6 ps | 217.5 ps (missed) | same, `scripts/flat_check.sh port_skew` |
-| IR drop, tile and top added | at most 3% at 1.25 x peak | 0.778% (0.622% at the workload's power, u_tile0 VSS) | 1bef399, `scripts/ir_sum.py` on runs 13-1 and 13-2 |
-| Top scan chains | every flop on a chain | 8 chains of 10,065 to 10,066 flops through the tiles, 80,527 in all, shift passes | 1bef399, `scripts/scan_shift.sh xbar_top` on run 12-4 |
-| SLVT share, routed | at most 25% | tile 4.9%, top 6.0%, whole 5.1% | 1bef399, `scripts/slvt_share.py` on runs 13-1 and 13-2 |
-| Top after the tree, placement parasitics | as the tile | setup -432.2 ps at SS, hold -7.7 ps at SS and -18.8 ps at FF, clock latency 882 ps at SS, 51,336 cells (run 12-4: -161.3, -26.5 at FF, 1,107, 57,042) | 341fe0d, run 14-7 |
-| Top at global route | setup and hold not negative | setup -573.1 ps at SS, hold -87.3 ps at FF, no overflow (missed) | 341fe0d, run 14-10 |
+| Top global route | no overflow | 0 | 295d661, run 15-2 |
+| Top setup and hold, routed | WNS not negative | setup -681.6 ps at SS (255 endpoints), hold -193.4 ps at FF (1,344 endpoints), -137.7 ps at TT, -62.6 ps at SS (missed) | 550e0fc, run 15-9 (`signoff run` in `make signoff`) on run 15-8 |
+| Top port skew | at most 55.6 ps | 116.9 ps at SS, 152.2 ps at TT, 173.4 ps at FF (missed) | 550e0fc, run 15-9 |
+| Top DRC, LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | pass; IR 1.95% on VSS | 550e0fc, run 15-9 |
+| Flat timing, whole hierarchy | WNS not negative | setup -681.6 ps at SS, hold -193.4 ps at FF (missed) | 550e0fc, `scripts/flat_check.sh flat_timing` in run 15-10 |
+| Port skew across the levels | at most 55.6 ps | 117.9 ps at SS, 174.0 ps at FF (missed) | same, `scripts/flat_check.sh port_skew` |
+| IR drop, tile and top added | at most 3% at 1.25 x peak | 0.780% (0.624% at the workload's power, u_tile0 VSS) | same, `scripts/ir_sum.py` |
+| Top scan chains | every flop on a chain | 8 chains of 10,065 to 10,066 flops through the tiles, 80,527 in all, shift passes | 550e0fc, `scripts/scan_shift.sh xbar_top` in run 15-10 on run 15-8 |
+| SLVT share, routed | at most 25% | tile 4.9%, top 6.9%, whole 5.2% | 550e0fc, `scripts/slvt_share.py` in run 15-10 |
+| Top after the tree, placement parasitics | as the tile | setup -256.0 ps at SS, hold -31.2 ps at FF, clock latency 882.2 ps at SS, 53,874 cells (run 12-4: -161.3, -26.5 at FF, 1,107, 57,042); with the hold hook in a scratch stage -1.10 and -5.07 ps | 295d661, run 15-1; 2fcba20, run 15-7c |
+| Top at global route | setup and hold not negative | setup -545.9 ps at SS, hold -136.2 ps at FF, no overflow (missed) | 295d661, run 15-2 |
 | Coverage | 90% of lines and branches | top 99.5% lines, 99.3% branches; tile 99.6% lines, 100% branches | 05b0eca, CI on a clean clone |
 
 Placement figures come from placement parasitics and ideal clocks, and every figure that rests
