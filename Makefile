@@ -305,7 +305,7 @@ HANDOFF_DIR ?= $(CURDIR)/build/handoff
 handoff:
 	$(MAKE) tile || { echo "HANDOFF FAIL the tile's build"; exit 1; }
 	$(MAKE) xbar_top-route || { echo "HANDOFF FAIL the top's build"; exit 1; }
-	TILE_FINAL=$(TILE_FINAL) TOP_RESULTS=$(TOP_RESULTS) bash scripts/handoff.sh $(HANDOFF_DIR)
+	TILE_FINAL=$(TILE_FINAL) TOP_RESULTS=$(TOP_FINAL) bash scripts/handoff.sh $(HANDOFF_DIR)
 
 handoff-self-test:
 	bash scripts/handoff.sh --self-test $(HANDOFF_DIR)_self_test

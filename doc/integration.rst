@@ -30,7 +30,7 @@ Deliverables
    * - View
      - Source
    * - Top GDS
-     - ``build/xbar_top/results/asap7/xbar_top/base/6_final.gds``, with the tile's layout
+     - ``build/xbar_top/results/asap7/xbar_top/eco/6_final.gds``, with the tile's layout
        merged in and the SRAMs as black boxes (their LEF only)
    * - Top netlist, SPEF, SDC
      - ``6_final.v``, ``6_final.spef`` and ``6_final.sdc`` beside the GDS, and the

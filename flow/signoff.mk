@@ -79,7 +79,7 @@ signoff-flat-budgets: signoff-run-top
 # Checks that read the builds only
 signoff-beside-runs:
 	$(call signoff_step,utilization,UTIL_TILE_START=$(TILE_RESULTS)/2_floorplan.odb UTIL_TILE=$(TILE_FINAL)/6_final.odb \
-	  UTIL_TOP=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/utilization.tcl)
+	  UTIL_TOP=$(TOP_FINAL)/6_final.odb openroad -no_init -exit -threads 2 scripts/utilization.tcl)
 	# Clock-path slew is measured only where an SDC limits it, and no script does that yet
 	$(call signoff_step,clock_slew,! grep -n -e '-clock_path' constraints/*.sdc && echo "CLOCK SLEW PASS no SDC limits clock-path slew")
 	# Simulations
@@ -93,7 +93,7 @@ signoff-self-tests:
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy_tile.v tests/cases/slvt_heavy_top.v
 	! python3 scripts/ir_sum.py tests/cases/ir_sum_over/xbar_tile tests/cases/ir_sum_over/xbar_top
 	! UTIL_TILE_START=tests/cases/utilization_dense_tile.def UTIL_TILE=$(TILE_FINAL)/6_final.odb \
-	  UTIL_TOP=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/utilization.tcl
+	  UTIL_TOP=$(TOP_FINAL)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/utilization.tcl
 	FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh flat_timing --self-test
 	FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh port_skew --self-test
 	FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh interfaces --self-test

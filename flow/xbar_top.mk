@@ -62,13 +62,13 @@ test -s $(1) || { echo "xbar_top: stage $(2) left no $(1)" >&2; rm -f $(1); exit
 endef
 
 # Database gate
-# $(call top_check,stage,corners,mode) reads the stage's database, times it in
-# the mode at each corner and traces the scan chains, and fails on a broken
+# $(call top_check,stage,corners,mode[,variant]) reads the stage's database,
+# times it in the mode at each corner and traces the scan chains, and fails on a broken
 # chain, an unread timing figure or a missing section of the stage.
 define top_check
-$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_check.tcl RUN_LOG_NAME_STEM=check_$(1)_$(3) \
+$(TOP_ORFS) $(if $(4),FLOW_VARIANT=$(4)) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_check.tcl RUN_LOG_NAME_STEM=check_$(1)_$(3) \
   TOP_STAGE=$(1) TOP_MODE=$(3) TOP_SDC=$(TOP_ROOT)/constraints/xbar_top.$(3).sdc CORNERS='$(2)'
-test -s $(TOP_REPORTS)/check_$(1)_$(3).pass
+test -s $(TOP_BUILD)/reports/asap7/xbar_top/$(if $(4),$(4),base)/check_$(1)_$(3).pass
 endef
 
 .PHONY: top-force xbar_top-synth xbar_top-floorplan xbar_top-place xbar_top-cts xbar_top-global-route \
@@ -180,28 +180,46 @@ $(TOP_RESULTS)/6_final.spef: $(TOP_BUILD)/stamps/route.sha
 	$(call top_gate,$(TOP_RESULTS)/6_final.odb,route)
 	$(call top_gate,$@,route)
 
-# GDS, with the tile's own layout merged in
-$(eval $(call top_stamp,gds,$(TOP_RESULTS)/6_final.spef $(TILE_FINAL)/6_final.gds $(TOP_CONFIG),))
+# Threshold-voltage repair on the routed top (flow/scripts/top_eco_vt.tcl
+# says what and why), then the flow's own final report in the variant eco,
+# which every later step reads
+TOP_FINAL_VARIANT := eco
+TOP_FINAL := $(TOP_BUILD)/results/asap7/xbar_top/$(TOP_FINAL_VARIANT)
+TOP_FINAL_REPORTS := $(TOP_BUILD)/reports/asap7/xbar_top/$(TOP_FINAL_VARIANT)
+$(eval $(call top_stamp,eco,$(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb $(TOP_SDC) \
+  $(TOP_SCRIPTS)/top_eco_vt.tcl,))
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/stamps/gds.sha
+$(TOP_FINAL)/6_final.spef: $(TOP_BUILD)/stamps/eco.sha
+	rm -rf $(TOP_FINAL) $(TOP_FINAL_REPORTS)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_vt \
+	  CORNERS='WC TC BC' TOP_ECO_SOURCE=$(TOP_RESULTS)
+	$(call top_gate,$(TOP_FINAL)/6_1_fill.odb,eco)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_final.sdc do-6_report
+	$(call top_gate,$(TOP_FINAL)/6_final.odb,eco)
+	$(call top_gate,$@,eco)
+
+# GDS, with the tile's own layout merged in
+$(eval $(call top_stamp,gds,$(TOP_FINAL)/6_final.spef $(TILE_FINAL)/6_final.gds $(TOP_CONFIG),))
+
+$(TOP_FINAL)/6_final.gds: $(TOP_BUILD)/stamps/gds.sha
 	rm -f $@
-	$(TOP_ORFS) ADDITIONAL_GDS=$(TILE_FINAL)/6_final.gds do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) ADDITIONAL_GDS=$(TILE_FINAL)/6_final.gds do-gds
 	$(call top_gate,$@,gds)
 
 # Final report: timing of both modes at each corner on the extracted layout
-$(eval $(call top_stamp,final,$(TOP_RESULTS)/6_final.gds $(TOP_SCRIPTS)/top_check.tcl \
+$(eval $(call top_stamp,final,$(TOP_FINAL)/6_final.gds $(TOP_SCRIPTS)/top_check.tcl \
   $(TOP_ROOT)/constraints/xbar_top.func.sdc $(TOP_ROOT)/constraints/xbar_top.shift.sdc,))
 
 $(TOP_BUILD)/final_report.txt: $(TOP_BUILD)/stamps/final.sha
 	rm -f $@
-	$(call top_check,route,WC TC BC,func)
-	$(call top_check,route,WC TC BC,shift)
-	cat $(TOP_REPORTS)/check_route_func.summary $(TOP_REPORTS)/check_route_shift.summary > $@
+	$(call top_check,route,WC TC BC,func,$(TOP_FINAL_VARIANT))
+	$(call top_check,route,WC TC BC,shift,$(TOP_FINAL_VARIANT))
+	cat $(TOP_FINAL_REPORTS)/check_route_func.summary $(TOP_FINAL_REPORTS)/check_route_shift.summary > $@
 
 # Picture of the routed top
-$(TOP_BUILD)/xbar_top_route.png: $(TOP_RESULTS)/6_final.gds $(TOP_SCRIPTS)/top_route_image.tcl
+$(TOP_BUILD)/xbar_top_route.png: $(TOP_FINAL)/6_final.gds $(TOP_SCRIPTS)/top_route_image.tcl
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_FINAL)/6_final.odb TOP_IMAGE=$@ \
 	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_route_image.tcl > $(TOP_LOGS)/6_9_image.log 2>&1
 	$(call top_gate,$@,image)
 

@@ -13,7 +13,7 @@ level=${1:-}
 shift
 mode=normal
 # The tile's signed-off layout is its last post-route stage, the slew repair (variant eco_slew)
-odb=build/xbar_top/results/asap7/xbar_top/base/6_final.odb
+odb=build/xbar_top/results/asap7/xbar_top/eco/6_final.odb
 tile_odb=build/xbar_tile/results/asap7/xbar_tile/eco_slew/6_final.odb
 [ "$level" = xbar_tile ] && odb=$tile_odb
 record=build/xbar_tile/reports/asap7/xbar_tile/base/scan_chain.txt

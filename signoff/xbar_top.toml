@@ -5,8 +5,8 @@ related_clocks = [["clk", "cfg_clk"]]
 
 [files]
 synth = "build/xbar_top/results/asap7/xbar_top/base/1_2_yosys.v"
-odb = "build/xbar_top/results/asap7/xbar_top/base/6_final.odb"
-gds = "build/xbar_top/results/asap7/xbar_top/base/6_final.gds"
+odb = "build/xbar_top/results/asap7/xbar_top/eco/6_final.odb"
+gds = "build/xbar_top/results/asap7/xbar_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,208 @@
+# Threshold-voltage repair on the routed top
+#
+# Reads the routed top (TOP_ECO_SOURCE: 6_final.odb and its extraction),
+# moves data-path cells of the hold paths that miss at any corner to a slower
+# threshold voltage (SL to L, L to R) and then those of the setup paths that
+# miss at SS to a faster one, and writes 6_1_fill.odb and its constraints into
+# this variant's results. The flavours of a cell share footprint and pins, so
+# nothing is placed or routed again and the extraction holds; the flow's own
+# final report then extracts and times the result.
+#
+# A hold cell needs a placement and a route: on the routed top an incremental
+# detailed route of a hold repair ran longer than the whole route's first
+# pass (run 17-10).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+proc vt_fail {message} {
+  error "xbar_top vt: $message"
+}
+
+set source_dir $::env(TOP_ECO_SOURCE)
+foreach file {6_final.odb 6_final.spef 5_route.sdc 6_1_fill.sdc} {
+  if {![file exists $source_dir/$file] || [file size $source_dir/$file] == 0} {
+    vt_fail "$source_dir/$file is missing or empty"
+  }
+}
+read_db $source_dir/6_final.odb
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+
+# Functional constraints with the built tree
+# Shift mode cannot share this session (top_eco_hold.tcl says why); the
+# route gate times it on the result.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+foreach corner {WC BC} {
+  if {$corner ni $::env(CORNERS)} {
+    vt_fail "CORNERS ($::env(CORNERS)) leaves out $corner"
+  }
+}
+
+proc vt_slack {corner min_max} {
+  set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
+  if {![string is double -strict $slack]} {
+    vt_fail "no $min_max slack at $corner"
+  }
+  return $slack
+}
+
+proc vt_report {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "xbar_top vt: %-14s %s setup %8.1f ps, hold %8.1f ps" $label $corner \
+      [vt_slack $corner max] [vt_slack $corner min]]
+  }
+}
+
+# Slack of the worst path through a pin
+proc vt_through {pin corner min_max} {
+  set path_end [lindex [find_timing_paths -path_delay $min_max -through $pin -scenes $corner] 0]
+  if {$path_end eq ""} {
+    return 1e6
+  }
+  return [sta::time_sta_ui [get_property $path_end slack]]
+}
+
+proc vt_flavour {master direction} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> stem vt]} {
+    return ""
+  }
+  set steps [dict get {slower {SL L L R} faster {R L L SL}} $direction]
+  if {![dict exists $steps $vt]} {
+    return ""
+  }
+  set next ${stem}_ASAP7_75t_[dict get $steps $vt]
+  if {[llength [get_lib_cells -quiet */$next]] == 0} {
+    return ""
+  }
+  return $next
+}
+
+# Combinational data-path cells of a path, by output pin
+# Registers, latches, clock gates and the clock nets' cells stay as they are,
+# so no clock arrival moves.
+proc vt_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} $master]} continue
+    set sta_net [get_nets -quiet -of_objects $pin]
+    if {$sta_net eq ""} continue
+    set net [[ord::get_db_block] findNet [get_full_name $sta_net]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[string match clktrunk_* [get_full_name $inst]]} continue
+    lappend cells [list $inst [get_full_name $pin]]
+  }
+  return $cells
+}
+
+vt_report "routed"
+
+# Hold
+# A slower cell only adds delay, so hold elsewhere cannot fall; a swap stays
+# only while the worst setup path through the cell keeps the setup margin at
+# SS. The target leaves room for the new report's extraction and rounding.
+set hold_target 2.0
+set setup_margin 10.0
+set slowed 0
+for {set round 1} {$round <= 6} {incr round} {
+  set kept 0
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
+                        -endpoint_path_count 1 -slack_max $hold_target] {
+      lappend misses [list $corner [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  if {![llength $misses]} break
+  foreach miss [lsort -unique $misses] {
+    lassign $miss corner endpoint
+    set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -scenes $corner] 0]
+    if {$path_end eq "" || [sta::time_sta_ui [get_property $path_end slack]] >= $hold_target} continue
+    foreach item [vt_cells $path_end] {
+      lassign $item inst pin
+      set master [get_property $inst ref_name]
+      set slower [vt_flavour $master slower]
+      if {$slower eq ""} continue
+      replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+      if {[vt_through $pin WC max] < $setup_margin} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      incr kept
+      set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -scenes $corner] 0]
+      if {[sta::time_sta_ui [get_property $path_end slack]] >= $hold_target} break
+    }
+  }
+  puts [format "xbar_top vt: hold round %d: %d endpoints under %.1f ps, %d cells slower" \
+    $round [llength $misses] $hold_target $kept]
+  incr slowed $kept
+  if {$kept == 0} break
+}
+vt_report "hold repaired"
+
+# Setup at SS
+# A faster cell can shorten a hold path through it: a swap stays only if the
+# worst setup at SS does not fall and the hold through the cell at every
+# corner keeps the hold target, or does not fall where it was already lower.
+set setup_target 2.0
+set quickened 0
+for {set round 1} {$round <= 6} {incr round} {
+  set round_start [vt_slack WC max]
+  if {$round_start >= $setup_target} break
+  set kept 0
+  set tried 0
+  set seen [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes WC -group_path_count 500 \
+                      -endpoint_path_count 1 -slack_max $setup_target] {
+    foreach item [vt_cells $path_end] {
+      lassign $item inst pin
+      set name [get_full_name $inst]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      set master [get_property $inst ref_name]
+      set faster [vt_flavour $master faster]
+      if {$faster eq ""} continue
+      set setup_before [vt_slack WC max]
+      set hold_before {}
+      foreach corner $::env(CORNERS) {
+        lappend hold_before [vt_through $pin $corner min]
+      }
+      replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+      incr tried
+      set keep [expr {[vt_slack WC max] >= $setup_before}]
+      foreach corner $::env(CORNERS) before $hold_before {
+        set after [vt_through $pin $corner min]
+        if {$after < $hold_target && $after < $before} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        incr kept
+      } else {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      }
+    }
+  }
+  puts [format "xbar_top vt: setup round %d: %d of %d swaps kept, setup at SS %.1f -> %.1f ps" \
+    $round $kept $tried $round_start [vt_slack WC max]]
+  incr quickened $kept
+  if {$kept == 0} break
+}
+puts "xbar_top vt: $slowed cells slower, $quickened cells faster"
+vt_report "after"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach file {5_route.sdc 6_1_fill.sdc} {
+  file copy -force $source_dir/$file $::env(RESULTS_DIR)/$file
+}
