@@ -86,24 +86,39 @@ proc vt_flavour {master direction} {
   return $next
 }
 
-# Combinational data-path cells of a path, by output pin
-# Registers, latches, clock gates and the clock nets' cells stay as they are,
-# so no clock arrival moves.
-proc vt_cells {path_end} {
+# Data-path cells of a path, as {cell output_pin} names
+# Path ends are freed by the next path search, so callers read them into
+# names first. Latches, clock gates and the clock nets' cells stay as they
+# are, so no clock arrival moves; registers only where asked, for the
+# launch of a hold path after its other cells.
+proc vt_cells {path_end registers} {
   set cells {}
   foreach pin [[$path_end path] pins] {
     if {[get_property $pin direction] ne "output"} continue
     set inst [get_cells -of_objects $pin]
     set master [get_property $inst ref_name]
-    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} $master]} continue
+    if {[regexp {^(DHL|DLL|ICG|TIE)} $master]} continue
+    if {!$registers && [regexp {^(DFF|SDF)} $master]} continue
     set sta_net [get_nets -quiet -of_objects $pin]
     if {$sta_net eq ""} continue
     set net [[ord::get_db_block] findNet [get_full_name $sta_net]]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     if {[string match clktrunk_* [get_full_name $inst]]} continue
-    lappend cells [list $inst [get_full_name $pin]]
+    lappend cells [list [get_full_name $inst] [get_full_name $pin]]
   }
   return $cells
+}
+
+proc vt_swap {name master} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+
+proc vt_endpoint_slack {endpoint corner} {
+  set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -scenes $corner] 0]
+  if {$path_end eq ""} {
+    return 1e6
+  }
+  return [sta::time_sta_ui [get_property $path_end slack]]
 }
 
 vt_report "routed"
@@ -129,19 +144,24 @@ for {set round 1} {$round <= 6} {incr round} {
     lassign $miss corner endpoint
     set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -scenes $corner] 0]
     if {$path_end eq "" || [sta::time_sta_ui [get_property $path_end slack]] >= $hold_target} continue
-    foreach item [vt_cells $path_end] {
-      lassign $item inst pin
-      set master [get_property $inst ref_name]
+    set cells [vt_cells $path_end 0]
+    foreach item [vt_cells $path_end 1] {
+      if {$item ni $cells} {
+        lappend cells $item
+      }
+    }
+    foreach item $cells {
+      lassign $item name pin
+      set master [get_property [get_cells $name] ref_name]
       set slower [vt_flavour $master slower]
       if {$slower eq ""} continue
-      replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+      vt_swap $name $slower
       if {[vt_through $pin WC max] < $setup_margin} {
-        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        vt_swap $name $master
         continue
       }
       incr kept
-      set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -scenes $corner] 0]
-      if {[sta::time_sta_ui [get_property $path_end slack]] >= $hold_target} break
+      if {[vt_endpoint_slack $endpoint $corner] >= $hold_target} break
     }
   }
   puts [format "xbar_top vt: hold round %d: %d endpoints under %.1f ps, %d cells slower" \
@@ -162,36 +182,37 @@ for {set round 1} {$round <= 6} {incr round} {
   if {$round_start >= $setup_target} break
   set kept 0
   set tried 0
-  set seen [dict create]
+  set candidates {}
   foreach path_end [find_timing_paths -path_delay max -scenes WC -group_path_count 500 \
                       -endpoint_path_count 1 -slack_max $setup_target] {
-    foreach item [vt_cells $path_end] {
-      lassign $item inst pin
-      set name [get_full_name $inst]
-      if {[dict exists $seen $name]} continue
-      dict set seen $name 1
-      set master [get_property $inst ref_name]
-      set faster [vt_flavour $master faster]
-      if {$faster eq ""} continue
-      set setup_before [vt_slack WC max]
-      set hold_before {}
-      foreach corner $::env(CORNERS) {
-        lappend hold_before [vt_through $pin $corner min]
+    lappend candidates {*}[vt_cells $path_end 0]
+  }
+  set seen [dict create]
+  foreach item $candidates {
+    lassign $item name pin
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set master [get_property [get_cells $name] ref_name]
+    set faster [vt_flavour $master faster]
+    if {$faster eq ""} continue
+    set setup_before [vt_slack WC max]
+    set hold_before {}
+    foreach corner $::env(CORNERS) {
+      lappend hold_before [vt_through $pin $corner min]
+    }
+    vt_swap $name $faster
+    incr tried
+    set keep [expr {[vt_slack WC max] >= $setup_before}]
+    foreach corner $::env(CORNERS) before $hold_before {
+      set after [vt_through $pin $corner min]
+      if {$after < $hold_target && $after < $before} {
+        set keep 0
       }
-      replace_cell $inst [lindex [get_lib_cells */$faster] 0]
-      incr tried
-      set keep [expr {[vt_slack WC max] >= $setup_before}]
-      foreach corner $::env(CORNERS) before $hold_before {
-        set after [vt_through $pin $corner min]
-        if {$after < $hold_target && $after < $before} {
-          set keep 0
-        }
-      }
-      if {$keep} {
-        incr kept
-      } else {
-        replace_cell $inst [lindex [get_lib_cells */$master] 0]
-      }
+    }
+    if {$keep} {
+      incr kept
+    } else {
+      vt_swap $name $master
     }
   }
   puts [format "xbar_top vt: setup round %d: %d of %d swaps kept, setup at SS %.1f -> %.1f ps" \
