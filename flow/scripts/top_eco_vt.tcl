@@ -175,15 +175,17 @@ vt_report "hold repaired"
 # A faster cell can shorten a hold path through it: a swap stays only if the
 # worst setup at SS does not fall and the hold through the cell at every
 # corner keeps the hold target, or does not fall where it was already lower.
+# Each trial times five paths, so the rounds take the 200 worst endpoints:
+# on run 16-9's route (-193.9 ps) one round of 500 ran past 30 minutes.
 set setup_target 2.0
 set quickened 0
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   set round_start [vt_slack WC max]
   if {$round_start >= $setup_target} break
   set kept 0
   set tried 0
   set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -scenes WC -group_path_count 500 \
+  foreach path_end [find_timing_paths -path_delay max -scenes WC -group_path_count 200 \
                       -endpoint_path_count 1 -slack_max $setup_target] {
     lappend candidates {*}[vt_cells $path_end 0]
   }
