@@ -64,12 +64,28 @@ global_route -start_incremental
 detailed_placement -max_displacement {60 100}
 global_connect
 
+# The repair's own cells inside the box join the group too: left out, the
+# legalizer pushed them out of the region, and the buffers that drive the
+# configuration block's scan-enable pins ended up to 40 um away on low metal
+# (79 of run 18-6's 91 slew misses).
 set region [odb::dbRegion_create $block config]
 odb::dbBox_create $region {*}$corners
 set group [odb::dbGroup_create $region config]
 foreach inst $members {
   $group addInst $inst
 }
+lassign $corners region_x0 region_y0 region_x1 region_y1
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} continue
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  lassign [$inst getLocation] x y
+  if {$x >= $region_x0 && $x < $region_x1 && $y >= $region_y0 && $y < $region_y1} {
+    $group addInst $inst
+    incr joined
+  }
+}
+utl::info FLW 945 "xbar_top repair: $joined new cells join the configuration region"
 detailed_placement -max_displacement {60 100}
 check_placement -verbose
 global_route -end_incremental
