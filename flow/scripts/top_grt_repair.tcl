@@ -78,7 +78,7 @@ lassign $corners region_x0 region_y0 region_x1 region_y1
 set joined 0
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} continue
-  if {[[$inst getMaster] getType] ne "CORE"} continue
+  if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
   lassign [$inst getLocation] x y
   if {$x >= $region_x0 && $x < $region_x1 && $y >= $region_y0 && $y < $region_y1} {
     $group addInst $inst
