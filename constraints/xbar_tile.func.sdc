@@ -24,38 +24,40 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
 # Port budgets against the mean clock arrival at the tile's registers
+# The minimum delays are the hold budgets that the specification derives from
+# flat arrivals at SS and FF ("Minimum delays at the tile boundary").
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Row buses from the shapers, through the top's bands
 set_input_delay {*}$outside -max 650 [get_ports row_*]
-set_input_delay {*}$outside -min 0 [get_ports row_*]
+set_input_delay {*}$outside -min -5 [get_ports row_*]
 
 # Credits back to the shaper columns
 set_output_delay {*}$outside -max 700 [get_ports credit_out*]
-set_output_delay {*}$outside -min 0 [get_ports credit_out*]
+set_output_delay {*}$outside -min -80 [get_ports credit_out*]
 
 # Egress stream
 set_input_delay {*}$outside -max 500 [get_ports eg_ready]
-set_input_delay {*}$outside -min 0 [get_ports eg_ready]
+set_input_delay {*}$outside -min -35 [get_ports eg_ready]
 set_output_delay {*}$outside -max 500 [get_ports {eg_valid eg_data* eg_last eg_tag*}]
-set_output_delay {*}$outside -min 0 [get_ports {eg_valid eg_data* eg_last eg_tag*}]
+set_output_delay {*}$outside -min -10 [get_ports {eg_valid eg_data* eg_last eg_tag*}]
 
 # Register chain between neighbouring tiles
 set_input_delay {*}$outside -max 300 [get_ports chain_in_*]
-set_input_delay {*}$outside -min 0 [get_ports chain_in_*]
+set_input_delay {*}$outside -min 20 [get_ports chain_in_*]
 set_output_delay {*}$outside -max 300 [get_ports chain_out_*]
-set_output_delay {*}$outside -min 0 [get_ports chain_out_*]
+set_output_delay {*}$outside -min -20 [get_ports chain_out_*]
 
 # Time base, tile number and reset from the top's distribution registers
 set_input_delay {*}$outside -max 600 [get_ports {time_now* tile_id* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {time_now* tile_id* rst_n}]
+set_input_delay {*}$outside -min 5 [get_ports {time_now* tile_id* rst_n}]
 
 # Scan chain ends
 # They carry nothing while scan_en is low, but SI is timed in every mode. The
 # chain reaches the shaper group across the same distance as the row buses
-# and credits, so it gets their budgets.
+# and credits, so it gets their maximum delays.
 set_input_delay {*}$outside -max 650 [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_input_delay {*}$outside -min 330 [get_ports scan_in]
 set_output_delay {*}$outside -max 700 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+set_output_delay {*}$outside -min 170 [get_ports scan_out]

@@ -363,9 +363,11 @@ are clocked by it too. Only the scan ends change.
 
 The tile's budgets split each path that crosses a tile's edge between the two levels. They
 concern the chip only through the top's timing, and are given here for a flat analysis. They
-count against ``clk`` in func and against ``test_clk`` in shift.
+count against ``clk`` in func and against ``test_clk`` in shift. Their minimum delays are the hold budgets
+between the levels, derived in Acrylic-XBAR specification, "Minimum delays at the tile
+boundary".
 
-.. list-table:: ``xbar_tile`` port budgets (ps, every minimum 0)
+.. list-table:: ``xbar_tile`` port budgets (ps, maximum delays)
    :header-rows: 1
    :widths: 52 12 12 24
 

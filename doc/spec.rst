@@ -1002,7 +1002,7 @@ level must meet its share. In flat timing only the sum counts. A tile input dela
 the tile ``1,111 - d - 33`` ps and the top d. A tile output delay of d leaves the tile
 ``1,111 - d - 33`` ps and the top d.
 
-.. list-table:: Tile port budgets (func, against ``clk``, max, every min 0)
+.. list-table:: Tile port budgets (func, against ``clk``, max; minimum delays below)
    :header-rows: 1
    :widths: 34 10 16 12 12
 
@@ -1129,6 +1129,9 @@ trees and short data wires from the global route to the routed top. A budget nev
 today's smaller figure less 5 ps. For the scan ports the lockup latches set the offset by
 design, half a period, so their budget is today's figure less 25 ps, and in shift the input's
 budget is held at its maximum delay.
+
+The tile's constraints of both modes carry these budgets as their minimum delays, and its
+sign-off configuration holds them. The tile has not been rebuilt with them.
 
 .. list-table:: Tile minimum delays (ps; global route of run 17-11 with estimated parasitics, ``scripts/flat_check.sh budgets``; not sign-off figures)
    :header-rows: 1

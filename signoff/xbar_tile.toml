@@ -32,45 +32,46 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
-# Port budgets of the tile, in both modes
+# Port budgets of the tile, in both modes; the minimum delays are the
+# specification's hold budgets at the tile boundary
 [[timing.port]]
 name = ["row_*"]
-input_ns = [0.0, 0.65]
+input_ns = [-0.005, 0.65]
 
 [[timing.port]]
 name = ["credit_out*"]
-output_ns = [0.0, 0.70]
+output_ns = [-0.08, 0.70]
 
 [[timing.port]]
 name = ["eg_*"]
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+input_ns = [-0.035, 0.50]
+output_ns = [-0.01, 0.50]
 
 [[timing.port]]
 name = ["chain_*"]
-input_ns = [0.0, 0.30]
-output_ns = [0.0, 0.30]
+input_ns = [0.02, 0.30]
+output_ns = [-0.02, 0.30]
 
 [[timing.port]]
 name = ["time_now*", "tile_id*", "rst_n"]
-input_ns = [0.0, 0.60]
+input_ns = [0.005, 0.60]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.33, 0.65]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.70]
+output_ns = [0.17, 0.70]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [4.0, 4.0]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["shift"]
-output_ns = [0.0, 4.0]
+output_ns = [0.17, 4.0]
