@@ -30,8 +30,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Row buses from the shapers, through the top's bands
+# Their minimum delay lies above the derived budget on purpose. The top pads
+# the short row-bus paths where they leave the shapers, so that the tile needs
+# no hold cell behind its row pins.
 set_input_delay {*}$outside -max 650 [get_ports row_*]
-set_input_delay {*}$outside -min -5 [get_ports row_*]
+set_input_delay {*}$outside -min 60 [get_ports row_*]
 
 # Credits back to the shaper columns
 set_output_delay {*}$outside -max 700 [get_ports credit_out*]

@@ -41,7 +41,7 @@ set_output_delay {*}$outside -min 170 [get_ports scan_out*]
 # The top's registers on these paths are clocked by test_clk too, so the
 # functional budgets stand unchanged; they matter here only for hold.
 set_input_delay {*}$outside -max 650 [get_ports row_*]
-set_input_delay {*}$outside -min -5 [get_ports row_*]
+set_input_delay {*}$outside -min 60 [get_ports row_*]
 set_output_delay {*}$outside -max 700 [get_ports credit_out*]
 set_output_delay {*}$outside -min -80 [get_ports credit_out*]
 set_input_delay {*}$outside -max 500 [get_ports eg_ready]

@@ -36,7 +36,7 @@ load_ff = 2
 # specification's hold budgets at the tile boundary
 [[timing.port]]
 name = ["row_*"]
-input_ns = [-0.005, 0.65]
+input_ns = [0.06, 0.65]
 
 [[timing.port]]
 name = ["credit_out*"]
