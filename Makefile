@@ -31,16 +31,13 @@ TILE_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/base
 TILE_LOGS := $(TILE_WORK)/logs/asap7/xbar_tile/base
 # The routed tile after its post-route change (variant eco), its
-# threshold-voltage pass (variant eco_vt), the move of its top-driven pins to
-# the south edge (variant eco_pins), a hold repair after it (variant
-# eco_hold) and a slew repair (variant eco_slew): sign-off and the top read
-# the last (runs/15_top_signoff.rst)
+# threshold-voltage pass (variant eco_vt), a hold repair (variant eco_hold)
+# and a slew repair (variant eco_slew): sign-off and the top read the last
+# (runs/15_top_signoff.rst)
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco
 TILE_ECO_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco
 TILE_VT_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_vt
 TILE_VT_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_vt
-TILE_PINS_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_pins
-TILE_PINS_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_pins
 TILE_HOLD_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_hold
 TILE_HOLD_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_hold
 TILE_SLEW_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_slew
@@ -78,8 +75,7 @@ TILE_GLOBAL_ROUTE_HASH := $(call content_hash,,$(TILE_CTS_HASH))
 TILE_ROUTE_HASH := $(call content_hash,,$(TILE_GLOBAL_ROUTE_HASH))
 TILE_ECO_HASH := $(call content_hash,flow/scripts/tile_eco.tcl,$(TILE_ROUTE_HASH))
 TILE_VT_HASH := $(call content_hash,flow/scripts/tile_eco_vt.tcl,$(TILE_ECO_HASH))
-TILE_PINS_HASH := $(call content_hash,flow/scripts/tile_eco_pins.tcl,$(TILE_VT_HASH))
-TILE_HOLD_HASH := $(call content_hash,flow/scripts/tile_eco_hold.tcl,$(TILE_PINS_HASH))
+TILE_HOLD_HASH := $(call content_hash,flow/scripts/tile_eco_hold.tcl,$(TILE_VT_HASH))
 TILE_SLEW_HASH := $(call content_hash,flow/scripts/tile_eco_slew.tcl,$(TILE_HOLD_HASH))
 TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_SLEW_HASH))
 
@@ -92,13 +88,12 @@ TILE_GLOBAL_ROUTE := $(TILE_STAMPS)/global_route-$(TILE_GLOBAL_ROUTE_HASH)
 TILE_ROUTE := $(TILE_STAMPS)/route-$(TILE_ROUTE_HASH)
 TILE_ECO := $(TILE_STAMPS)/eco-$(TILE_ECO_HASH)
 TILE_VT := $(TILE_STAMPS)/vt-$(TILE_VT_HASH)
-TILE_PINS := $(TILE_STAMPS)/pins-$(TILE_PINS_HASH)
 TILE_HOLD := $(TILE_STAMPS)/hold-$(TILE_HOLD_HASH)
 TILE_SLEW := $(TILE_STAMPS)/slew-$(TILE_SLEW_HASH)
 TILE_ABSTRACT := $(TILE_STAMPS)/abstract-$(TILE_ABSTRACT_HASH)
 
 .PHONY: tile tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route \
-  tile-eco tile-vt tile-pins tile-hold tile-slew tile-abstract tile-gates tile-image ci-tile-place tile-clean
+  tile-eco tile-vt tile-hold tile-slew tile-abstract tile-gates tile-image ci-tile-place tile-clean
 tile: tile-abstract
 tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
@@ -109,7 +104,6 @@ tile-global-route: $(TILE_GLOBAL_ROUTE)
 tile-route: $(TILE_ROUTE)
 tile-eco: $(TILE_ECO)
 tile-vt: $(TILE_VT)
-tile-pins: $(TILE_PINS)
 tile-hold: $(TILE_HOLD)
 tile-slew: $(TILE_SLEW)
 tile-abstract: $(TILE_ABSTRACT)
@@ -202,26 +196,13 @@ $(TILE_VT): | $(TILE_ECO)
 	$(call TILE_CHECK,route,WC TC BC,eco_vt)
 	touch $@
 
-# Move of the top-driven pins to the south edge (flow/scripts/tile_eco_pins.tcl
-# says what and why), then the final report and GDS in the variant eco_pins
-$(TILE_PINS): | $(TILE_VT)
-	rm -f $(TILE_STAMPS)/pins-*
-	rm -rf $(TILE_PINS_RESULTS) $(TILE_PINS_REPORTS)
-	$(TILE_ORFS) FLOW_VARIANT=eco_pins run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_pins.tcl \
-	  RUN_LOG_NAME_STEM=6_0_pins TILE_ECO_SOURCE=$(TILE_VT_RESULTS)
-	test -s $(TILE_PINS_RESULTS)/6_1_fill.odb
-	$(TILE_ORFS) FLOW_VARIANT=eco_pins do-6_final.sdc do-6_report do-gds
-	test -s $(TILE_PINS_RESULTS)/6_final.gds
-	$(call TILE_CHECK,route,WC TC BC,eco_pins)
-	touch $@
-
-# Hold repair after the pin move (flow/scripts/tile_eco_hold.tcl), then the
-# final report and GDS in the variant eco_hold
-$(TILE_HOLD): | $(TILE_PINS)
+# Hold repair on the tile's own extraction (flow/scripts/tile_eco_hold.tcl),
+# then the final report and GDS in the variant eco_hold
+$(TILE_HOLD): | $(TILE_VT)
 	rm -f $(TILE_STAMPS)/hold-*
 	rm -rf $(TILE_HOLD_RESULTS) $(TILE_HOLD_REPORTS)
 	$(TILE_ORFS) FLOW_VARIANT=eco_hold run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=6_0_hold CORNERS='WC TC BC' TILE_ECO_SOURCE=$(TILE_PINS_RESULTS) \
+	  RUN_LOG_NAME_STEM=6_0_hold CORNERS='WC TC BC' TILE_ECO_SOURCE=$(TILE_VT_RESULTS) \
 	  TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc
 	test -s $(TILE_HOLD_RESULTS)/6_1_fill.odb
 	$(TILE_ORFS) FLOW_VARIANT=eco_hold do-6_final.sdc do-6_report do-gds
@@ -267,7 +248,6 @@ tile-gates:
 	$(call TILE_CHECK,route,WC TC BC)
 	$(call TILE_CHECK,route,WC TC BC,eco)
 	$(call TILE_CHECK,route,WC TC BC,eco_vt)
-	$(call TILE_CHECK,route,WC TC BC,eco_pins)
 	$(call TILE_CHECK,route,WC TC BC,eco_hold)
 	$(call TILE_CHECK,route,WC TC BC,$(TILE_FINAL_VARIANT))
 

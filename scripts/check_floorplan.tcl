@@ -3,9 +3,8 @@
 # Run as: openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 # with CHECK_LEVEL (xbar_tile or xbar_top), CHECK_ODB, CHECK_CONFIG (the level's
 # flow config.mk), CHECK_LIBS (Liberty files, space separated) and CHECK_SDC.
-# A tile database of the base flow, before the post-route pin move, also
-# needs CHECK_TILE_PINS=unmoved. Every target prints one line, and any failed
-# or unreadable target ends the session with exit status 1.
+# Every target prints one line, and any failed or unreadable target ends the
+# session with exit status 1.
 
 set failures 0
 set checked 0
@@ -42,14 +41,6 @@ foreach file [concat $odb_file $config_file $sdc_file $lib_files] {
 }
 if {$level ni {xbar_tile xbar_top}} {
   puts "FAIL setup: unknown level $level"
-  exit 1
-}
-set tile_pins moved
-if {[info exists ::env(CHECK_TILE_PINS)] && $::env(CHECK_TILE_PINS) ne ""} {
-  set tile_pins $::env(CHECK_TILE_PINS)
-}
-if {$tile_pins ni {moved unmoved} || ($tile_pins eq "unmoved" && $level ne "xbar_tile")} {
-  puts "FAIL setup: CHECK_TILE_PINS is '$tile_pins', which is 'moved' or, for a tile database before the pin move, 'unmoved'"
   exit 1
 }
 
@@ -142,10 +133,8 @@ proc port_index {name} {
 
 # Tile pins that the top drives or reads itself
 # The plan puts them at the west end of the south edge, facing the top's south
-# band. In the built tile they fill the free M3 and M5 slots from 0.53 um to
-# 3.58 um, so each must lie within 4 um of the west edge. The base flow's pin
-# script, frozen with the signed-off tile, still puts them at mid-height of the
-# west edge, and the post-route stage eco_pins moves them.
+# band. The floorplan places them in the free M3 and M5 slots from 0.53 um to
+# 3.58 um, so each must lie within 4 um of the west edge.
 set corner_limit 4.0
 proc corner_pin {name} {
   return [regexp {^(clk|rst_n|scan_en|scan_in|scan_out|tile_id\[\d+\]|time_now\[\d+\])$} $name]
@@ -154,9 +143,7 @@ proc corner_pin {name} {
 proc expected_side {level name} {
   set index [port_index $name]
   if {$level eq "xbar_tile"} {
-    if {[corner_pin $name]} {
-      return [expr {$::tile_pins eq "moved" ? "south" : "west"}]
-    }
+    if {[corner_pin $name]} { return south }
     switch -glob -- $name {
       row_valid* - row_first* - credit_out* { return [expr {$index < 4 ? "south" : "north"}] }
       row_data* { return [expr {$index / 64 < 4 ? "south" : "north"}] }
@@ -229,13 +216,8 @@ foreach item $corner_boxes {
   if {$farthest eq "" || $high > $farthest} { set farthest $high }
 }
 set span [expr {[llength $corner_boxes] ? [format "%.3f to %.3f um" [um $nearest] [um $farthest]] : "none"}]
-if {$level eq "xbar_tile" && $tile_pins eq "unmoved"} {
-  target corner_pins [expr {[llength $corner_boxes] == 24}] \
-    "[llength $corner_boxes] of 24 ports found; this base-flow database keeps them on the west edge (pin_sides) until the post-route move, and the plan's place is held on the moved tile"
-} else {
-  target corner_pins [expr {[llength $corner_boxes] == 24 && ![llength $far]}] \
-    "[llength $far] of [llength $corner_boxes] tile pins (24 expected) off the south edge or over $corner_limit um from its west end, x from $span [lrange $far 0 5]"
-}
+target corner_pins [expr {[llength $corner_boxes] == 24 && ![llength $far]}] \
+  "[llength $far] of [llength $corner_boxes] tile pins (24 expected) off the south edge or over $corner_limit um from its west end, x from $span [lrange $far 0 5]"
 
 # Egress ports of the top above their own tile's column
 if {$level eq "xbar_top"} {

@@ -44,18 +44,16 @@ lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 slow_libs=$(ls "$lib_dir"/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib* | grep -v 250407 | tr '\n' ' ')
 tile_odb=build/xbar_tile/results/asap7/xbar_tile/base/3_3_place_gp.odb
 
-# floorplan_check LEVEL ODB CONFIG SDC [TILE_PINS]
-# The tile's placement in CI comes from the base flow, whose top-driven pins
-# are still on the west edge (TILE_PINS unmoved).
+# floorplan_check LEVEL ODB CONFIG SDC
 floorplan_check() {
-  CHECK_LEVEL=$1 CHECK_ODB=$2 CHECK_CONFIG=$3 CHECK_SDC=$4 CHECK_TILE_PINS=${5:-} CHECK_LIBS="$slow_libs" \
+  CHECK_LEVEL=$1 CHECK_ODB=$2 CHECK_CONFIG=$3 CHECK_SDC=$4 CHECK_LIBS="$slow_libs" \
     openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 }
 
 # The floorplan check must fail on a flow setting that breaks a target, and on
 # a tile with one of its top-driven pins 20 um from the west end
 floorplan_check_fails() {
-  if floorplan_check xbar_tile "$tile_odb" tests/cases/floorplan_bad_layer.mk constraints/xbar_tile.func.sdc unmoved \
+  if floorplan_check xbar_tile "$tile_odb" tests/cases/floorplan_bad_layer.mk constraints/xbar_tile.func.sdc \
       > "$ci_dir/floorplan_bad.out" 2>&1; then
     echo "the floorplan check passed a configuration whose top routing layer is M7"
     return 1
@@ -82,7 +80,7 @@ layout_group() {
   step tile_place make ci-tile-place
   if grep -q '^PASS tile_place' "$ci_dir/results"; then
     step tile_early signoff_step tile_early signoff/xbar_tile.toml --early "$tile_odb" -j 2 &
-    step floorplan floorplan_check xbar_tile "$tile_odb" flow/xbar_tile/config.mk constraints/xbar_tile.func.sdc unmoved &
+    step floorplan floorplan_check xbar_tile "$tile_odb" flow/xbar_tile/config.mk constraints/xbar_tile.func.sdc &
     step floorplan_fails floorplan_check_fails &
     step top_early top_early &
     wait

@@ -1,10 +1,11 @@
-# Hold repair on the tile after its pin move
+# Hold repair on the routed tile
 #
-# Moving the clock pin to the south edge put about 90 um of wire ahead of the
-# tree's two root buffers, and the two halves of the tree shifted against each
-# other by a few picoseconds: hold at SS went from +1.7 to -7.1 ps (run 12-1).
-# This stage reads the pin-moved tile with its own extraction, repairs hold
-# with the flow's margin, and routes again only the nets of new or moved cells.
+# The clock tree stage repairs hold on estimated parasitics. This stage reads
+# the tile after its threshold-voltage pass (variant eco_vt) with its own
+# extraction, repairs hold with the flow's margin, and routes again only the
+# nets of new or moved cells. It first ran after the post-route pin move,
+# which put 90 um of wire ahead of the clock tree and took hold at SS from
+# +1.7 to -7.1 ps (run 12-1); the pins are now placed at the floorplan.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -47,7 +48,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
 }
-hold_report "pins moved"
+hold_report "routed"
 
 remove_fillers
 global_route -start_incremental

@@ -4,9 +4,10 @@
 # Inputs 0 to 3 (row bus and credit) are on the south edge, each in its own
 # quarter from west to east. Inputs 4 and 5, the egress port, then inputs 6
 # and 7 follow on the north edge. The short edges take M3 and M5 pins mixed in
-# x order. The chain, time base, tile number, clock, reset and scan ports are
-# on the west edge and the chain leaves on the east edge at the same height,
-# on M4.
+# x order. The clock, reset, scan, tile number and time base ports take the
+# free slots at the west end of the south edge, facing the top's south band.
+# The register chain enters on the west edge and leaves on the east edge at
+# the same height, on M4.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,17 +30,18 @@ for {set bit 0} {$bit < 64} {incr bit} { lappend egress "eg_data\[$bit\]" }
 set south [concat [tile_input_pins 0] [tile_input_pins 1] [tile_input_pins 2] [tile_input_pins 3]]
 set north [concat [tile_input_pins 4] [tile_input_pins 5] $egress [tile_input_pins 6] [tile_input_pins 7]]
 
-set west {}
-for {set bit 15} {$bit >= 0} {incr bit -1} { lappend west "time_now\[$bit\]" }
-for {set bit 2} {$bit >= 0} {incr bit -1} { lappend west "tile_id\[$bit\]" }
-lappend west rst_n clk scan_en scan_in scan_out chain_in_valid
+set corner [list clk rst_n scan_en scan_in scan_out]
+for {set bit 2} {$bit >= 0} {incr bit -1} { lappend corner "tile_id\[$bit\]" }
+for {set bit 15} {$bit >= 0} {incr bit -1} { lappend corner "time_now\[$bit\]" }
+
+set west [list chain_in_valid]
 for {set bit 0} {$bit < 8} {incr bit} { lappend west "chain_in_data\[$bit\]" }
 
 set east [list chain_out_valid]
 for {set bit 0} {$bit < 8} {incr bit} { lappend east "chain_out_data\[$bit\]" }
 
 # Every port in exactly one group
-set grouped [concat $south $north $west $east]
+set grouped [concat $south $north $corner $west $east]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {[lsearch -exact $grouped [$bterm getName]] < 0} {
@@ -109,13 +111,30 @@ proc tile_place_edge {names slots y} {
 tile_place_edge $south $slots [$die yMin]
 tile_place_edge $north $slots [$die yMax]
 
-# Long edges, every fourth M4 track around mid-height
+# West end of the south edge
+# Every other slot that the row pins left free, from the west end, so that
+# these pins spread over about 3 um and keep a free track between their wires.
+set count [llength $south]
+set room [llength $slots]
+set taken {}
+for {set i 0} {$i < $count} {incr i} { lappend taken [expr {int(($i + 0.5) * $room / $count)}] }
+set free {}
+for {set i 0} {$i < $room} {incr i} {
+  if {$i ni $taken} { lappend free [lindex $slots $i] }
+}
+set corner_slots {}
+for {set i 0} {$i < [llength $free]} {incr i 2} { lappend corner_slots [lindex $free $i] }
+tile_place_edge $corner [lrange $corner_slots 0 [expr {[llength $corner] - 1}]] [$die yMin]
+
+# Long edges, every fourth M4 track from 30 tracks above mid-height
+# The chain keeps the rows that it had while these edges also held the
+# top-driven pins, so the top's chain wires across the channels stay as built.
 set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 set rows [$grid getGridY]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set centre 0
 while {[lindex $rows $centre] < $middle} { incr centre }
-set first [expr {$centre - 2 * [llength $west]}]
+set first [expr {$centre + 30}]
 set chain_rows {}
 for {set i 0} {$i < [llength $west]} {incr i} {
   set name [lindex $west $i]
@@ -137,4 +156,4 @@ foreach bterm [$block getBTerms] {
     error "tile pins: [$bterm getName] is not placed"
   }
 }
-puts "Tile pins: [llength $south] south, [llength $north] north, [llength $west] west, [llength $east] east"
+puts "Tile pins: [llength $south] south and [llength $corner] at its west end, [llength $north] north, [llength $west] west, [llength $east] east"

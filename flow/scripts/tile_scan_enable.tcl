@@ -11,8 +11,10 @@ unset_case_analysis [get_ports scan_en]
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set pin [[[[ord::get_db_block] findBTerm scan_en] getBPins] getBBox]
+set x [expr {max([$pin xMin], [$core xMin] + 0.4 * $dbu) / double($dbu)}]
+set y [expr {max([$pin yMin], [$core yMin] + 0.4 * $dbu) / double($dbu)}]
 insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_en_buffer -net_name scan_en_buffered \
-  -location [list [expr {([$core xMin] + 0.4 * $dbu) / $dbu}] [expr {[$pin yMin] / double($dbu)}]]
+  -location [list $x $y]
 
 estimate_parasitics -placement
 repair_design -verbose

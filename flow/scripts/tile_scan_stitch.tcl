@@ -22,6 +22,17 @@ proc tile_pin_centre {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A point in the core next to a pin, raised by rise
+proc tile_beside_pin {name rise} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margin [expr {round(0.4 * [$block getDbUnitsPerMicron])}]
+  lassign [tile_pin_centre $name] x y
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin) + $rise, [$core yMax] - $margin)}]
+  return [list $x $y]
+}
+
 # Scan flops and their centres
 set flops {}
 foreach inst [$block getInsts] {
@@ -106,7 +117,7 @@ if {[llength [$scan_in getITerms]]} {
 # Input end
 # scan_in reaches the first flop through a buffer beside the pin.
 set buffer [odb::dbInst_create $block [tile_master BUFx2_ASAP7_75t_L] scan_in_buffer]
-$buffer setLocation [expr {[$core xMin] + $margin}] [lindex [tile_pin_centre scan_in] 1]
+$buffer setLocation {*}[tile_beside_pin scan_in 0]
 $buffer setPlacementStatus PLACED
 [$buffer findITerm A] connect $scan_in
 set previous [odb::dbNet_create $block scan_in_buffered]
@@ -132,14 +143,14 @@ set count [llength $chain]
 lassign [tile_pin_centre scan_out] out_x out_y
 if {$count % 2} {
   set inverter [odb::dbInst_create $block [tile_master INVx2_ASAP7_75t_L] scan_out_inverter]
-  $inverter setLocation [expr {[$core xMin] + $margin}] [expr {$out_y - 2 * $margin}]
+  $inverter setLocation {*}[tile_beside_pin scan_out [expr {2 * $margin}]]
   $inverter setPlacementStatus PLACED
   [$inverter findITerm A] connect $previous
   set previous [odb::dbNet_create $block scan_out_even]
   [$inverter findITerm Y] connect $previous
 }
 set buffer [odb::dbInst_create $block [tile_master BUFx2_ASAP7_75t_L] scan_out_buffer]
-$buffer setLocation [expr {[$core xMin] + $margin}] $out_y
+$buffer setLocation {*}[tile_beside_pin scan_out 0]
 $buffer setPlacementStatus PLACED
 [$buffer findITerm A] connect $previous
 [$buffer findITerm Y] connect $scan_out
