@@ -239,13 +239,13 @@ been run yet.
        with no rows, which would need up to 90 um of unbuffered clock. The built tile has it
        at the west end of its south edge, so the plan and the floorplan check disagreed.
      - The plan puts ``clk``, ``rst_n``, ``time_now``, ``tile_id`` and the scan ports at the
-       west end of the south edge. The tile's base flow, frozen with the signed-off tile,
-       still places them on the west edge, and its post-route stage ``eco_pins`` moves them.
-     - ``scripts/check_floorplan.tcl`` target ``corner_pins``: all 24 pins on the south edge
-       and within 4 um of its west end (the built tile has them from 0.53 to 3.58 um), held on
-       a tile database after the move and, at the top, on the tile abstract it was built on.
-       On the base flow's placement in CI it only finds the 24 ports, which ``pin_sides``
-       holds to the west edge. CI's deliberate failure moves ``scan_in`` 20 um along the south
+       west end of the south edge, and the tile's floorplan stage places them there
+       (``flow/scripts/tile_pins.tcl``) in the slots that the signed-off tile's post-route move
+       gave them. The post-route move (``eco_pins``) is gone.
+     - ``scripts/check_floorplan.tcl`` targets ``pin_sides`` and ``corner_pins``: all 24 pins
+       on the south edge and within 4 um of its west end (0.53 to 3.58 um), held on every tile
+       database, the base flow's placement in CI included, and, at the top, on the tile
+       abstract it was built on. CI's deliberate failure moves ``scan_in`` 20 um along the south
        edge (``tests/cases/floorplan_moved_pin.tcl``) and must fail.
      - Passed on the signed-off tile (``eco_slew``: 0.528 to 3.582 um) and on the top's
        placement from run 16-1 (its tile abstract); failed, as it must, with ``scan_in`` moved

@@ -561,8 +561,7 @@ xbar_tile
 
 Row-bus and credit pins of inputs 0 to 3 are on the south edge (S) and those of inputs 4 to 7
 on the north edge (N). ``clk``, ``rst_n``, ``tile_id``, ``time_now`` and the scan ports stand
-within 4 um of the west end of the south edge, facing the top's south band (the tile's
-post-route pin move; its floorplan still puts them on the west edge). The tile's egress ports
+within 4 um of the west end of the south edge, facing the top's south band. The tile's egress ports
 connect straight to the top's ``eg_*`` ports of output k.
 
 Row bus

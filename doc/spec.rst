@@ -793,11 +793,12 @@ height, so the chain crosses each channel straight on M4. ``time_now``, ``tile_i
 M3 and M5 slots between the row pins, facing the top's south band where their drivers and loads
 stand. The plan put them on the west edge too, but the tiles stand 0.67 um apart, and global
 routing of the top counted those channels as no capacity and stopped on 4,152 overflows (run
-10-3, ``runs/10_top_route.rst``). The floorplan stage still places them on the west edge, and a
-post-route stage of the tile moves them (``flow/scripts/tile_eco_pins.tcl``). The floorplan check
-holds all 24 within 4 um of the west end on the moved tile and on the abstract that the top reads
-(the built tile has them from 0.53 to 3.58 um). Routing and the tile grid use M1 to M6, with the
-supply pins on M6.
+10-3, ``runs/10_top_route.rst``). The floorplan stage places them there
+(``flow/scripts/tile_pins.tcl``), in every other slot that the row pins leave free from the west
+end, so they spread from 0.53 to 3.58 um. Their port buffers and the clock tree's root then stand
+beside them, with no wire up the west edge ahead of the tree. The floorplan check holds all 24
+within 4 um of the west end on every tile database and on the abstract that the top reads.
+Routing and the tile grid use M1 to M6, with the supply pins on M6.
 
 The short edges are dense. The south edge carries 364 pins (four row buses of 90 pins and four
 credit pins), and the north edge 455 (the same plus 91 egress pins), one every 88 nm on a 40 um
@@ -1133,8 +1134,8 @@ today's smaller figure less 5 ps. For the scan ports the lockup latches set the 
 design, half a period, so their budget is today's figure less 25 ps, and in shift the input's
 budget is held at its maximum delay.
 
-The tile's constraints of both modes carry these budgets as their minimum delays, and its
-sign-off configuration holds them. The tile has not been rebuilt with them.
+The tile's constraints of both modes carry these budgets as their minimum delays, except on the
+row buses, and its sign-off configuration holds them.
 
 .. list-table:: Tile minimum delays (ps; global route of run 17-11 with estimated parasitics, ``scripts/flat_check.sh budgets``; not sign-off figures)
    :header-rows: 1
@@ -1154,8 +1155,8 @@ sign-off configuration holds them. The tile has not been rebuilt with them.
      - 10.8
      - 46.7, 22.1
      - 88.8, 26.3
-     - -5
-     - -5
+     - 60 (derived -5)
+     - 60 (derived -5)
    * - ``credit_out``
      - out
      - -7.4
@@ -1238,13 +1239,12 @@ The credits have 165.6 ps of flat setup for their padding. No row-bus hold cell 
 removed: none of the 652 ``HB4`` cells and 68 ``BUFx2`` hold buffers behind the row pins keeps 10
 ps of hold at every corner without its own delay, the worst falling to -50.2 ps
 (``row_side[148]``). Five of the 16 ``HB4`` cells behind ``time_now`` and one of the three behind
-``tile_id`` could go. A row budget of 60 ps would free every row-pin cell, but the top would then
-have to delay 982 of its 5,760 row-bus paths by up to 63 ps, mostly into the two copies nearest
-each shaper column.
+``tile_id`` could go. A row budget of 60 ps would free every row-pin cell.
 
-These budgets are not yet in the tile's constraints, which still carry 0 ps, and the signed-off
-tile is built on those. Taking them needs the tile built again. The row buses are the choice that
-matters: at -5 ps every copy keeps a hold cell behind each row pin, and it is that cell, fed by
-the slow edge at the far end of a bus, that makes the far copies miss setup flat; at 60 ps the
-hold padding moves to the top, onto the 982 short row-bus paths into the copies nearest the
-shaper columns.
+The row buses therefore carry 60 ps in both modes rather than their derived -5 ps. With -5 ps
+the tile keeps a hold cell behind every row pin. At the far copies that cell is fed by the slow
+edge at the end of the bus, and their flat setup misses through it. With 60 ps the hold padding
+moves to the top, where the row buses leave the shapers. On the global route of run 17-11 the top
+would pad 982 of its 5,760 row-bus paths by at most 63 ps, those into the copies nearest each
+shaper column. The signed-off tile of run 15-6 is built on minimum delays of 0 ps, so taking
+these budgets needs the tile built again.

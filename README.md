@@ -203,7 +203,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3. N
 | `scripts/flat_check.sh interfaces` | flat timing at SS and FF in both modes by interface between the top and the tiles (row buses, credits, egress, register chain, time base and reset, scan, and the paths inside each level), each interface's register clock arrivals, and the transfers between `clk` and `cfg_clk`; a report in `build/flat/interfaces/<mode>/<corner>/interfaces.txt`, failing only when it cannot make its tables |
 | `scripts/flat_check.sh budgets` | the arrivals at the tile's pins at SS and FF in both modes, by interface and direction, against the mean clock arrival at the registers that receive them, and the minimum input or output delay that the tile's constraints could carry from them (doc/spec.rst, "Minimum delays at the tile boundary"); a table in `build/flat/budgets/budgets.txt`, failing only when it cannot make it |
 | `scripts/flat_check.sh arrivals PIN...` | the clock arrival at SS and FF in `func` at the pins that the patterns (or `@file` lists of them) name, such as `'u_tile*/clk'` and clock buffer outputs, on the routed extraction of both levels, into `build/flat/arrivals/arrivals.txt` |
-| `make tile` | the tile from RTL to GDS, its post-route stages (`tile-eco`, `tile-vt`, `tile-pins`, `tile-hold`, `tile-slew`), its abstract and its timing views at three corners |
+| `make tile` | the tile from RTL to GDS, its post-route stages (`tile-eco`, `tile-vt`, `tile-hold`, `tile-slew`), its abstract and its timing views at three corners |
 | `make xbar_top-route` | the top through the tree, routing, extraction and GDS, with the tile's views |
 | `make xbar_top-place` | the top through placement, with the tile's views |
 | `make all` | both levels |
