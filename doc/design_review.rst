@@ -247,9 +247,11 @@ been run yet.
        database, the base flow's placement in CI included, and, at the top, on the tile
        abstract it was built on. CI's deliberate failure moves ``scan_in`` 20 um along the south
        edge (``tests/cases/floorplan_moved_pin.tcl``) and must fail.
-     - Passed on the signed-off tile (``eco_slew``: 0.528 to 3.582 um) and on the top's
-       placement from run 16-1 (its tile abstract); failed, as it must, with ``scan_in`` moved
-       and on the base floorplan held to the plan
+     - Passed on the signed-off tile (``eco_slew``: 0.528 to 3.582 um), on the top's
+       placement from run 16-1 (its tile abstract) and on the global placement of the tile
+       built with the pins at the floorplan (run 19-2: 0.528 to 3.582 um); failed, as it must,
+       with ``scan_in`` moved and on the old base flow's placement with the pins on the west
+       edge
 
 Review of the clock structure
 =============================
@@ -284,7 +286,10 @@ the review's estimates unless a run is named.
        tile boundary"), resting on each interface's registers coming within 20 ps, which they
        do not yet (36 to 55 ps at FF, run 17-13). The copies nearest the shaper columns hold
        the row buses' budget at -5 ps, so none of the hold cells behind the row pins, which
-       cost 860 ps of setup flat, can go. The tile has not been rebuilt with the budgets
+       cost 860 ps of setup flat, could go. The tile's constraints carry 60 ps on the row buses
+       instead, so the top pads its short row-bus paths. The tile built on the budgets had hold
+       cells behind 6 of its 720 row pins at global route (run 19-3); its routed figures and the
+       top's padding are open
    * - C2
      - serious
      - The latch after each tile's ``scan_out`` was a ``DHLx1`` on the tile pin's net. It is

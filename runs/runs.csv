@@ -84,3 +84,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 18-4,3fea5ee,xbar_top,global_route,,,,0,4707,,"scratch: run 17-15 after its repair with every net routed again globally in a session of its own: no overflow; 4707 violations at 20% of the first pass on 3 threads; stopped (runs/18_top_route.rst)"
 18-5,2aa9815,xbar_top,global_route,-85.1,-1281.1,-24.9,0,,7779.5,"run 17-15's repaired database through the global-route stage's new full route (top_grt_route.tcl; same database as run 18-4): port registers within 51.3/43.5/39.3 ps of the mean at SS/TT/FF; cfg_clk 25.0 ps after clk at SS; clock slew 63.0 ps; 71 pins over the slew limit at SS; detailed route 31282 violations after the first pass (50 min on 12 threads), then 6380, 4858, 427 and 82 after five passes (about 3 h 55 min); the sixth pass unfinished at the session's end, no routed database (runs/18_top_route.rst)"
 18-6,2aa9815,xbar_top,global_route,0.0,0.0,-0.8,0,4102,,"scratch, with the repair script of the next commit: run 17-15's balanced database through a repair session that routes every net first: setup 0.0 ps at SS and hold -0.8 ps at FF after the repair; port registers within 52.7/44.8/40.6 ps of the mean at SS/TT/FF; taps 595.3 to 684.0 ps at SS; 91 pins over the slew limit; 4102 violations at 20% of the first detailed pass on 3 threads; stopped (runs/18_top_route.rst)"
+19-2,07dbf1e,xbar_tile,place,104.3,0.0,,,,4995.1,"tile built again from synthesis with the hold budgets (row buses +60 ps) and clk/rst_n/scan/tile_id/time_now placed at the west end of the south edge by the floorplan: 24024 cells placed; the pin script puts all 861 signal pins where the signed-off abstract has them; floorplan check passes (runs/19_tile_rebuild.rst)"
+19-3,07dbf1e,xbar_tile,global_route,14.3,0.0,-4.0,0,,6279.0,"same build through the tree and global route: 29826 cells (30801 on the signed-off tile's base flow); hold +7.4/+3.1/-4.0 ps at SS/TT/FF; hold cells behind 6 of 720 row pins against 720; clock slew 89.5 ps at TT; detailed route running at the record's writing (runs/19_tile_rebuild.rst)"

@@ -88,8 +88,12 @@ behind its row pin for its 0 ps minimum input delay. `scripts/flat_check.sh budg
 derives the tile's minimum port delays from the flat arrivals (doc/spec.rst, "Minimum delays at
 the tile boundary"): the copies nearest each shaper column receive their row bus 10.8 ps after
 their own mean at FF, so a row budget taken from today's arrivals is -5 ps and keeps every row
-pin's hold cell; a budget of 60 ps would move that padding to the top's 982 short row-bus paths.
-The tile's constraints still carry 0 ps.
+pin's hold cell; a budget of 60 ps moves that padding to the top's 982 short row-bus paths.
+The tile's constraints now carry these budgets with the row buses at 60 ps, and its floorplan
+places the top-driven pins at the west end of the south edge, where the post-route move put
+them. The tile built so (runs 19-2 and 19-3, runs/19_tile_rebuild.rst) had hold cells behind 6
+of its 720 row pins at global route, against all 720 on the signed-off tile. It is not yet
+routed or signed off, so the tile's figures below are still those of run 15-6.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -114,8 +118,9 @@ Open:
   `xbar_top:clocks`, `xbar_top:electrical`).
 - Flat timing of the whole hierarchy and port skew across the levels (run 16-8).
 - The row buses' setup between the levels (flat -348.9 ps at SS on the global route of run
-  17-11), which rests on where the row buses' hold padding sits: the tile's minimum port delays
-  from the interface budgets and a tile build on them (review cases R16 and C1).
+  17-11), which rests on where the row buses' hold padding sits: the tile built on its budgets
+  (run 19-3) through its detailed route, post-route stages and sign-off, and the top's padding
+  of its short row-bus paths (review cases R16 and C1).
 - Hold repair on the routed and extracted top as a scripted stage (`flow/scripts/top_eco_hold.tcl`
   exists but is not in the flow; its scratch run on run 16-4 was stopped unrouted, run 17-10).
 - The 91 slew misses at global route (run 18-6), on long low-metal wires, mostly scan enables
