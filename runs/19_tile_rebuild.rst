@@ -115,10 +115,32 @@ post-route hold stage may add more.
 Detailed route and after
 ------------------------
 
-The detailed route took 41 min for its first pass on 3 threads (26,301 violations, against
-26,769 and 19 min on 6 threads for the signed-off tile) and was still running when this record
-was written. Nothing after it (the post-route stages, the abstract, the sign-off run, the scan
-shift and the SLVT share on the routed tile) has a figure yet.
+The detailed route was still running when this record was written. Its passes, on 3 threads,
+against the signed-off tile's base flow on 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations, signed-off tile
+     - Violations, this build
+     - Time, this build (min)
+   * - 0
+     - 26,769
+     - 26,301
+     - 42
+   * - 1
+     - 8,909
+     - 8,589
+     - 49
+   * - 2
+     - 7,933
+     - 7,606
+     - 41
+
+The signed-off tile's route reached no violation after 15 passes in 2 h 4 min. Nothing after
+the route (the post-route stages, the abstract and its pins, the sign-off run, the scan shift
+and the SLVT share of the routed tile) has a figure yet.
 
 What was not run: the whole CI (``bash .ci/run``), whose function and early sign-off steps
 need more threads than this build left. Of it, the floorplan check and its two deliberate
