@@ -88,8 +88,12 @@ behind its row pin for its 0 ps minimum input delay. `scripts/flat_check.sh budg
 derives the tile's minimum port delays from the flat arrivals (doc/spec.rst, "Minimum delays at
 the tile boundary"): the copies nearest each shaper column receive their row bus 10.8 ps after
 their own mean at FF, so a row budget taken from today's arrivals is -5 ps and keeps every row
-pin's hold cell; a budget of 60 ps would move that padding to the top's 982 short row-bus paths.
-The tile's constraints still carry 0 ps.
+pin's hold cell; a budget of 60 ps moves that padding to the top's 982 short row-bus paths.
+The tile's constraints now carry these budgets with the row buses at 60 ps, and its floorplan
+places the top-driven pins at the west end of the south edge, where the post-route move put
+them. The tile built so (runs 19-2 and 19-3, runs/19_tile_rebuild.rst) had hold cells behind 6
+of its 720 row pins at global route, against all 720 on the signed-off tile. It is not yet
+routed or signed off, so the tile's figures below are still those of run 15-6.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -114,8 +118,9 @@ Open:
   `xbar_top:clocks`, `xbar_top:electrical`).
 - Flat timing of the whole hierarchy and port skew across the levels (run 16-8).
 - The row buses' setup between the levels (flat -348.9 ps at SS on the global route of run
-  17-11), which rests on where the row buses' hold padding sits: the tile's minimum port delays
-  from the interface budgets and a tile build on them (review cases R16 and C1).
+  17-11), which rests on where the row buses' hold padding sits: the tile built on its budgets
+  (run 19-3) through its detailed route, post-route stages and sign-off, and the top's padding
+  of its short row-bus paths (review cases R16 and C1).
 - Hold repair on the routed and extracted top as a scripted stage (`flow/scripts/top_eco_hold.tcl`
   exists but is not in the flow; its scratch run on run 16-4 was stopped unrouted, run 17-10).
 - The 91 slew misses at global route (run 18-6), on long low-metal wires, mostly scan enables
@@ -203,7 +208,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3. N
 | `scripts/flat_check.sh interfaces` | flat timing at SS and FF in both modes by interface between the top and the tiles (row buses, credits, egress, register chain, time base and reset, scan, and the paths inside each level), each interface's register clock arrivals, and the transfers between `clk` and `cfg_clk`; a report in `build/flat/interfaces/<mode>/<corner>/interfaces.txt`, failing only when it cannot make its tables |
 | `scripts/flat_check.sh budgets` | the arrivals at the tile's pins at SS and FF in both modes, by interface and direction, against the mean clock arrival at the registers that receive them, and the minimum input or output delay that the tile's constraints could carry from them (doc/spec.rst, "Minimum delays at the tile boundary"); a table in `build/flat/budgets/budgets.txt`, failing only when it cannot make it |
 | `scripts/flat_check.sh arrivals PIN...` | the clock arrival at SS and FF in `func` at the pins that the patterns (or `@file` lists of them) name, such as `'u_tile*/clk'` and clock buffer outputs, on the routed extraction of both levels, into `build/flat/arrivals/arrivals.txt` |
-| `make tile` | the tile from RTL to GDS, its post-route stages (`tile-eco`, `tile-vt`, `tile-pins`, `tile-hold`, `tile-slew`), its abstract and its timing views at three corners |
+| `make tile` | the tile from RTL to GDS, its post-route stages (`tile-eco`, `tile-vt`, `tile-hold`, `tile-slew`), its abstract and its timing views at three corners |
 | `make xbar_top-route` | the top through the tree, routing and extraction, its post-route threshold-voltage repair (variant `eco`, `flow/scripts/top_eco_vt.tcl`) and GDS, with the tile's views |
 | `make xbar_top-place` | the top through placement, with the tile's views |
 | `make all` | both levels |
