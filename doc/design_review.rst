@@ -232,7 +232,10 @@ been run yet.
      - Scratch stitch on run 16-1's placement, with the first latch types: 16 latches at the
        tiles and 2 between the clock trees; the shift passed through all eight chains (10,065
        and 7 x 10,066 flops, 80,527 in all, none inverting). The trace's self-test on the
-       corrected cases passed. Hold at FF with the built tree not yet measured
+       corrected cases passed. Routed top of run 19-4: the shift passes through all eight
+       chains with the 16 latches at the tiles' scan ports; shift hold at FF -1.6 ps at four
+       endpoints, the worst a reset transfer inside the configuration block (run 19-5); the
+       crossings not yet reported by interface
    * - R19
      - moderate
      - The plan put the tile's ``clk`` pin on its west long edge, facing a 0.67 um channel
@@ -356,7 +359,9 @@ the review's estimates unless a run is named.
      - Open: 482 pads at the tree stage of run 17-7 and 508 in run 17-14. The detailed
        route's excess of violations (run 17-12) came from the repair session's incremental
        guides, not from the pads: on the same pads and trunk, a full global route gave the old
-       tree's count at a fifth of the first pass (runs 18-1 to 18-4). Clock power not stated
+       tree's count at a fifth of the first pass (runs 18-1 to 18-4), and the full route of the
+       repair session converged to no violation in eight passes (run 19-1). Clock power not
+       stated
    * - C9
      - moderate
      - The SRAMs' clock pins join a leaf net after the leaf trees are built, so they are

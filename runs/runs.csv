@@ -86,3 +86,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 18-6,2aa9815,xbar_top,global_route,0.0,0.0,-0.8,0,4102,,"scratch, with the repair script of the next commit: run 17-15's balanced database through a repair session that routes every net first: setup 0.0 ps at SS and hold -0.8 ps at FF after the repair; port registers within 52.7/44.8/40.6 ps of the mean at SS/TT/FF; taps 595.3 to 684.0 ps at SS; 91 pins over the slew limit; 4102 violations at 20% of the first detailed pass on 3 threads; stopped (runs/18_top_route.rst)"
 19-2,07dbf1e,xbar_tile,place,104.3,0.0,,,,4995.1,"tile built again from synthesis with the hold budgets (row buses +60 ps) and clk/rst_n/scan/tile_id/time_now placed at the west end of the south edge by the floorplan: 24024 cells placed; the pin script puts all 861 signal pins where the signed-off abstract has them; floorplan check passes (runs/19_tile_rebuild.rst)"
 19-3,07dbf1e,xbar_tile,global_route,14.3,0.0,-4.0,0,,6279.0,"same build through the tree and global route: 29826 cells (30801 on the signed-off tile's base flow); hold +7.4/+3.1/-4.0 ps at SS/TT/FF; hold cells behind 6 of 720 row pins against 720; clock slew 89.5 ps at TT; detailed route running at the record's writing (runs/19_tile_rebuild.rst)"
+19-1,50cf531,xbar_top,route,-42.1,-458.2,-9.1,,0,7805.1,"make xbar_top-route TOP_CORES=12 on run 18-6's global route (the repair on its own full route; script of e220438 but for comments): detailed route 29216 -> 5317 -> 3921 -> 183 -> 11 -> 7 -> 7 -> 0 in eight passes, 3 h 57 min on 12 threads; 50489 cells; extraction: hold +12.5/-0.8/-9.1 ps at SS/TT/FF in func, -1.6 ps at FF in shift; mean latency 603.7 ps (clk) and 633.0 ps (cfg_clk) at SS; clock slew 62.6 ps at SS (runs/19_top_route.rst)"
+19-4,9171dd3,xbar_top,eco,0.0,0.0,-1.6,,0,,"post-route threshold-voltage repair (top_eco_vt.tcl, variant eco) on run 19-1: 8 cells slower for hold, 95 faster for setup; setup 0.0/+52.0/+131.1 ps and hold +13.6/+7.6/-1.6 ps at SS/TT/FF in func; shift hold -1.6 ps at FF; nothing placed or routed again (runs/19_top_route.rst)"
