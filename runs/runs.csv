@@ -88,3 +88,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 19-3,07dbf1e,xbar_tile,global_route,14.3,0.0,-4.0,0,,6279.0,"same build through the tree and global route: 29826 cells (30801 on the signed-off tile's base flow); hold +7.4/+3.1/-4.0 ps at SS/TT/FF; hold cells behind 6 of 720 row pins against 720; clock slew 89.5 ps at TT; detailed route running at the record's writing (runs/19_tile_rebuild.rst)"
 19-1,50cf531,xbar_top,route,-42.1,-458.2,-9.1,,0,7805.1,"make xbar_top-route TOP_CORES=12 on run 18-6's global route (the repair on its own full route; script of e220438 but for comments): detailed route 29216 -> 5317 -> 3921 -> 183 -> 11 -> 7 -> 7 -> 0 in eight passes, 3 h 57 min on 12 threads; 50489 cells; extraction: hold +12.5/-0.8/-9.1 ps at SS/TT/FF in func, -1.6 ps at FF in shift; mean latency 603.7 ps (clk) and 633.0 ps (cfg_clk) at SS; clock slew 62.6 ps at SS (runs/19_top_route.rst)"
 19-4,9171dd3,xbar_top,eco,0.0,0.0,-1.6,,0,,"post-route threshold-voltage repair (top_eco_vt.tcl, variant eco) on run 19-1: 8 cells slower for hold, 95 faster for setup; setup 0.0/+52.0/+131.1 ps and hold +13.6/+7.6/-1.6 ps at SS/TT/FF in func; shift hold -1.6 ps at FF; nothing placed or routed again (runs/19_top_route.rst)"
+19-5,9171dd3,xbar_top,signoff,0.0,0.0,-1.6,0,0,,"whole signoff run on run 19-4 (variant eco), -j 10, about 66 min: SIGNOFF OPEN with 26 passed (DRC LVS IR 1.76% VSS/1.33% VDD equiv gatesim routing power levels, port skew); open slack (hold -1.6 ps at FF: 3 endpoints func, 4 shift), clocks (slew 60.9 ps at TT at 8 of 9549 pins), electrical (69/51/57 data pins over 0.32 ns at SS/TT/FF), record; top scan shift passes with 16 lockup latches; flat: port skew 60.6 ps SS / 42.4 ps FF, setup -295.0 ps SS (row buses), hold -10.2/-10.8 ps FF func/shift (eg_ready) (runs/19_top_route.rst)"

@@ -19,7 +19,7 @@ from the block is in [doc/integration.rst](doc/integration.rst).
 
 The routed tile after its post-route stages (left, 49.3 x 183.1 um, run 12-2) and the routed
 top (right, 477.5 x 247.3 um: the eight tiles in one row, the SRAM columns at both ends, the
-row buses in the bands above and below, run 16-4).
+row buses in the bands above and below, the clock trunks' nets highlighted in green, run 19-4).
 
 ## Status
 
@@ -33,67 +33,58 @@ routed tile after four post-route stages (runs 09 and 12) and a slew stage
 clock pins over 60 ps at TT and the 81 data pins over 0.32 ns to none; setup +8.5 ps at SS,
 hold +5.4 ps at FF.
 
-The top was built again from its floorplan on the tile's signed-off views, with the tree
-stage's hold hook (runs 16-1 to 16-4, runs/16_top_rebuild.rst: 3 h on 10 threads, no router
-violation), and `make signoff` ran end to end on both levels at commit 05ebdb5 (run 16-8,
-117 min with its steps side by side, against 138 min one after another in run 15-10). The top's whole run (run 16-7) passed 25 checks (DRC, LVS, IR drop 1.66%,
-equivalence, structure, gate-level simulation, power and the routed checks) and ended
-SIGNOFF FAIL: the levels check found the tile signed off and failed only on its own pending
-row, which had nothing left under it and is removed; slack, clocks, electrical and record are
-open: setup -191.1 ps at SS and hold
--130.5 ps at FF (against -681.6 and -193.4 ps in run 15-9), port skew 66.1 ps at SS, 96.6 ps
-at TT and 115.0 ps at FF against 55.6, clock-pin slew 87.4 ps at TT at 18 pins, and data slew
-over 0.32 ns at 547 pins at SS. `make signoff` ended MAKE SIGNOFF FAIL with 10 steps passed
-(both builds, the tile's run, SLVT share, utilization, IR sum, clock slew, four-state reset,
-both scan shifts) and 3 failed: the top's run, flat timing (setup -267.2 ps at SS, hold -130.5
-ps at FF) and port skew across the levels (129.5 ps at SS, 116.8 ps at FF).
+The top is now built with its designed clock structure (doc/spec.rst, "Clock structure";
+runs/17_top_clock_structure.rst): `clk` and `cfg_clk` enter side by side at the middle of the
+south edge, trunks of buffers every 60 um run along the bands and strips with no net over a
+tile, each region of registers hangs on a tap, the tree builder makes only the leaf trees below
+the taps, and pad stages of buffer and wire balance the taps at SS and FF. The global-route
+stage's repair session routes every net before it repairs (runs 18-1 to 18-6,
+runs/18_top_route.rst), and on that route the detailed router converged: 29,216 violations
+after the first pass, then 5,317, 3,921, 183, 11, 7, 7 and 0 after eight passes, in 3 h 57 min
+on 12 threads (run 19-1, runs/19_top_route.rst). On the extraction the route stage read setup
+-42.1 ps at SS and hold -9.1 ps at FF. A new post-route stage (variant `eco`,
+`flow/scripts/top_eco_vt.tcl`) changes only threshold-voltage flavours, which share footprint
+and pins, so nothing is placed or routed again: 95 faster and 8 slower cells took setup at SS to
+0.0 ps and hold at FF to -1.6 ps (run 19-4).
 
-The top's `clk` tree of that build came from the tree builder over the whole ring of logic round
-the tile row, and its nets across and round the tiles routed up to 50% slower than estimated
-(runs/16_top_rebuild.rst). The top's clocks are now built by our own scripts (doc/spec.rst,
-"Clock structure"; runs/17_top_clock_structure.rst): `clk` and `cfg_clk` enter side by side at
-the middle of the south edge, trunks of buffers every 60 um run along the bands and strips with
-no net over a tile, each region of registers hangs on a tap, the tree builder makes only the
-leaf trees below the taps, and pad stages of buffer and wire balance the taps at SS and FF, on
-placement parasitics in the tree stage and again on the global route's. Built again from its
-floorplan with them (runs 17-14 and 17-15, trunk on double spacing), the top met setup at SS
-after the tree (hold +10.0 ps at FF, mean latency 644.8 ps against 892.3 ps with the stock
-tree).
+The top's whole `signoff run` on that layout (run 19-5, commit 9171dd3) passed DRC, LVS, IR drop
+(1.33% VDD, 1.76% VSS against 2.0%), equivalence, gate-level simulation, routing, power and the
+other routed checks, and port skew now passes. It stays open on:
+- slack: hold -1.6 ps at FF at three endpoints in `func` (`u_reset.cfg_core_rst_n` to
+  `u_cfg.send_step[2]`, and `eg_ready[3]`, `eg_ready[4]` into their tiles at -0.5 and -0.3 ps)
+  and four in `shift`; setup is met at every corner in both modes (run 16-7: setup -191.1 ps,
+  hold -130.5 ps);
+- clocks: clock-pin slew 60.9 ps at TT at 8 of 9,549 pins, against 60 (run 16-7: port skew 115.0
+  ps and slew 87.4 ps);
+- electrical: 69 data pins over 0.32 ns at SS (547 in run 16-7); the worst, 0.626 ns, are on
+  nets from the configuration block at the south band to the north band that cross the tile row
+  unbuffered over about 190 um;
+- record, which only a passing run writes.
 
-Its first detailed routes did not converge (83,506 violations after the first pass in run
-17-12, 52,464 at 80% of it in run 18-1, against 24,401 for the old tree). The cause was the
-route stage's repair session: it routed its changed nets incrementally in a session that had
-not routed the design, and on those guides the router met twice the violations that it met on
-a full route of the same cells; the trunk's spacing rule and the pad stages were not the cause
-(runs 18-1 to 18-4, runs/18_top_route.rst). A full route of every net after the repair (run
-18-5) gave the old tree's violation count, but cost the repair's work: setup -85.1 ps at SS
-(the longest row bus, shaper 3 to tile 7) and hold -24.9 ps at FF at global-route parasitics.
-Its detailed route went from 31,282 violations after the first pass to 6,380, 4,858, 427 and
-82 after the next four, in about four hours, and ended unfinished with the session; each pass
-takes two to three times as long as the old tree's. The repair
-session now routes every net first and repairs on that route (run 18-6): setup 0.0 ps at SS,
-hold -0.8 ps at FF, port registers within 52.7 ps of the mean at SS, 44.8 ps at TT and 40.6 ps
-at FF, 91 pins over the slew limit (547 in run 16-7), and the old tree's violation count at a
-fifth of the first detailed pass; its taps spread over 88.7 ps at SS, since the repair
-session's route moves the balance that the stage made on its own routes. No routed or signed-off figure of the top with the clock trunks exists yet, so the
-top's pending rows and the routed figures in the table below still come from run 16-7 on run
-16-4.
+The run ended `SIGNOFF OPEN xbar_top (not signed off): 26 passed; open: slack, clocks,
+electrical, record`.
 
-The project's flat checks on an earlier global route of the new structure, with estimated
-parasitics (run 17-13), found hold at FF of +29 to +78 ps on every interface between the levels
-but egress (-8.3 ps at four endpoints) and the tiles' registers within 50.9 ps of the top's
-mean, but the row buses 348.9 ps short of setup at SS where the top's own timing on the tile's
-view read -3.8 ps. That flat path runs through a hold cell that the tile's hold repair put
-behind its row pin for its 0 ps minimum input delay. `scripts/flat_check.sh budgets` now
-derives the tile's minimum port delays from the flat arrivals (doc/spec.rst, "Minimum delays at
-the tile boundary"): the copies nearest each shaper column receive their row bus 10.8 ps after
-their own mean at FF, so a row budget taken from today's arrivals is -5 ps and keeps every row
-pin's hold cell; a budget of 60 ps moves that padding to the top's 982 short row-bus paths.
-The tile's constraints now carry these budgets with the row buses at 60 ps, and its floorplan
-places the top-driven pins at the west end of the south edge, where the post-route move put
-them. The tile built so (runs 19-2 and 19-3, runs/19_tile_rebuild.rst) had hold cells behind 6
-of its 720 row pins at global route, against all 720 on the signed-off tile. It is not yet
-routed or signed off, so the tile's figures below are still those of run 15-6.
+The scan chains of that top shift through with the lockup latches in (`scripts/scan_shift.sh
+xbar_top`: eight chains of 10,065 and 10,066 flops, 16 lockup latches at the tiles' scan ports).
+On its layout and the signed-off tile's, the project's flat checks read: port skew across the
+levels 60.6 ps at SS (9 of 8,074 registers over 55.6 ps) and 42.4 ps at FF, against 129.5 and
+116.8 ps in run 16-8; flat setup -295.0 ps at SS on the row buses; flat hold -10.2 ps at FF in
+`func` and -10.8 ps in `shift`, every miss from an `eg_ready` input into its tile's egress
+registers.
+
+The row buses' flat setup miss runs through the hold cell that the tile's hold repair put
+behind each row pin for its 0 ps minimum input delay: at the far tile copies that cell takes
+about 860 ps at SS (runs/17_top_clock_structure.rst). `scripts/flat_check.sh budgets` derives
+the tile's minimum port delays from the flat arrivals (doc/spec.rst, "Minimum delays at the tile
+boundary"). The tile's constraints now carry them, with the row buses at 60 ps, so that the top
+pads its short row-bus paths instead, and its floorplan places the top-driven pins at the west
+end of the south edge, where the post-route move put them. The tile built so (runs 19-2 and
+19-3, runs/19_tile_rebuild.rst) had hold cells behind 6 of its 720 row pins at global route,
+against all 720 on the signed-off tile. It is not yet routed or signed off, so the tile's
+figures below are still those of run 15-6, and the top of runs 19-1 to 19-5 stands on the
+signed-off tile. Taking the new tile means building the top again from its floorplan: at this
+commit, with the new tile constraints and pin plan and the repair session's change for the
+configuration region, `make xbar_top-route` rebuilds both levels from their changed stages.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -107,28 +98,29 @@ Closed so far:
   `scripts/check_floorplan.tcl` (which also finds no path from an input port to an output
   port, review case R7).
 - The scan chains of both levels (the tile's 8,875 flops, the top's eight chains of 80,527 flops
-  through the tiles), shifted through in `scripts/scan_shift.sh`.
+  through the tiles with 16 lockup latches), shifted through in `scripts/scan_shift.sh` (the top
+  on run 19-4's layout).
 - The four-state reset simulation (`scripts/four_state_reset.sh`, Icarus), in CI with its
   self-test.
 
 Open:
-- The top with the clock trunks, built again from its tree stage with the repair on its own
-  full route, to a converged detailed route and a sign-off run; until then the
-  top's timing, clocks and slew stay as run 16-7 left them (pending rows `xbar_top:slack`,
-  `xbar_top:clocks`, `xbar_top:electrical`).
-- Flat timing of the whole hierarchy and port skew across the levels (run 16-8).
-- The row buses' setup between the levels (flat -348.9 ps at SS on the global route of run
-  17-11), which rests on where the row buses' hold padding sits: the tile built on its budgets
-  (run 19-3) through its detailed route, post-route stages and sign-off, and the top's padding
-  of its short row-bus paths (review cases R16 and C1).
-- Hold repair on the routed and extracted top as a scripted stage (`flow/scripts/top_eco_hold.tcl`
-  exists but is not in the flow; its scratch run on run 16-4 was stopped unrouted, run 17-10).
-- The 91 slew misses at global route (run 18-6), on long low-metal wires, mostly scan enables
-  in the configuration block, and the taps' balance after the repair session's own route (88.7
-  ps of spread at SS, run 18-6).
-- The other open cases of the clock structure's review (C3 to C9, C11): among them, the taps are
-  not yet measured on a routed extraction (C6), and the detailed route is slower per pass than
-  the old tree's.
+- The top's last misses (pending rows `xbar_top:slack`, `xbar_top:clocks`,
+  `xbar_top:electrical`, run 19-5): hold -1.6 ps at FF at three endpoints, clock-pin slew 60.9
+  ps at TT at 8 pins, and 69 data pins over the slew limit on nets that cross the tile row
+  unbuffered. The repair session now keeps its new cells inside the configuration region (the
+  drivers of its scan-enable pins stood just outside it, 79 of run 18-6's 91 slew misses at
+  global route); that change and the crossing nets' buffering wait for the next top build.
+- Flat timing of the whole hierarchy (the row buses' setup through the tile's row-pin hold
+  cells) and port skew across the levels (run 19-5's layout, above).
+- The tile built on its budgets (run 19-3) through its detailed route, post-route stages and
+  sign-off, and the top built again on it, padding its short row-bus paths (review cases R16
+  and C1).
+- A routed-hold stage that adds cells (`flow/scripts/top_eco_hold.tcl` exists but is not in the
+  flow; its scratch run on run 16-4 was stopped unrouted, run 17-10); the threshold-voltage
+  stage of run 19-4 left three endpoints.
+- `make signoff` from a clean checkout on the current flow, and the record of the top's run.
+- The other open cases of the clock structure's review (C3 to C9, C11): among them the taps on
+  the routed extraction (C6).
 
 ## RTL freeze
 
@@ -170,22 +162,24 @@ and any later change needs a reason from a report, a review case or a failing te
 | Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.377% (VSS) | same, run 15-6 |
 | Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | same, run 15-6 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, figures in `runs/signoff.csv`; again in `make signoff` with 27 passed | 550e0fc with the tile's pending rows off (commit ac46e78), run 15-6; 05ebdb5, run 16-6 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; failed levels (a stale pending row, now removed), open slack, clocks, electrical, record | 05ebdb5, run 16-7 on run 16-4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed (DRC, LVS, IR, port skew among them); open slack (hold -1.6 ps at FF), clocks (slew 60.9 ps at TT), electrical (69 data slew pins), record; run 16-7 on the stock tree: SIGNOFF FAIL, 25 passed | 9171dd3, run 19-5 on run 19-4; 05ebdb5, run 16-7 |
 | Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS) | 05ebdb5, `scripts/scan_shift.sh xbar_tile` in run 16-8 (on `eco_slew`) |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
 | Top global route | no overflow | 0 (and 0 with the clock trunks) | a5133ff, run 16-3; 2aa9815, run 18-5 |
-| Top setup and hold, routed | WNS not negative | setup -191.1 ps at SS (348 endpoints), hold -130.5 ps at FF (1,940 endpoints), -70.7 ps at TT, -63.3 ps at SS (missed) | 05ebdb5, run 16-7 (`signoff run` in `make signoff`) on run 16-4 |
-| Top port skew | at most 55.6 ps | 66.1 ps at SS, 96.6 ps at TT, 115.0 ps at FF (missed) | 05ebdb5, run 16-7 |
-| Top DRC, LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | pass; IR 1.66% | 05ebdb5, run 16-7 |
-| Flat timing, whole hierarchy | WNS not negative | setup -267.2 ps at SS, hold -130.5 ps at FF (missed) | 05ebdb5, `scripts/flat_check.sh flat_timing` in run 16-8 |
-| Port skew across the levels | at most 55.6 ps | 129.5 ps at SS, 116.8 ps at FF (missed) | same, `scripts/flat_check.sh port_skew` |
+| Top setup and hold, routed | WNS not negative | setup met at SS, TT and FF in both modes; hold -1.6 ps at FF (3 endpoints in `func`, 4 in `shift`, missed); route stage before the threshold-voltage repair: setup -42.1 ps at SS, hold -9.1 ps at FF (run 19-1); run 16-7 on the stock tree: setup -191.1 ps, hold -130.5 ps | 9171dd3, run 19-5 (`signoff run`) on run 19-4 |
+| Top port skew | at most 55.6 ps | passes at SS, TT and FF (run 16-7: 66.1, 96.6 and 115.0 ps) | 9171dd3, run 19-5 |
+| Top clock slew at TT | at most 60 ps | 60.9 ps at 8 of 9,549 clock pins (missed; run 16-7: 87.4 ps) | 9171dd3, run 19-5 |
+| Top data slew, Liberty limit | at most 0.32 ns | 69 pins over at SS, 51 at TT, 57 at FF, worst 0.626 ns (missed; run 16-7: 547 at SS) | 9171dd3, run 19-5 |
+| Top DRC, LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | DRC, LVS, gate-level simulation pass; IR 1.76% (VSS), 1.33% (VDD) | 9171dd3, run 19-5 |
+| Flat timing, whole hierarchy | WNS not negative | setup -295.0 ps at SS through the tile's row-pin hold cells, hold -10.2 ps at FF in `func` and -10.8 ps in `shift`, all from `eg_ready` into the tiles' egress registers (missed; run 16-8: setup -267.2 ps, hold -130.5 ps) | 6e46c59, `scripts/flat_check.sh flat_timing` on run 19-5 with the tile's run 16-6 |
+| Port skew across the levels | at most 55.6 ps | 60.6 ps at SS (9 of 8,074 registers over, missed), 42.4 ps at FF (run 16-8: 129.5 and 116.8 ps) | same, `scripts/flat_check.sh port_skew` |
 | IR drop, tile and top added | at most 3% at 1.25 x peak | 0.780% (0.624% at the workload's power, u_tile0 VSS) | same, `scripts/ir_sum.py` |
-| Top scan chains | every flop on a chain | 8 chains of 10,065 to 10,066 flops through the tiles, 80,527 in all, shift passes | 05ebdb5, `scripts/scan_shift.sh xbar_top` in run 16-8 on run 16-4 |
+| Top scan chains | every flop on a chain | 8 chains of 10,065 to 10,066 flops through the tiles, 80,527 in all, 16 lockup latches at the tiles' scan ports, shift passes | 6e46c59, `scripts/scan_shift.sh xbar_top` on run 19-4 |
 | SLVT share, routed | at most 25% | tile 4.8%, top 6.9%, whole 5.2% | 05ebdb5, `scripts/slvt_share.py` in run 16-8 |
 | Top after the tree, placement parasitics | as the tile | setup 0.0 ps at SS, hold +10.0 ps at FF, mean latency 644.8 ps (`clk`) and 651.1 ps (`cfg_clk`) at SS, clock slew 54.2 ps at SS, trunk on double spacing; 596.2 ps and 61.2 ps with the double-width trunk (run 16-2 with the stock tree: -11.1 ps, -6.6 ps, 892.3 ps) | 3fea5ee, run 17-14; 8dfff8d, run 17-7 |
 | Top at global route | setup and hold not negative | setup 0.0 ps at SS, hold -0.8 ps at FF, no overflow, repaired on a full route of the repair session's own (missed by 0.8 ps); -85.1 and -24.9 ps with the full route after the repair | scratch run 18-6 with the repair script of e220438; 2aa9815, run 18-5 |
 | Top port registers at global route | within 55.6 ps of the mean | 52.7 ps at SS, 44.8 ps at TT, 40.6 ps at FF (run 18-5: 51.3, 43.5 and 39.3 ps; run 16-3: 66.9 and 76.0 ps) | run 18-6; 2aa9815, run 18-5 |
-| Top detailed route with the clock trunks | no violation | 31,282 after the first pass, then 6,380, 4,858, 427 and 82 (run 18-5, unfinished at the session's end); 4,102 at a fifth of the first pass with the repair on its own full route (run 18-6, stopped there); run 17-12 on the incremental guides: 83,506 after the first | 2aa9815, run 18-5; run 18-6 |
+| Top detailed route with the clock trunks | no violation | 0 after eight passes (29,216 after the first), 3 h 57 min on 12 threads; run 18-5 on the full route after the repair: 82 after five passes, unfinished | 50cf531, run 19-1; 2aa9815, run 18-5 |
 | Flat hold between the levels at FF, global route | not negative | +29 to +78 ps on every interface but egress, -8.3 ps there (first pass, routed: -38.0 ps on egress) | ef2dfc7, run 17-13 (estimated parasitics) |
 | Port skew across the levels, global route | at most 55.6 ps | 50.9 ps at SS, tile means -20.1 to +3.1 ps from the top's (first pass, routed: 129.5 ps) | ef2dfc7, run 17-13 (estimated parasitics) |
 | Clock trunks: taps at global route | one latency for every tap | 597.5 to 623.2 ps at SS, 366.3 to 394.6 ps at FF over 41 taps; `cfg_clk` mean within 3.5 ps of `clk`'s | 9e8a535, run 17-11 |
