@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 6
+NUM_CORES := 8
 
 .PHONY: all
 # The top reads the tile's views when its own makefile is parsed, so it is

@@ -29,6 +29,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
+# Transition limit on every pin, the tiles' too
+# The tile's timing views carry no transition limit on their pins (the tile is
+# signed off with a BUFx2 beside each input), so without a limit here no repair
+# repeats the row buses along the bands: on the routed top of run 19-4 one
+# buffer drove a row-bus wire to seven tiles over 380 um, 1.74 ns at the far
+# pin at SS. The library's own limit of 320 ps now holds at the tiles' pins too.
+set_max_transition 320 [current_design]
+
 # Port budgets against the mean clock arrival at the block's registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival test_clk]

@@ -886,6 +886,36 @@ The die is sized by the tile row, the SRAM columns and the bump grid rather than
 own logic. The top's 39,400 planned cells take about 5,100 um2, which is under a fifth of
 the space beside the tiles and macros.
 
+Nets round the tile row. Nothing can stand over a tile, and the tile's abstract blocks M1 to
+M6, so no wire can run east or west over the row, while a north-south wire can cross it on M7
+or in the 0.67 um gaps between tiles for about 190 um with nowhere for a buffer. The global
+placer weighs wire by bounding boxes and sees no row: it left about 600 cells over the row,
+which the legalizer drops into the nearer band whatever their nets, and it may place a
+register between an SRAM at the north end of a column and the configuration block in the
+middle of the south band in the north band as well as in the south. On the routed top of run
+19-1 every net that crossed the row was of these kinds or a scan link from a north-band flop to
+a tile's scan pins, and they gave the worst data slew (0.626 ns at SS against 0.32). After
+global placement and the scan stitch, and again after the scan enable's tree, the flow
+therefore (``flow/scripts/top_crossings.tcl``) moves every cell that stands over the row, and
+every cell with a pin of its nets across the row from it, to the place among the band
+positions, the row's four corners and the points facing its nets' pins that gives the least
+wire measured round the row's ends (lockup latches and clock gates keep their places unless
+over the row); and gives every net that still joins the south band with the north band a
+buffer at each corner of the row on its way round the nearer end. A cell so moved into the
+configuration region joins its group, since tile 4's pin drivers and tie cells face it. The
+repairs then buffer each leg along a band or a column, and they remove no buffer
+(``SKIP_BUFFER_REMOVAL``), so the corner buffers stay. Each stage gate of the top counts the
+nets across the row and fails on any (``row_crossing_nets`` in ``flow/scripts/top_check.tcl``).
+
+Transitions at the tile pins. The tile's timing views have no transition limit on their pins,
+and the tile is signed off with a ``BUFx2`` beside each input. With no limit on them, no repair
+repeated the row buses: on the routed top of run 19-4 one buffer drove a row-bus wire to seven
+tiles over 380 um, with 1.74 ns at the farthest tile pin at SS; with a limit of 320 ps on
+every pin, 2,354 pins of that layout stood over it, against 76 with the cells' limits alone
+(run 20-3). The top's constraints therefore set the library's 320 ps on every pin of the design
+(``set_max_transition 320 [current_design]``), the tiles' pins included, and the repairs
+buffer to 20% inside it. Flat timing reads the real transitions at the tiles' first cells.
+
 Bumps and pads
 --------------
 

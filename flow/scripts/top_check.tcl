@@ -296,8 +296,8 @@ proc scan_reach {net inversions} {
 }
 
 # The stitch report, written when the chains were made
-# The post-route variant eco changes no net, so the stitch and router reports
-# of the base flow stand for it.
+# The post-route variants change no chain, so the stitch report of the base
+# flow stands for them.
 set base_reports [file join [file dirname $::env(REPORTS_DIR)] base]
 set expected {}
 set listed 0
@@ -419,17 +419,77 @@ while {[llength $pending]} {
 set wanted [expr {[dict get $counts scan_flops] + [dict get $counts gates] + 8}]
 finding scan_enable [expr {$reached == $wanted}] "scan_en reaches $reached of $wanted scan enable pins"
 
+# Nets across the tile row
+# A net whose driver and a load stand on opposite bands, unless both lie
+# beyond the same end of the row, crosses the row where no buffer can stand
+# (flow/scripts/top_crossings.tcl takes them round its ends).
+# Clock nets are the trunks' and the leaf trees' own.
+set row_tiles {}
+foreach inst $instances {
+  if {[[$inst getMaster] getName] eq "xbar_tile"} { lappend row_tiles $inst }
+}
+gate tiles [expr {[llength $row_tiles] == 8}] "found [llength $row_tiles] tiles, not 8"
+set row_x0 [tcl::mathfunc::min {*}[lmap t $row_tiles { [$t getBBox] xMin }]]
+set row_x1 [tcl::mathfunc::max {*}[lmap t $row_tiles { [$t getBBox] xMax }]]
+set row_y0 [tcl::mathfunc::min {*}[lmap t $row_tiles { [$t getBBox] yMin }]]
+set row_y1 [tcl::mathfunc::max {*}[lmap t $row_tiles { [$t getBBox] yMax }]]
+proc row_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set crossing_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {CLOCK POWER GROUND}} continue
+  set driver ""
+  set points {}
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1; break }
+    set point [row_centre [$iterm getBBox]]
+    if {[$iterm isOutputSignal]} { set driver $point } else { lappend points $point }
+  }
+  if {$clock} continue
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set point [row_centre [$bpin getBBox]]
+      if {[$bterm getIoType] eq "INPUT"} { set driver $point } else { lappend points $point }
+      break
+    }
+  }
+  if {$driver eq ""} continue
+  lassign $driver dx dy
+  if {$dy > $row_y0 && $dy < $row_y1} continue
+  foreach point $points {
+    lassign $point px py
+    if {!(($dy <= $row_y0 && $py >= $row_y1) || ($dy >= $row_y1 && $py <= $row_y0))} continue
+    if {max($dx, $px) > $row_x0 && min($dx, $px) < $row_x1} {
+      lappend crossing_nets [$net getName]
+      break
+    }
+  }
+}
+lappend summary row_crossing_nets [llength $crossing_nets]
+finding row_crossings [expr {[llength $crossing_nets] == 0}] \
+  "[llength $crossing_nets] nets cross the tile row between the bands: [join [lrange $crossing_nets 0 9] {, }]"
+
 # Routing
 if {$stage eq "route"} {
   finding routed [design_is_routed] "some nets are not routed"
   set markers 0
-  set drc $base_reports/5_route_drc.rpt
-  gate drc_report [file exists $drc] "$drc is missing"
-  set stream [open $drc]
-  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
+  # The full route's report, and the slew stage's route of what it changed
+  # when the variant comes after that stage
+  set drc_reports [list $base_reports/5_route_drc.rpt]
+  if {[file tail $::env(REPORTS_DIR)] ne "base"} {
+    lappend drc_reports [file join [file dirname $::env(REPORTS_DIR)] eco_slew 6_slew_drc.rpt]
+  }
+  foreach drc $drc_reports {
+    gate drc_report [file exists $drc] "$drc is missing"
+    set stream [open $drc]
+    set found [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    incr markers $found
+    finding drc [expr {$found == 0}] "the router left $found markers in $drc"
+  }
   lappend summary drc_markers $markers
-  finding drc [expr {$markers == 0}] "the router left $markers markers in $drc"
 }
 
 # Timing at each corner

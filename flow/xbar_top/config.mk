@@ -73,7 +73,10 @@ export SKIP_REPORT_METRICS = 1
 # adds cells connects them. The chains are stitched once the flops have their
 # places, and scan_en gets its buffer tree ahead of the stage's repair.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_global_place_post.tcl
-export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/tile_scan_enable.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/top_resize_pre.tcl
+# The corner buffers that take nets round the tile row (top_crossings.tcl)
+# must stay, so the repairs remove no buffer.
+export SKIP_BUFFER_REMOVAL = 1
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/common_global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/common_global_connect.tcl
 
