@@ -8,7 +8,8 @@ the clock and power plans, and the design's own hazards. Only faults shown by a 
 were recorded. Cases R1 to R10 were found in the plan and fixed there. Cases R11 to R15 were
 found when the specification was worked through the same way, and are fixed in the
 specification. Cases R16 to R19 were found when the revision after the first full pass was
-reviewed against its measured figures. Cases C1 to C12, at the end, come from a review of the
+reviewed against its measured figures, and cases R20 and R21 in probes of the routed top of run
+19. Cases C1 to C12, at the end, come from a review of the
 top's clock structure as the specification describes it, by a reviewer who read only the
 specification and the plan. No requirement was eased.
 
@@ -255,6 +256,43 @@ been run yet.
        built with the pins at the floorplan (run 19-2: 0.528 to 3.582 um); failed, as it must,
        with ``scan_in`` moved and on the old base flow's placement with the pins on the west
        edge
+
+   * - R20
+     - serious
+     - The tile's timing views carry no transition limit on their pins and the top's
+       constraints set none, so no repair repeats a net whose loads are tile pins alone. On
+       the routed top of run 19-4 one buffer in the west column drove ``row_side[64]`` to seven
+       tiles over 380 um: 1.74 ns at the farthest pin at SS, where the tile was signed off with
+       a ``BUFx2`` beside each input. With a limit of 320 ps on every pin, 2,354 pins of that
+       layout were over it, against 76 with the cells' own limits (run 20-3). Sign-off's
+       electrical check and the top's gates, which apply the same limits, passed those pins.
+     - ``set_max_transition 320 [current_design]`` in both of the top's modes, so that every
+       repair buffers to 20% inside the library's limit at the tiles' pins as at any cell's.
+     - The top's stage gates and sign-off's electrical check, with the limit in the
+       constraints; flat timing, which reads the transition at each tile's first cells.
+     - Fixed in the constraints (commit 54e74d0); on a scratch placement of run 19's global
+       placement with the limit the placement repair inserted 1,194 buffers and 3 pins stayed
+       over at placement (run 20-2); the top built on it is not routed yet
+   * - R21
+     - serious
+     - Nets between the south and the north band cross the tile row on M7 or in the 0.67 um
+       gaps between tiles, about 190 um with nowhere for a buffer. The global placer leaves
+       about 600 cells over the row, which the legalizer drops into the nearer band whatever
+       their nets, places some registers between an SRAM at the north end of a column and the
+       configuration block in the north band, and the scan stitch links north-band flops to the
+       tiles' south-edge scan pins. On run 19-1 these 13 nets gave the worst data slew, 0.626
+       ns at SS.
+     - After global placement and the stitch, and after the scan enable's tree, cells over
+       the row or with a pin across it move to the cheapest place measured round the row's
+       ends, and each net still joining the bands gets a buffer at each corner of the row on
+       its way round the nearer end (``flow/scripts/top_crossings.tcl``); the repairs keep
+       those buffers.
+     - ``row_crossing_nets`` in the top's stage gates (``flow/scripts/top_check.tcl``), which
+       fails on any net across the row: 20 on run 19's placement.
+     - Scratch placement of run 19's global placement with the script: no net across the row
+       after legalization, setup at placement -2.6 ps as before (run 20-2); the first trial
+       left four nets of cells over the row and, with lockup latches free to move, one scan link
+       detoured into a tile at -171.7 ps, so latches and clock gates now keep their places
 
 Review of the clock structure
 =============================

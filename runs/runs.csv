@@ -89,3 +89,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 19-1,50cf531,xbar_top,route,-42.1,-458.2,-9.1,,0,7805.1,"make xbar_top-route TOP_CORES=12 on run 18-6's global route (the repair on its own full route; script of e220438 but for comments): detailed route 29216 -> 5317 -> 3921 -> 183 -> 11 -> 7 -> 7 -> 0 in eight passes, 3 h 57 min on 12 threads; 50489 cells; extraction: hold +12.5/-0.8/-9.1 ps at SS/TT/FF in func, -1.6 ps at FF in shift; mean latency 603.7 ps (clk) and 633.0 ps (cfg_clk) at SS; clock slew 62.6 ps at SS (runs/19_top_route.rst)"
 19-4,9171dd3,xbar_top,eco,0.0,0.0,-1.6,,0,,"post-route threshold-voltage repair (top_eco_vt.tcl, variant eco) on run 19-1: 8 cells slower for hold, 95 faster for setup; setup 0.0/+52.0/+131.1 ps and hold +13.6/+7.6/-1.6 ps at SS/TT/FF in func; shift hold -1.6 ps at FF; nothing placed or routed again (runs/19_top_route.rst)"
 19-5,9171dd3,xbar_top,signoff,0.0,0.0,-1.6,0,0,,"whole signoff run on run 19-4 (variant eco), -j 10, about 66 min: SIGNOFF OPEN with 26 passed (DRC LVS IR 1.76% VSS/1.33% VDD equiv gatesim routing power levels, port skew); open slack (hold -1.6 ps at FF: 3 endpoints func, 4 shift), clocks (slew 60.9 ps at TT at 8 of 9549 pins), electrical (69/51/57 data pins over 0.32 ns at SS/TT/FF), record; top scan shift passes with 16 lockup latches; flat: port skew 60.6 ps SS / 42.4 ps FF, setup -295.0 ps SS (row buses), hold -10.2/-10.8 ps FF func/shift (eg_ready) (runs/19_top_route.rst)"
+20-1,54e74d0,xbar_tile,route,-61.9,-2253.9,-3.2,0,0,6279.0,"make tile in the main build folder at 8 threads, the tile's flow of 0a11769 (hold budgets, pins at the floorplan): synthesis to global route as runs 19-2/19-3; detailed route 20866 -> ... -> 0 in fourteen passes, 1 h 37 min; extraction: 29826 cells, hold +0.5/-0.2/-3.2 ps at SS/TT/FF, clock slew 103.2 ps at TT (runs/20_top_crossings.rst)"
+20-5,54e74d0,xbar_tile,eco,-127.1,-727.6,5.2,,0,6290.5,"first post-route stage on run 20-1: +13.3 ps at SS estimated before routing its 309 changed nets, -127.1 ps on the new extraction (egress entries); hold +9.9/+10.5/+5.2 ps; clock slew 102.2 ps at TT; later stages running at the record (runs/20_top_crossings.rst)"
+20-2,54e74d0,xbar_top,global_route,0.0,0.0,-5.7,0,,8161.7,"scratch: run 19's global placement with top_crossings.tcl, the placement repair with set_max_transition 320 on the design, tree and global-route stages, on the signed-off tile's views: 0 nets across the tile row (20 on run 19's placement), setup -2.6 ps at placement as before, 1 pin over 320 ps at global route with the limit on every pin (run 18-6: 91 over the cells' limits), hold +13.2/-5.7 ps at SS/FF, 51593 cells (runs/20_top_crossings.rst)"
+20-3,54e74d0,xbar_top,probe,,,,,,,"probe of run 19-4 (variant eco) with the flow's extraction: 76 pins over the cells' slew limits, 2354 with set_max_transition 320 on the design; row_side[64] at 1.74 ns at u_tile7 (one buffer driving seven tiles over 380 um) (runs/20_top_crossings.rst)"
+20-4,54e74d0,xbar_top,eco,,,,,,,"scratch trial of top_eco_slew.tcl on run 19-4, tile pins left out for the trial: 10 clock pins over 58 ps moved to 2 sibling leaf buffers, 101 buffers on 34 slow nets, hold +2.0 ps at FF with 16 cells (estimates); incremental route stopped on DRT-1231 (no access point) twice, retry running at the record; the stage is not in the flow (runs/20_top_crossings.rst)"

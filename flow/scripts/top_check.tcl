@@ -296,8 +296,8 @@ proc scan_reach {net inversions} {
 }
 
 # The stitch report, written when the chains were made
-# The post-route variants change no chain, so the stitch report of the base
-# flow stands for them.
+# The post-route variant eco changes no net, so the stitch and router reports
+# of the base flow stand for it.
 set base_reports [file join [file dirname $::env(REPORTS_DIR)] base]
 set expected {}
 set listed 0
@@ -475,12 +475,8 @@ finding row_crossings [expr {[llength $crossing_nets] == 0}] \
 if {$stage eq "route"} {
   finding routed [design_is_routed] "some nets are not routed"
   set markers 0
-  # The full route's report, and the slew stage's route of what it changed
-  # when the variant comes after that stage
+  # The full route's report; the threshold-voltage variant routes nothing
   set drc_reports [list $base_reports/5_route_drc.rpt]
-  if {[file tail $::env(REPORTS_DIR)] ne "base"} {
-    lappend drc_reports [file join [file dirname $::env(REPORTS_DIR)] eco_slew 6_slew_drc.rpt]
-  }
   foreach drc $drc_reports {
     gate drc_report [file exists $drc] "$drc is missing"
     set stream [open $drc]

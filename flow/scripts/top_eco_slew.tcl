@@ -1,10 +1,15 @@
 # Post-route slew and hold repair of the top
 #
+# Not in the flow yet. Its trial on the routed top of run 19-4 (run 20-4,
+# runs/20_top_crossings.rst) placed and legalized its cells, but the
+# incremental detailed route stopped on pins with no access point (DRT-1231)
+# and had not finished when the record was written; see the retry below.
+#
 # Reads the routed top (TOP_ECO_SOURCE) with its extraction at every corner,
 # adds buffers where long routed wires make the slew, repairs the hold that
 # is left with cells where setup can carry them, routes again only the nets
 # that changed, and writes 6_1_fill.odb and its constraints into this
-# variant's results, from which the threshold-voltage stage continues.
+# variant's results, from which the threshold-voltage stage would continue.
 #
 # Why (run 19-5 on run 19-1): clock-pin slew of 60.9 ps at TT at eight pins at
 # the far end of one leaf net, data slew over 0.32 ns at SS at 69 pins, and
@@ -70,15 +75,27 @@ set data_limit 300.0
 set hold_margin 2.0
 set hold_setup_room 40.0
 
-# Floorplan: the tile row, the SRAMs and the placement regions
+# Floorplan: the tile row as one box (the gaps between tiles hold no rows),
+# the SRAMs and the placement regions
 set slew_blocked {}
+set row {1e9 1e9 -1e9 -1e9}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend slew_blocked [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  if {[[$inst getMaster] getName] eq "xbar_tile"} {
+    lassign $row x0 y0 x1 y1
+    lassign $edges a0 b0 a1 b1
+    set row [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+  } else {
+    lappend slew_blocked $edges
   }
 }
+if {[lindex $row 0] > [lindex $row 2]} {
+  slew_fail "no tile found"
+}
+lappend slew_blocked $row
 set slew_regions {}
 foreach region [$block getRegions] {
   set groups [$region getGroups]
@@ -112,17 +129,26 @@ proc slew_free_point {point} {
   return [list $x $y]
 }
 
-# A new cell inside a placement region joins its group
+# A new cell inside a placement region, or within 3 um of it, joins its group
+# and goes inside its box: the configuration region ends 2 um below the tile
+# row, and a buffer put in that strip found no site within the legalizer's
+# reach outside the region.
 proc slew_join_region {inst} {
   global slew_regions dbu
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set reach 3.0
   foreach item $slew_regions {
     lassign $item group x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 && [$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-    }
+    if {[$inst getGroup] ne "NULL"} return
+    if {$x < $x0 - $reach || $x >= $x1 + $reach || $y < $y0 - $reach || $y >= $y1 + $reach} continue
+    set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+    set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    set cx [expr {min(max($x, $x0 + $width), $x1 - $width)}]
+    set cy [expr {min(max($y, $y0 + $height), $y1 - $height)}]
+    $inst setLocation [expr {round(($cx - $width / 2) * $dbu)}] [expr {round(($cy - $height / 2) * $dbu)}]
+    $group addInst $inst
   }
 }
 
@@ -468,6 +494,37 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 slew_report "hold finished"
 
+# Nothing to change: the layout goes on as it is, since the incremental route
+# of even a few nets reads the whole top (run 20-4: over 25 minutes on 4
+# threads before its first pass got far)
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || ![slew_same_footprint [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} {
+    incr touched
+  }
+}
+if {$touched == 0 && [dict size $rerouted] == 0} {
+  slew_note "nothing to repair; the routed layout goes on unchanged"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  global_route -end_incremental
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  foreach file {5_route.sdc 6_1_fill.sdc} {
+    file copy -force $source_dir/$file $::env(RESULTS_DIR)/$file
+  }
+  set report [open $::env(REPORTS_DIR)/6_slew_drc.rpt w]
+  close $report
+  if {[llength $left]} {
+    slew_note "[llength $left] hold endpoints left for want of setup room: [join [lrange $left 0 9] {, }]"
+  }
+  if {[llength $crossing]} {
+    slew_note "[llength $crossing] slow nets left: [join [lrange $crossing 0 9] {, }]"
+  }
+  return
+}
+
 # Legalization of new and resized cells alone
 set changed_insts {}
 foreach inst [$block getInsts] {
@@ -527,6 +584,36 @@ foreach inst $changed_insts {
     dict set rerouted [$net getName] 1
   }
 }
+# Cells that abut a new or resized cell lose their wires too: the router's
+# incremental pin access can find no access point on such a neighbour's pin
+# and stop (DRT-1231, run 20-4), though the net was not touched.
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round(0.5 * $dbu)}]
+set neighbours 0
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  if {![dict exists $row_cells [$box yMin]]} continue
+  foreach item [dict get $row_cells [$box yMin]] {
+    lassign $item x0 x1 other
+    if {$other eq $inst || $x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      # The trunks keep their routes, which their balance was read on
+      if {[string match clktrunk_* [$net getName]]} continue
+      if {![dict exists $rerouted [$net getName]]} {
+        dict set rerouted [$net getName] 1
+        incr neighbours
+      }
+    }
+  }
+}
+slew_note "$neighbours nets of abutting cells to route again as well"
 foreach name [dict keys $rerouted] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -547,7 +634,54 @@ append_env_var drt_args OR_SEED -or_seed 1
 append_env_var drt_args OR_K -or_k 1
 append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_slew_drc.rpt -verbose 1 {*}$drt_args
+# A pin that the router's incremental pin access finds no access point for
+# stops it (DRT-1231): neighbours' wires, kept from the full route, cover the
+# points that the full route's pin access had chosen. The nets of that
+# instance and of every cell within 1 um of it, in its row and the rows above
+# and below, lose their wires, and the route runs again, at most four times.
+proc slew_free_pin {pin_name} {
+  global block dbu
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    slew_fail "the router named pin $pin_name, whose instance is not in the design"
+  }
+  set box [$inst getBBox]
+  set reach [expr {round(1.0 * $dbu)}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set freed 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+    if {[$other_box yMax] < [$box yMin] - $height || [$other_box yMin] > [$box yMax] + $height} continue
+    if {[[$other getMaster] isBlock]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[string match clktrunk_* [$net getName]]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
+      }
+    }
+  }
+  slew_note "no access point on $pin_name: $freed nets round it lose their wires"
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_slew_drc.rpt -verbose 1 {*}$drt_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt >= 4 || ![llength $pins]} {
+    slew_fail "detailed route, attempt $attempt: $message"
+  }
+  foreach {match pin_name} $pins {
+    slew_free_pin $pin_name
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_slew_antennas.log
 
 filler_placement $::env(FILL_CELLS)

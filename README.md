@@ -78,13 +78,42 @@ about 860 ps at SS (runs/17_top_clock_structure.rst). `scripts/flat_check.sh bud
 the tile's minimum port delays from the flat arrivals (doc/spec.rst, "Minimum delays at the tile
 boundary"). The tile's constraints now carry them, with the row buses at 60 ps, so that the top
 pads its short row-bus paths instead, and its floorplan places the top-driven pins at the west
-end of the south edge, where the post-route move put them. The tile built so (runs 19-2 and
-19-3, runs/19_tile_rebuild.rst) had hold cells behind 6 of its 720 row pins at global route,
-against all 720 on the signed-off tile. It is not yet routed or signed off, so the tile's
-figures below are still those of run 15-6, and the top of runs 19-1 to 19-5 stands on the
-signed-off tile. Taking the new tile means building the top again from its floorplan: at this
-commit, with the new tile constraints and pin plan and the repair session's change for the
-configuration region, `make xbar_top-route` rebuilds both levels from their changed stages.
+end of the south edge, where the post-route move put them.
+
+Probes of run 19's routed top found two causes behind its electrical misses that sign-off did
+not show in full (runs/20_top_crossings.rst; review cases R20 and R21):
+- The tile's timing views carry no transition limit on their pins and the top's constraints set
+  none, so no repair repeated the row buses: one buffer drove a row-bus wire to seven tiles over
+  380 um, 1.74 ns at the farthest tile pin at SS. With a limit on every pin, 2,354 pins of that
+  layout are over 320 ps, against the 76 that the cells' own limits flag (run 20-3). The top's
+  constraints now set `set_max_transition 320` on the design, so run 19-5's electrical figure
+  undercounts, and a sign-off run of that layout with today's constraints would fail electrical
+  on those pins.
+- Every net that crossed the tile row (13 on run 19-1) came from cells that global placement left
+  over the row or put in the band opposite their loads, or from scan links into the tiles' south
+  edge; they ran 190 um through the gaps between tiles with no buffer. A new step after global
+  placement (`flow/scripts/top_crossings.tcl`) moves such cells round the row and puts a buffer
+  at each corner of the row on every net that still joins the bands, and each stage gate fails on
+  any net across the row.
+
+On a scratch build from run 19's global placement and the signed-off tile's views (run 20-2),
+those steps and the limit left no net across the row, setup at placement as before (-2.6 ps), and
+at global route after the repair setup 0.0 ps at SS, hold -5.7 ps at FF and one pin over 320 ps
+with the limit on every pin (run 18-6 without them: 91 pins over the cells' limits alone). A
+post-route stage with cells (`flow/scripts/top_eco_slew.tcl`) repairs clock-pin slew, data
+slew and the hold left, and routes again what it changed. It is not in the flow yet: on run
+19-4 (run 20-4) it moved the far sinks of the two leaf nets with slow clock pins to sibling
+buffers and repaired hold to +2.0 ps at FF with 16 cells, estimated before routing, but its
+incremental route stopped on pins with no access point (DRT-1231) and had not finished at
+this record.
+
+The tile is built again in the main build folder on its budgets (run 20-1, commit 54e74d0): 0
+router violations after nine passes in 1 h 37 min on 8 threads, setup -61.9 ps at SS and hold
+-3.2 ps at FF on the extraction. Its first post-route stage read +13.3 ps at SS before it routed
+its 309 changed nets and -127.1 ps after, in the egress entries (run 20-5,
+runs/20_top_crossings.rst), so
+the new tile is not signed off and its later stages are still running at this record; the top's
+figures above stand on the tile of run 15-6.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -106,19 +135,22 @@ Closed so far:
 Open:
 - The top's last misses (pending rows `xbar_top:slack`, `xbar_top:clocks`,
   `xbar_top:electrical`, run 19-5): hold -1.6 ps at FF at three endpoints, clock-pin slew 60.9
-  ps at TT at 8 pins, and 69 data pins over the slew limit on nets that cross the tile row
-  unbuffered. The repair session now keeps its new cells inside the configuration region (the
-  drivers of its scan-enable pins stood just outside it, 79 of run 18-6's 91 slew misses at
-  global route); that change and the crossing nets' buffering wait for the next top build.
-- Flat timing of the whole hierarchy (the row buses' setup through the tile's row-pin hold
-  cells) and port skew across the levels (run 19-5's layout, above).
-- The tile built on its budgets (run 19-3) through its detailed route, post-route stages and
-  sign-off, and the top built again on it, padding its short row-bus paths (review cases R16
-  and C1).
-- A routed-hold stage that adds cells (`flow/scripts/top_eco_hold.tcl` exists but is not in the
-  flow; its scratch run on run 16-4 was stopped unrouted, run 17-10); the threshold-voltage
-  stage of run 19-4 left three endpoints.
+  ps at TT at 8 pins, data pins over the slew limit on nets that crossed the tile row, and the
+  tile pins that no limit covered (R20). The region change of the repair session, the crossing
+  step and the limit at the tile pins are in the flow and judged at global route on scratch
+  (run 20-2); no top has been routed with them yet.
+- The tile's post-route stages on the new tile (setup -127.1 ps at SS after the first one's
+  route, run 20-5), its sign-off, and the top built again on it, padding its short row-bus paths
+  (review cases R16 and C1).
+- Flat timing of the whole hierarchy and port skew across the levels (run 19-5's layout, above).
+- The post-route slew and hold stage with cells, out of the flow until its incremental route
+  finishes: on run 19-4 the router stopped on pins with no access point (DRT-1231); the stage
+  now frees the nets round such a pin and routes again, and that retry was still running at
+  this record (run 20-4). An incremental route of the top reads the whole top, over half an
+  hour on 6 threads.
 - `make signoff` from a clean checkout on the current flow, and the record of the top's run.
+  Such a run builds the tile (about 3 h with its post-route stages on 8 threads) and the top
+  (about 6 h) before it signs off, more than one session holds.
 - The other open cases of the clock structure's review (C3 to C9, C11): among them the taps on
   the routed extraction (C6).
 
@@ -169,7 +201,7 @@ and any later change needs a reason from a report, a review case or a failing te
 | Top setup and hold, routed | WNS not negative | setup met at SS, TT and FF in both modes; hold -1.6 ps at FF (3 endpoints in `func`, 4 in `shift`, missed); route stage before the threshold-voltage repair: setup -42.1 ps at SS, hold -9.1 ps at FF (run 19-1); run 16-7 on the stock tree: setup -191.1 ps, hold -130.5 ps | 9171dd3, run 19-5 (`signoff run`) on run 19-4 |
 | Top port skew | at most 55.6 ps | passes at SS, TT and FF (run 16-7: 66.1, 96.6 and 115.0 ps) | 9171dd3, run 19-5 |
 | Top clock slew at TT | at most 60 ps | 60.9 ps at 8 of 9,549 clock pins (missed; run 16-7: 87.4 ps) | 9171dd3, run 19-5 |
-| Top data slew, Liberty limit | at most 0.32 ns | 69 pins over at SS, 51 at TT, 57 at FF, worst 0.626 ns (missed; run 16-7: 547 at SS) | 9171dd3, run 19-5 |
+| Top data slew, Liberty limit | at most 0.32 ns | 69 pins over at SS, 51 at TT, 57 at FF, worst 0.626 ns (missed; run 16-7: 547 at SS); the tiles' pins were not limited: with 320 ps on every pin, 2,354 over, worst 1.74 ns (run 20-3) | 9171dd3, run 19-5; 54e74d0, run 20-3 (probe of run 19-4) |
 | Top DRC, LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | DRC, LVS, gate-level simulation pass; IR 1.76% (VSS), 1.33% (VDD) | 9171dd3, run 19-5 |
 | Flat timing, whole hierarchy | WNS not negative | setup -295.0 ps at SS through the tile's row-pin hold cells, hold -10.2 ps at FF in `func` and -10.8 ps in `shift`, all from `eg_ready` into the tiles' egress registers (missed; run 16-8: setup -267.2 ps, hold -130.5 ps) | 6e46c59, `scripts/flat_check.sh flat_timing` on run 19-5 with the tile's run 16-6 |
 | Port skew across the levels | at most 55.6 ps | 60.6 ps at SS (9 of 8,074 registers over, missed), 42.4 ps at FF (run 16-8: 129.5 and 116.8 ps) | same, `scripts/flat_check.sh port_skew` |
@@ -177,7 +209,7 @@ and any later change needs a reason from a report, a review case or a failing te
 | Top scan chains | every flop on a chain | 8 chains of 10,065 to 10,066 flops through the tiles, 80,527 in all, 16 lockup latches at the tiles' scan ports, shift passes | 6e46c59, `scripts/scan_shift.sh xbar_top` on run 19-4 |
 | SLVT share, routed | at most 25% | tile 4.8%, top 6.9%, whole 5.2% | 05ebdb5, `scripts/slvt_share.py` in run 16-8 |
 | Top after the tree, placement parasitics | as the tile | setup 0.0 ps at SS, hold +10.0 ps at FF, mean latency 644.8 ps (`clk`) and 651.1 ps (`cfg_clk`) at SS, clock slew 54.2 ps at SS, trunk on double spacing; 596.2 ps and 61.2 ps with the double-width trunk (run 16-2 with the stock tree: -11.1 ps, -6.6 ps, 892.3 ps) | 3fea5ee, run 17-14; 8dfff8d, run 17-7 |
-| Top at global route | setup and hold not negative | setup 0.0 ps at SS, hold -0.8 ps at FF, no overflow, repaired on a full route of the repair session's own (missed by 0.8 ps); -85.1 and -24.9 ps with the full route after the repair | scratch run 18-6 with the repair script of e220438; 2aa9815, run 18-5 |
+| Top at global route | setup and hold not negative | setup 0.0 ps at SS, hold -0.8 ps at FF, no overflow, repaired on a full route of the repair session's own (missed by 0.8 ps); -85.1 and -24.9 ps with the full route after the repair; with the crossing step and the limit at the tile pins: setup 0.0 ps, hold -5.7 ps at FF, no net across the row, 1 pin over 320 ps (signed-off tile's views) | scratch run 18-6 with the repair script of e220438; 2aa9815, run 18-5; 54e74d0, scratch run 20-2 |
 | Top port registers at global route | within 55.6 ps of the mean | 52.7 ps at SS, 44.8 ps at TT, 40.6 ps at FF (run 18-5: 51.3, 43.5 and 39.3 ps; run 16-3: 66.9 and 76.0 ps) | run 18-6; 2aa9815, run 18-5 |
 | Top detailed route with the clock trunks | no violation | 0 after eight passes (29,216 after the first), 3 h 57 min on 12 threads; run 18-5 on the full route after the repair: 82 after five passes, unfinished | 50cf531, run 19-1; 2aa9815, run 18-5 |
 | Flat hold between the levels at FF, global route | not negative | +29 to +78 ps on every interface but egress, -8.3 ps there (first pass, routed: -38.0 ps on egress) | ef2dfc7, run 17-13 (estimated parasitics) |
