@@ -70,30 +70,37 @@ for {set round 1} {$round <= 6} {incr round} {
   if {$round_start >= $setup_target} break
   set kept 0
   set tried 0
+  # The cells are read into names first: a swap retimes the design, which
+  # frees the path objects of the search, and reading them after a swap
+  # crashed the session (Signal 11 in sta::Path::vertex, run 20-5's tile).
   set seen [dict create]
+  set names {}
   foreach path_end [find_timing_paths -path_delay max -corner WC -group_path_count 100 \
                       -endpoint_path_count 1 -slack_max $setup_target] {
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin direction] ne "output"} continue
-      set inst [get_cells -of_objects $pin]
-      set name [get_full_name $inst]
+      set name [get_full_name [get_cells -of_objects $pin]]
       if {[dict exists $seen $name]} continue
       dict set seen $name 1
-      set master [get_property $inst ref_name]
-      if {[string match SDF* $master] || [string match ICG* $master]} continue
-      set faster [vt_faster $master]
-      if {$faster eq ""} continue
-      set setup_before [vt_slack WC max]
-      set hold_before [vt_slack BC min]
-      replace_cell $inst [lindex [get_lib_cells */$faster] 0]
-      incr tried
-      set setup_after [vt_slack WC max]
-      set hold_after [vt_slack BC min]
-      if {$setup_after < $setup_before || ($hold_after < $hold_floor && $hold_after < $hold_before)} {
-        replace_cell $inst [lindex [get_lib_cells */$master] 0]
-      } else {
-        incr kept
-      }
+      lappend names $name
+    }
+  }
+  foreach name $names {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {[string match SDF* $master] || [string match ICG* $master]} continue
+    set faster [vt_faster $master]
+    if {$faster eq ""} continue
+    set setup_before [vt_slack WC max]
+    set hold_before [vt_slack BC min]
+    replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+    incr tried
+    set setup_after [vt_slack WC max]
+    set hold_after [vt_slack BC min]
+    if {$setup_after < $setup_before || ($hold_after < $hold_floor && $hold_after < $hold_before)} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr kept
     }
   }
   puts [format "tile vt: round %d: %d of %d swaps kept, setup %.1f -> %.1f ps, hold at FF %.1f ps" \
