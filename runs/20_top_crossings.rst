@@ -151,10 +151,13 @@ row_data\[47\]$_DFFE_PP_/SE does not have access point``, about 25 minutes after
 4 threads (pin access alone took 11 minutes): a scan-enable net that the stage rerouted has a
 pin beside the west tap cells, whose access points the wires kept from the full route cover.
 Routing the nets of the abutting cells as well (493 more nets) did not prevent it. The stage
-now reads the router's messages, frees the nets of the cells within 1 um of each such pin
-and routes again, at most four times; the second attempt passed that pin and stopped on
-another (``beat_store[25]/D`` of shaper 1), and the third was running when this record was
-written. The stage is therefore not in the flow.
+now reads the router's messages, frees the nets of the cells within 1 um of each such pin and
+routes again, at most four times. The second attempt (43 nets freed) passed that pin and
+stopped on another (``beat_store[25]/D`` of shaper 1); the third (52 more nets freed) passed
+both, but its first pass stood at 30% with 4,896 violations after 31 minutes on 6 threads, with
+about 750 nets to route, and it was stopped to leave the cores and memory to the tile's build.
+The stage is therefore not in the flow: an incremental route of the top reads the whole top,
+and the nets that the retries free make it longer.
 
 The tile built again (run 20-1)
 -------------------------------
@@ -186,5 +189,26 @@ and its gate on the new extraction: setup -127.1 ps at SS (TNS -727.6 ps), hold 
 ``AND4x1`` whose rerouted output reads 258.8 ps of slew: the stage sizes on the extracted
 wires of the nets it keeps but cannot see the wires of the 309 nets it routes again, which is
 the weakness its header names (run 09-1). Its first step, two buffers ahead of each egress
-entry's clock gate, was tuned on the old tree. The threshold-voltage, hold and slew stages
-were running on it when this record was written.
+entry's clock gate, was tuned on the old tree. The threshold-voltage stage (``flow/scripts/tile_eco_vt.tcl``, variant ``eco_vt``) then
+crashed after reading its figures::
+
+    Signal 11 received
+     2# sta::Path::vertex(sta::StaState const*) const in /usr/local/bin/openroad.bin
+
+It walked the pins of each path of its search while it swapped cells, and a swap retimes the
+design and frees the search's paths; on the signed-off tile's few failing paths it had not
+crashed. It now reads the cells into names first (commit b7ad04f), and on the same layout
+(run 20-6)::
+
+    tile vt: round 1: 9 of 12 swaps kept, setup -127.1 -> -27.1 ps, hold at FF 3.1 ps
+    tile vt: round 2: 5 of 7 swaps kept, setup -27.1 -> -6.7 ps, hold at FF 3.1 ps
+    tile vt: round 3: 4 of 6 swaps kept, setup -6.7 -> 4.0 ps, hold at FF 3.1 ps
+    tile vt: round 4: 2 of 4 swaps kept, setup 4.0 -> 6.3 ps, hold at FF 3.1 ps
+    tile vt: after        WC setup      6.3 ps, hold     10.6 ps
+    tile vt: after        BC setup    195.8 ps, hold      3.1 ps
+
+The variant's own gate on its extraction read the same: setup +6.3 / +138.9 / +195.5 ps and
+hold +10.6 / +7.7 / +3.1 ps at SS / TT / FF, 0 router markers, clock slew 102.2 ps at TT (at
+``g_input[7].u_xpq.pin_data[55]``; the slew stage after the hold stage repairs clock pins over
+60 ps). The hold stage (30 new or resized cells, 60 nets routed again), the slew stage, the
+views and the tile's sign-off were running when this record was written.

@@ -93,4 +93,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 20-5,54e74d0,xbar_tile,eco,-127.1,-727.6,5.2,,0,6290.5,"first post-route stage on run 20-1: +13.3 ps at SS estimated before routing its 309 changed nets, -127.1 ps on the new extraction (egress entries); hold +9.9/+10.5/+5.2 ps; clock slew 102.2 ps at TT; later stages running at the record (runs/20_top_crossings.rst)"
 20-2,54e74d0,xbar_top,global_route,0.0,0.0,-5.7,0,,8161.7,"scratch: run 19's global placement with top_crossings.tcl, the placement repair with set_max_transition 320 on the design, tree and global-route stages, on the signed-off tile's views: 0 nets across the tile row (20 on run 19's placement), setup -2.6 ps at placement as before, 1 pin over 320 ps at global route with the limit on every pin (run 18-6: 91 over the cells' limits), hold +13.2/-5.7 ps at SS/FF, 51593 cells (runs/20_top_crossings.rst)"
 20-3,54e74d0,xbar_top,probe,,,,,,,"probe of run 19-4 (variant eco) with the flow's extraction: 76 pins over the cells' slew limits, 2354 with set_max_transition 320 on the design; row_side[64] at 1.74 ns at u_tile7 (one buffer driving seven tiles over 380 um) (runs/20_top_crossings.rst)"
-20-4,54e74d0,xbar_top,eco,,,,,,,"scratch trial of top_eco_slew.tcl on run 19-4, tile pins left out for the trial: 10 clock pins over 58 ps moved to 2 sibling leaf buffers, 101 buffers on 34 slow nets, hold +2.0 ps at FF with 16 cells (estimates); incremental route stopped on DRT-1231 (no access point) twice, retry running at the record; the stage is not in the flow (runs/20_top_crossings.rst)"
+20-4,54e74d0,xbar_top,eco,,,,,,,"scratch trial of top_eco_slew.tcl on run 19-4, tile pins left out for the trial: 10 clock pins over 58 ps moved to 2 sibling leaf buffers, 101 buffers on 34 slow nets, hold +2.0 ps at FF with 16 cells (estimates); incremental route stopped on DRT-1231 (no access point) twice; the third attempt, with the nets round both pins freed, passed them and was stopped in its first pass (30%, 4896 violations, 31 min on 6 threads); the stage is not in the flow (runs/20_top_crossings.rst)"
+20-6,b7ad04f,xbar_tile,eco_vt,6.3,0.0,3.1,,0,,"threshold-voltage stage on run 20-5 after its fix (cells read into names before swapping; the stage crashed with Signal 11 in sta::Path::vertex before): 20 swaps, setup -127.1 -> +6.3 ps at SS, hold +10.6/+7.7/+3.1 ps at SS/TT/FF; the variant's gate on its own extraction read the same, 0 router markers, clock slew 102.2 ps at TT (runs/20_top_crossings.rst)"

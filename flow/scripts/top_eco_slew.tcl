@@ -2,8 +2,9 @@
 #
 # Not in the flow yet. Its trial on the routed top of run 19-4 (run 20-4,
 # runs/20_top_crossings.rst) placed and legalized its cells, but the
-# incremental detailed route stopped on pins with no access point (DRT-1231)
-# and had not finished when the record was written; see the retry below.
+# incremental detailed route stopped on pins with no access point (DRT-1231).
+# The retry below got it past both such pins, and that attempt was stopped in
+# its first pass after 31 minutes on 6 threads, with about 750 nets to route.
 #
 # Reads the routed top (TOP_ECO_SOURCE) with its extraction at every corner,
 # adds buffers where long routed wires make the slew, repairs the hold that

@@ -104,16 +104,18 @@ post-route stage with cells (`flow/scripts/top_eco_slew.tcl`) repairs clock-pin 
 slew and the hold left, and routes again what it changed. It is not in the flow yet: on run
 19-4 (run 20-4) it moved the far sinks of the two leaf nets with slow clock pins to sibling
 buffers and repaired hold to +2.0 ps at FF with 16 cells, estimated before routing, but its
-incremental route stopped on pins with no access point (DRT-1231) and had not finished at
-this record.
+incremental route stopped on pins with no access point (DRT-1231); freeing the nets round
+each such pin got it past them, and it was stopped in its first pass after 31 minutes.
 
 The tile is built again in the main build folder on its budgets (run 20-1, commit 54e74d0): 0
 router violations after nine passes in 1 h 37 min on 8 threads, setup -61.9 ps at SS and hold
 -3.2 ps at FF on the extraction. Its first post-route stage read +13.3 ps at SS before it routed
 its 309 changed nets and -127.1 ps after, in the egress entries (run 20-5,
-runs/20_top_crossings.rst), so
-the new tile is not signed off and its later stages are still running at this record; the top's
-figures above stand on the tile of run 15-6.
+runs/20_top_crossings.rst), and its
+threshold-voltage stage, which crashed on that layout until it read its paths before swapping,
+took it to +6.3 ps at SS with hold +3.1 ps at FF by 20 swaps (run 20-6). The new tile's hold and
+slew stages, its views and its sign-off were still running at this record, so it is not signed
+off; the top's figures above stand on the tile of run 15-6.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -145,9 +147,9 @@ Open:
 - Flat timing of the whole hierarchy and port skew across the levels (run 19-5's layout, above).
 - The post-route slew and hold stage with cells, out of the flow until its incremental route
   finishes: on run 19-4 the router stopped on pins with no access point (DRT-1231); the stage
-  now frees the nets round such a pin and routes again, and that retry was still running at
-  this record (run 20-4). An incremental route of the top reads the whole top, over half an
-  hour on 6 threads.
+  now frees the nets round such a pin and routes again, which got past both such pins, and
+  that attempt was stopped in its first pass (30%, 4,896 violations, 31 minutes on 6 threads;
+  run 20-4).
 - `make signoff` from a clean checkout on the current flow, and the record of the top's run.
   Such a run builds the tile (about 3 h with its post-route stages on 8 threads) and the top
   (about 6 h) before it signs off, more than one session holds.
