@@ -210,5 +210,24 @@ crashed. It now reads the cells into names first (commit b7ad04f), and on the sa
 The variant's own gate on its extraction read the same: setup +6.3 / +138.9 / +195.5 ps and
 hold +10.6 / +7.7 / +3.1 ps at SS / TT / FF, 0 router markers, clock slew 102.2 ps at TT (at
 ``g_input[7].u_xpq.pin_data[55]``; the slew stage after the hold stage repairs clock pins over
-60 ps). The hold stage (30 new or resized cells, 60 nets routed again), the slew stage, the
-views and the tile's sign-off were running when this record was written.
+60 ps). The hold stage (``tile_eco_hold.tcl``, variant ``eco_hold``; run 20-7) added or resized 30
+cells and routed 60 nets again (10, 4, 4, 0 violations after its passes); its gate read setup
++6.3 ps at SS and hold +17.3 / +11.4 / +6.0 ps, as its estimate. The slew stage
+(``tile_eco_slew.tcl``, variant ``eco_slew``, the tile's final variant; run 20-8)::
+
+    tile slew eco: routed           5 clock pins over 60 ps, 66 pins over 300 ps
+    tile slew eco: 1 sinks of clknet_1_1__leaf_g_input[1]...gclk_part2 moved to a BUFx24
+    tile slew eco: 2 sinks of clknet_1_1__leaf_g_input[2]...gclk moved to a BUFx24
+    tile slew eco: 2 sinks of clknet_leaf_43_clk_regs moved to a BUFx24
+    tile slew eco: buffered         0 clock pins over 60 ps, 0 pins over 300 ps
+    tile slew eco: hold finished    WC setup 6.3 ps, hold 17.3 ps; BC hold 6.0 ps
+    tile slew eco: 45 new or resized cells, 62 nets to route again, 0 routing violations
+
+Its router needed nine passes (1,464, 203, 101, 32, 26, 26, 1, 1, 0). Its gate on the new
+extraction: 29,998 cells (6,301.0 um2), SLVT 5.0%, 0 router markers, setup +5.3 / +140.4 /
++196.6 ps and hold +11.7 / +11.1 / -3.0 ps at SS / TT / FF, clock slew 56.2 ps at TT. The hold
+miss is one scan link, ``g_input[1].u_xpq.pin_data[43]`` (QN) straight to the SI of
+``g_input[2].u_xpq.pin_data[3]``, whose clock arrives 51 ps later (204.6 against 255.7 ps at
+FF) now that the stage moved sinks of ``g_input[2]``'s leaf nets to sibling buffers; the stage
+estimated +6.0 ps before its wires existed. The tile build ended at 03:01 UTC, 6 h 8 min
+after it began, and its whole sign-off run began then.

@@ -95,3 +95,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 20-3,54e74d0,xbar_top,probe,,,,,,,"probe of run 19-4 (variant eco) with the flow's extraction: 76 pins over the cells' slew limits, 2354 with set_max_transition 320 on the design; row_side[64] at 1.74 ns at u_tile7 (one buffer driving seven tiles over 380 um) (runs/20_top_crossings.rst)"
 20-4,54e74d0,xbar_top,eco,,,,,,,"scratch trial of top_eco_slew.tcl on run 19-4, tile pins left out for the trial: 10 clock pins over 58 ps moved to 2 sibling leaf buffers, 101 buffers on 34 slow nets, hold +2.0 ps at FF with 16 cells (estimates); incremental route stopped on DRT-1231 (no access point) twice; the third attempt, with the nets round both pins freed, passed them and was stopped in its first pass (30%, 4896 violations, 31 min on 6 threads); the stage is not in the flow (runs/20_top_crossings.rst)"
 20-6,b7ad04f,xbar_tile,eco_vt,6.3,0.0,3.1,,0,,"threshold-voltage stage on run 20-5 after its fix (cells read into names before swapping; the stage crashed with Signal 11 in sta::Path::vertex before): 20 swaps, setup -127.1 -> +6.3 ps at SS, hold +10.6/+7.7/+3.1 ps at SS/TT/FF; the variant's gate on its own extraction read the same, 0 router markers, clock slew 102.2 ps at TT (runs/20_top_crossings.rst)"
+20-7,b7ad04f,xbar_tile,eco_hold,6.3,0.0,6.0,,0,6293.6,"hold stage on run 20-6: 30 new or resized cells, 60 nets routed again (10, 4, 4, 0 violations); hold +17.3/+11.4/+6.0 ps at SS/TT/FF on its extraction (runs/20_top_crossings.rst)"
+20-8,b7ad04f,xbar_tile,eco_slew,5.3,0.0,-3.0,,0,6301.0,"slew stage on run 20-7 (the tile's final variant): 5 clock pins over 60 ps and 66 data pins over 300 ps repaired with 45 new or resized cells, 62 nets routed again in nine passes; extraction: 29998 cells, SLVT 5.0%, setup +5.3/+140.4/+196.6 ps, hold +11.7/+11.1/-3.0 ps at SS/TT/FF (one scan link from g_input[1] to g_input[2], 51 ps of clock skew), clock slew 56.2 ps at TT (runs/20_top_crossings.rst)"

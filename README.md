@@ -113,9 +113,12 @@ router violations after nine passes in 1 h 37 min on 8 threads, setup -61.9 ps a
 its 309 changed nets and -127.1 ps after, in the egress entries (run 20-5,
 runs/20_top_crossings.rst), and its
 threshold-voltage stage, which crashed on that layout until it read its paths before swapping,
-took it to +6.3 ps at SS with hold +3.1 ps at FF by 20 swaps (run 20-6). The new tile's hold and
-slew stages, its views and its sign-off were still running at this record, so it is not signed
-off; the top's figures above stand on the tile of run 15-6.
+took it to +6.3 ps at SS with hold +3.1 ps at FF by 20 swaps (run 20-6). Its hold and slew
+stages followed (runs 20-7 and 20-8): the final variant reads setup +5.3 ps at SS, clock slew
+56.2 ps at TT, 0 router markers, and hold -3.0 ps at FF at one scan link between two queues
+whose clocks the slew stage moved 51 ps apart. Its whole sign-off run was running at this
+record, so the new tile is not signed off; the top's figures above stand on the tile of run
+15-6.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -141,9 +144,10 @@ Open:
   tile pins that no limit covered (R20). The region change of the repair session, the crossing
   step and the limit at the tile pins are in the flow and judged at global route on scratch
   (run 20-2); no top has been routed with them yet.
-- The tile's post-route stages on the new tile (setup -127.1 ps at SS after the first one's
-  route, run 20-5), its sign-off, and the top built again on it, padding its short row-bus paths
-  (review cases R16 and C1).
+- The new tile's sign-off and its last hold miss (-3.0 ps at FF on one scan link, run 20-8);
+  the top built again on it, padding its short row-bus paths (review cases R16 and C1). The
+  top's build on the new tile's views was started from its floorplan at the end of this
+  record's session and is not part of it.
 - Flat timing of the whole hierarchy and port skew across the levels (run 19-5's layout, above).
 - The post-route slew and hold stage with cells, out of the flow until its incremental route
   finishes: on run 19-4 the router stopped on pins with no access point (DRT-1231); the stage
