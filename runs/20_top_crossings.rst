@@ -230,4 +230,27 @@ miss is one scan link, ``g_input[1].u_xpq.pin_data[43]`` (QN) straight to the SI
 ``g_input[2].u_xpq.pin_data[3]``, whose clock arrives 51 ps later (204.6 against 255.7 ps at
 FF) now that the stage moved sinks of ``g_input[2]``'s leaf nets to sibling buffers; the stage
 estimated +6.0 ps before its wires existed. The tile build ended at 03:01 UTC, 6 h 8 min
-after it began, and its whole sign-off run began then.
+after it began.
+
+Sign-off of the new tile (run 20-9)
+-----------------------------------
+
+``signoff run signoff/xbar_tile.toml -j 6 --record`` at commit 5aeaaf4 on the variant
+``eco_slew`` of run 20-8, beside the top's build::
+
+    FAIL  slack        28 of 30 items passed, 234 s
+        fail hold/func/FF: -0.003037 ns (at least 0), g_input[1].u_xpq.pin_data[43]$_DFF_P_/QN
+             to g_input[2].u_xpq.pin_data[3]$_DFF_P_/SI; 1 of 18354 endpoints miss
+        fail hold/shift/FF: -0.003037 ns (at least 0), same path
+    FAIL  ir           1 of 2 items passed, 2136 s
+        fail drop/VSS: 0.41329 % (at most 0.4), 2.89 mV at clkload19 (31.374, 153.9)
+    PASS  electrical, clocks, drc, lvs, equiv, gatesim, routing, power, corners, crossings ...
+    SIGNOFF FAIL xbar_tile (not signed off): 25 passed; failed: ir, slack; not applicable:
+      frozen, macros, antenna, rebuilt, levels, faults, record
+
+About 38 minutes. Setup +5.3 ps, power 7.19 mW (the signed-off tile of run 15-6: 7.35 mW, IR
+0.377%), wire 360,629 um. The run wrote its figures to ``runs/signoff.csv`` (``--record``), and
+that file was put back as it was, since a failing run's figures are no record. The hold miss is
+the scan link of run 20-8; the drop peaks at a clock-tree load cell in the upper west of the
+tile. Both are listed in ``signoff/pending``; the tile of run 15-6 stays the signed-off one, and
+the flow now builds this one.

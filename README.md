@@ -23,7 +23,7 @@ row buses in the bands above and below, the clock trunks' nets highlighted in gr
 
 ## Status
 
-The design is **not signed off**: the tile is, the top is not. RTL freeze is declared below.
+The design is **not signed off**. The tile of run 15-6 is signed off, but the flow at this commit builds the tile again on its budgets, and that tile's sign-off run failed by 3.0 ps of hold at one endpoint and 0.013 points of IR drop (run 20-9); the top is not signed off. RTL freeze is declared below.
 
 The tile is signed off. Its whole `signoff run` on the variant `eco_slew` ended SIGNOFF PASS
 with 26 checks passed (run 15-6), and its figures are recorded in `runs/signoff.csv`; inside
@@ -116,9 +116,12 @@ threshold-voltage stage, which crashed on that layout until it read its paths be
 took it to +6.3 ps at SS with hold +3.1 ps at FF by 20 swaps (run 20-6). Its hold and slew
 stages followed (runs 20-7 and 20-8): the final variant reads setup +5.3 ps at SS, clock slew
 56.2 ps at TT, 0 router markers, and hold -3.0 ps at FF at one scan link between two queues
-whose clocks the slew stage moved 51 ps apart. Its whole sign-off run was running at this
-record, so the new tile is not signed off; the top's figures above stand on the tile of run
-15-6.
+whose clocks the slew stage moved 51 ps apart. Its whole sign-off run (run 20-9) ended
+`SIGNOFF FAIL xbar_tile (not signed off): 25 passed; failed: ir, slack`: that hold miss, -3.0
+ps at FF in both modes, and a static drop of 0.413% on VSS against 0.4% at a clock-tree load
+cell (run 15-6: 0.377%); electrical, clocks, DRC, LVS, equivalence and gate-level simulation
+pass. Both are pending rows (`xbar_tile:slack`, `xbar_tile:ir`). The top's figures above stand
+on the tile of run 15-6.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -144,7 +147,8 @@ Open:
   tile pins that no limit covered (R20). The region change of the repair session, the crossing
   step and the limit at the tile pins are in the flow and judged at global route on scratch
   (run 20-2); no top has been routed with them yet.
-- The new tile's sign-off and its last hold miss (-3.0 ps at FF on one scan link, run 20-8);
+- The new tile's two misses (run 20-9): hold -3.0 ps at FF on one scan link and IR 0.413% on
+  VSS against 0.4%;
   the top built again on it, padding its short row-bus paths (review cases R16 and C1). The
   top's build on the new tile's views was started from its floorplan at the end of this
   record's session and is not part of it.
