@@ -197,13 +197,13 @@ and any later change needs a reason from a report, a review case or a failing te
 | SLVT share | at most 25% of cells | tile 13.8%, top 6.0% (placed) | runs 03 and 04 |
 | Routing layers | tile M1 to M6, top signals to M7 | set in the flows, held by the floorplan check | 1ad163c |
 | Tile setup at SS, routed | WNS not negative | +8.5 ps (sign-off, `eco_slew`); -92.8 ps before the post-route change (run 08) | 550e0fc with the tile's pending rows off (commit ac46e78), run 15-6 (`signoff run`, `eco_slew`) |
-| Tile hold, routed, both modes | WNS not negative | +10.4 ps at SS, +11.0 ps at TT, +5.4 ps at FF (sign-off); -7.1 ps at SS after the pin move (run 12-1) | same, run 15-6 |
+| Tile hold, routed, both modes | WNS not negative | +10.4 ps at SS, +11.0 ps at TT, +5.4 ps at FF (sign-off); -7.1 ps at SS after the pin move (run 12-1); the tile built on its budgets: -3.0 ps at FF at one endpoint (missed) | same, run 15-6; 5aeaaf4, run 20-9 |
 | Tile clock slew at TT | at most 60 ps | 54.8 ps, 0 of 8,875 pins over (78.8 ps at 3 pins on `eco_hold`, run 15-3) | same, run 15-6 |
 | Tile data slew, Liberty limit | at most 0.32 ns | no pin over (81 pins over at SS on `eco_hold`, run 15-3) | same, run 15-6 |
 | Tile port skew at SS | at most 55.6 ps | 30.8 ps | same, run 15-6 |
-| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.377% (VSS) | same, run 15-6 |
+| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.377% (VSS); the tile built on its budgets: 0 DRC, LVS pass, IR 0.413% (VSS, missed) | same, run 15-6; 5aeaaf4, run 20-9 |
 | Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | same, run 15-6 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, figures in `runs/signoff.csv`; again in `make signoff` with 27 passed | 550e0fc with the tile's pending rows off (commit ac46e78), run 15-6; 05ebdb5, run 16-6 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, figures in `runs/signoff.csv`; again in `make signoff` with 27 passed; the tile built on its budgets: SIGNOFF FAIL, 25 passed, failed ir and slack (missed) | 550e0fc with the tile's pending rows off (commit ac46e78), run 15-6; 05ebdb5, run 16-6; 5aeaaf4, run 20-9 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed (DRC, LVS, IR, port skew among them); open slack (hold -1.6 ps at FF), clocks (slew 60.9 ps at TT), electrical (69 data slew pins), record; run 16-7 on the stock tree: SIGNOFF FAIL, 25 passed | 9171dd3, run 19-5 on run 19-4; 05ebdb5, run 16-7 |
 | Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS) | 05ebdb5, `scripts/scan_shift.sh xbar_tile` in run 16-8 (on `eco_slew`) |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
