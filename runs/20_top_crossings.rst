@@ -254,3 +254,41 @@ that file was put back as it was, since a failing run's figures are no record. T
 the scan link of run 20-8; the drop peaks at a clock-tree load cell in the upper west of the
 tile. Both are listed in ``signoff/pending``; the tile of run 15-6 stays the signed-off one, and
 the flow now builds this one.
+
+The top on the new tile (run 20-10)
+-----------------------------------
+
+``make xbar_top-global-route TOP_CORES=8`` at commit 5aeaaf4 on the new tile's views (run
+20-8), from the top's floorplan, beside the tile's sign-off run. The crossing step on the new
+global placement::
+
+    [INFO FLW-0933] xbar_top crossings: 750 cells moved off the row, 22 moved round it (3851 um
+      less wire), 61 of them into a region, 60 nets rerouted round it with 120 corner buffers
+    (pre-resize) 3 nets rerouted round it with 6 corner buffers
+
+The stage gates, ``func`` at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - Stage
+     - Cells
+     - Setup SS / FF (ps)
+     - Hold SS / FF (ps)
+     - Other
+   * - Placement
+     - 43,375
+     - -0.4 / +149.8
+     - +15.1 / -7.8
+     - 0 nets across the row
+   * - Tree
+     - 49,792
+     - 0.0 / 0.0
+     - +10.1 / +10.0
+     - 0 nets across the row; mean latency 649.9 ps (``clk``), 651.5 ps (``cfg_clk``) at SS;
+       taps 624.8 to 667.0 ps at SS; clock slew 66.6 ps at SS at a leaf of
+       ``g_shaper[5].u_shaper.g_buffer[0]``
+
+Floorplan to the tree took about 45 minutes on 8 threads. The global-route stage was running
+when this record was written.

@@ -150,8 +150,9 @@ Open:
 - The new tile's two misses (run 20-9): hold -3.0 ps at FF on one scan link and IR 0.413% on
   VSS against 0.4%;
   the top built again on it, padding its short row-bus paths (review cases R16 and C1). The
-  top's build on the new tile's views was started from its floorplan at the end of this
-  record's session and is not part of it.
+  top's build on the new tile's views reached its tree stage with setup 0.0 ps at SS, hold
+  +10.0 ps at FF and no net across the row (run 20-10); its global route was running at this
+  record, and its detailed route (about 4 h) is next.
 - Flat timing of the whole hierarchy and port skew across the levels (run 19-5's layout, above).
 - The post-route slew and hold stage with cells, out of the flow until its incremental route
   finishes: on run 19-4 the router stopped on pins with no access point (DRT-1231); the stage
