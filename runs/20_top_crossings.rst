@@ -290,5 +290,17 @@ The stage gates, ``func`` at SS and FF:
        taps 624.8 to 667.0 ps at SS; clock slew 66.6 ps at SS at a leaf of
        ``g_shaper[5].u_shaper.g_buffer[0]``
 
-Floorplan to the tree took about 45 minutes on 8 threads. The global-route stage was running
-when this record was written.
+Floorplan to the tree took about 45 minutes on 8 threads. The global-route stage with its
+repair session (``make`` ended after 4,536 s for the whole target)::
+
+    before repair: worst slack max -139.82, min -55.07 (global-route parasitics)
+    repair_design: 727 slew violations, 979 buffers inserted in 714 nets
+    xbar_top repair: 122 new cells join the configuration region
+    Total          6802982       1632285           23.99%             0 /  0 /  0
+
+and its gate: 51,537 cells, no overflow, 0 nets across the row, setup 0.0 / 0.0 ps and hold
++21.3 / +0.4 ps at SS / FF, mean latency 645.2 ps (``clk``) and 662.4 ps (``cfg_clk``) at SS,
+one pin over 320 ps (``place13454/A``, 422.4 ps), clock slew 73.5 ps at SS at
+``g_shaper[5].u_shaper.g_buffer[1].g_beat[0].g_head.flow_store[1]`` (the leaf of run 19-5's
+clock slew miss, at SS here; sign-off's limit holds at TT). Run 18-6 read hold -0.8 ps at FF
+and 91 pins over the cells' limits at the same stage. The detailed route is next.

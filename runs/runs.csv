@@ -99,3 +99,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 20-8,b7ad04f,xbar_tile,eco_slew,5.3,0.0,-3.0,,0,6301.0,"slew stage on run 20-7 (the tile's final variant): 5 clock pins over 60 ps and 66 data pins over 300 ps repaired with 45 new or resized cells, 62 nets routed again in nine passes; extraction: 29998 cells, SLVT 5.0%, setup +5.3/+140.4/+196.6 ps, hold +11.7/+11.1/-3.0 ps at SS/TT/FF (one scan link from g_input[1] to g_input[2], 51 ps of clock skew), clock slew 56.2 ps at TT (runs/20_top_crossings.rst)"
 20-9,5aeaaf4,xbar_tile,signoff,5.3,0.0,-3.0,,0,6301.0,"whole signoff run on run 20-8 (-j 6, about 38 min): SIGNOFF FAIL, 25 passed; failed slack (hold -3.037 ps at FF in func and shift, one scan link g_input[1].pin_data[43] to g_input[2].pin_data[3]) and ir (VSS 0.413% against 0.4% at clkload19); electrical, clocks, DRC, LVS, equivalence, gate-level simulation pass; power 7.19 mW; runs/signoff.csv put back (runs/20_top_crossings.rst)"
 20-10,5aeaaf4,xbar_top,cts,0.0,0.0,10.0,,,,"make xbar_top-global-route TOP_CORES=8 on the new tile's views (run 20-8), from the floorplan: crossing step moved 750 cells off the row and 22 round it, 60 + 3 nets round the row with corner buffers; placement 43375 cells, setup -0.4 ps at SS, hold -7.8 ps at FF, 0 nets across the row; tree 49792 cells, setup 0.0 ps, hold +10.1/+10.0 ps at SS/FF, mean latency 649.9 ps (clk) and 651.5 ps (cfg_clk) at SS, clock slew 66.6 ps at SS; global route running at the record (runs/20_top_crossings.rst)"
+20-10,5aeaaf4,xbar_top,global_route,0.0,0.0,0.4,0,,,"same build, global route with the repair session on its own full route: no overflow, 51537 cells, 0 nets across the row, setup 0.0/0.0 ps and hold +21.3/+0.4 ps at SS/FF, 1 pin over 320 ps with the limit on every pin (place13454/A 422.4 ps), clock slew 73.5 ps at SS at a g_shaper[5] leaf, mean latency 645.2 ps (clk) and 662.4 ps (cfg_clk); 4536 s from the floorplan on 8 threads (runs/20_top_crossings.rst)"

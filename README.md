@@ -150,9 +150,9 @@ Open:
 - The new tile's two misses (run 20-9): hold -3.0 ps at FF on one scan link and IR 0.413% on
   VSS against 0.4%;
   the top built again on it, padding its short row-bus paths (review cases R16 and C1). The
-  top's build on the new tile's views reached its tree stage with setup 0.0 ps at SS, hold
-  +10.0 ps at FF and no net across the row (run 20-10); its global route was running at this
-  record, and its detailed route (about 4 h) is next.
+  top's build on the new tile's views reached global route with no overflow, setup 0.0 ps at
+  SS and FF, hold +0.4 ps at FF, no net across the row and one pin over 320 ps (run 20-10); its
+  detailed route (about 4 h) is next.
 - Flat timing of the whole hierarchy and port skew across the levels (run 19-5's layout, above).
 - The post-route slew and hold stage with cells, out of the flow until its incremental route
   finishes: on run 19-4 the router stopped on pins with no access point (DRT-1231); the stage
@@ -220,7 +220,7 @@ and any later change needs a reason from a report, a review case or a failing te
 | Top scan chains | every flop on a chain | 8 chains of 10,065 to 10,066 flops through the tiles, 80,527 in all, 16 lockup latches at the tiles' scan ports, shift passes | 6e46c59, `scripts/scan_shift.sh xbar_top` on run 19-4 |
 | SLVT share, routed | at most 25% | tile 4.8%, top 6.9%, whole 5.2% | 05ebdb5, `scripts/slvt_share.py` in run 16-8 |
 | Top after the tree, placement parasitics | as the tile | setup 0.0 ps at SS, hold +10.0 ps at FF, mean latency 644.8 ps (`clk`) and 651.1 ps (`cfg_clk`) at SS, clock slew 54.2 ps at SS, trunk on double spacing; 596.2 ps and 61.2 ps with the double-width trunk (run 16-2 with the stock tree: -11.1 ps, -6.6 ps, 892.3 ps) | 3fea5ee, run 17-14; 8dfff8d, run 17-7 |
-| Top at global route | setup and hold not negative | setup 0.0 ps at SS, hold -0.8 ps at FF, no overflow, repaired on a full route of the repair session's own (missed by 0.8 ps); -85.1 and -24.9 ps with the full route after the repair; with the crossing step and the limit at the tile pins: setup 0.0 ps, hold -5.7 ps at FF, no net across the row, 1 pin over 320 ps (signed-off tile's views) | scratch run 18-6 with the repair script of e220438; 2aa9815, run 18-5; 54e74d0, scratch run 20-2 |
+| Top at global route | setup and hold not negative | on the tile built on its budgets, with the crossing step and the limit at the tile pins: setup 0.0 ps at SS and FF, hold +0.4 ps at FF, no overflow, no net across the row, 1 pin over 320 ps; on the signed-off tile's views: hold -5.7 ps at FF (scratch run 20-2); run 18-6: hold -0.8 ps at FF | 5aeaaf4, run 20-10; 54e74d0, scratch run 20-2; scratch run 18-6 with the repair script of e220438 |
 | Top port registers at global route | within 55.6 ps of the mean | 52.7 ps at SS, 44.8 ps at TT, 40.6 ps at FF (run 18-5: 51.3, 43.5 and 39.3 ps; run 16-3: 66.9 and 76.0 ps) | run 18-6; 2aa9815, run 18-5 |
 | Top detailed route with the clock trunks | no violation | 0 after eight passes (29,216 after the first), 3 h 57 min on 12 threads; run 18-5 on the full route after the repair: 82 after five passes, unfinished | 50cf531, run 19-1; 2aa9815, run 18-5 |
 | Flat hold between the levels at FF, global route | not negative | +29 to +78 ps on every interface but egress, -8.3 ps there (first pass, routed: -38.0 ps on egress) | ef2dfc7, run 17-13 (estimated parasitics) |
