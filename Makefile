@@ -33,7 +33,10 @@ TILE_LOGS := $(TILE_WORK)/logs/asap7/xbar_tile/base
 # The routed tile after its post-route change (variant eco), its
 # threshold-voltage pass (variant eco_vt), a hold repair (variant eco_hold)
 # and a slew repair (variant eco_slew): sign-off and the top read the last
-# (runs/15_top_signoff.rst)
+# (runs/15_top_signoff.rst). Two later stages (variants eco_rail and
+# eco_final, runs/21_tile_final.rst) are built only by their own targets,
+# not by make tile: on run 21-3 they took IR and hold inside their limits but
+# left port skew and nine slew pins over theirs.
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco
 TILE_ECO_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco
 TILE_VT_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_vt
@@ -42,6 +45,10 @@ TILE_HOLD_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_hold
 TILE_HOLD_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_hold
 TILE_SLEW_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_slew
 TILE_SLEW_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_slew
+TILE_RAIL_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_rail
+TILE_RAIL_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_rail
+TILE_LAST_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_final
+TILE_LAST_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_final
 TILE_FINAL_VARIANT := eco_slew
 TILE_FINAL := $(TILE_WORK)/results/asap7/xbar_tile/$(TILE_FINAL_VARIANT)
 TILE_FINAL_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/$(TILE_FINAL_VARIANT)
@@ -54,12 +61,13 @@ TILE_SETTINGS := FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TILE_SETTINGS)
 
-# Stage gate: $(call TILE_CHECK,stage,corners). The gate reads a database and
+# Stage gate: $(call TILE_CHECK,stage,corners,variant,closed); with a fourth
+# argument it also fails on negative slack at any corner. The gate reads a database and
 # changes nothing, so its script enters no stage hash; after editing it, run
 # the gates again with tile-gates.
 TILE_CHECK = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_check.tcl \
   RUN_LOG_NAME_STEM=check_$(1) TILE_STAGE=$(1) TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc \
-  $(if $(2),CORNERS='$(2)') $(if $(3),FLOW_VARIANT=$(3)) && \
+  $(if $(2),CORNERS='$(2)') $(if $(3),FLOW_VARIANT=$(3)) $(if $(4),TILE_CHECK_CLOSED=1) && \
   test -s $(TILE_WORK)/reports/asap7/xbar_tile/$(if $(3),$(3),base)/check_$(1).pass
 
 TILE_RTL := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('designs/xbar_tile.json'))['files'] if f.startswith('rtl/')))")
@@ -77,6 +85,8 @@ TILE_ECO_HASH := $(call content_hash,flow/scripts/tile_eco.tcl,$(TILE_ROUTE_HASH
 TILE_VT_HASH := $(call content_hash,flow/scripts/tile_eco_vt.tcl,$(TILE_ECO_HASH))
 TILE_HOLD_HASH := $(call content_hash,flow/scripts/tile_eco_hold.tcl,$(TILE_VT_HASH))
 TILE_SLEW_HASH := $(call content_hash,flow/scripts/tile_eco_slew.tcl,$(TILE_HOLD_HASH))
+TILE_RAIL_HASH := $(call content_hash,flow/scripts/tile_eco_rail.tcl,$(TILE_SLEW_HASH))
+TILE_LAST_HASH := $(call content_hash,flow/scripts/tile_eco_final.tcl flow/scripts/tile_eco_hold.tcl,$(TILE_RAIL_HASH))
 TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_SLEW_HASH))
 
 TILE_SYNTH := $(TILE_STAMPS)/synth-$(TILE_SYNTH_HASH)
@@ -90,10 +100,12 @@ TILE_ECO := $(TILE_STAMPS)/eco-$(TILE_ECO_HASH)
 TILE_VT := $(TILE_STAMPS)/vt-$(TILE_VT_HASH)
 TILE_HOLD := $(TILE_STAMPS)/hold-$(TILE_HOLD_HASH)
 TILE_SLEW := $(TILE_STAMPS)/slew-$(TILE_SLEW_HASH)
+TILE_RAIL := $(TILE_STAMPS)/rail-$(TILE_RAIL_HASH)
+TILE_LAST := $(TILE_STAMPS)/last-$(TILE_LAST_HASH)
 TILE_ABSTRACT := $(TILE_STAMPS)/abstract-$(TILE_ABSTRACT_HASH)
 
 .PHONY: tile tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route \
-  tile-eco tile-vt tile-hold tile-slew tile-abstract tile-gates tile-image ci-tile-place tile-clean
+  tile-eco tile-vt tile-hold tile-slew tile-rail tile-last tile-abstract tile-gates tile-image ci-tile-place tile-clean
 tile: tile-abstract
 tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
@@ -106,6 +118,8 @@ tile-eco: $(TILE_ECO)
 tile-vt: $(TILE_VT)
 tile-hold: $(TILE_HOLD)
 tile-slew: $(TILE_SLEW)
+tile-rail: $(TILE_RAIL)
+tile-last: $(TILE_LAST)
 tile-abstract: $(TILE_ABSTRACT)
 
 # CI: the tile through global placement
@@ -222,6 +236,36 @@ $(TILE_SLEW): | $(TILE_HOLD)
 	$(TILE_ORFS) FLOW_VARIANT=eco_slew do-6_final.sdc do-6_report do-gds
 	test -s $(TILE_SLEW_RESULTS)/6_final.gds
 	$(call TILE_CHECK,route,WC TC BC,eco_slew)
+	touch $@
+
+# Not in the chain of make tile (runs/21_tile_final.rst): trunk clock buffers
+# onto the power straps (flow/scripts/tile_eco_rail.tcl says what and why),
+# then the final report and GDS in the variant eco_rail
+$(TILE_RAIL): | $(TILE_SLEW)
+	rm -f $(TILE_STAMPS)/rail-*
+	rm -rf $(TILE_RAIL_RESULTS) $(TILE_RAIL_REPORTS)
+	$(TILE_ORFS) FLOW_VARIANT=eco_rail run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_rail.tcl \
+	  RUN_LOG_NAME_STEM=6_0_rail CORNERS='WC TC BC' TILE_ECO_SOURCE=$(TILE_SLEW_RESULTS) \
+	  TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc
+	test -s $(TILE_RAIL_RESULTS)/6_1_fill.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco_rail do-6_final.sdc do-6_report do-gds
+	test -s $(TILE_RAIL_RESULTS)/6_final.gds
+	$(call TILE_CHECK,route,WC TC BC,eco_rail)
+	touch $@
+
+# Not in the chain of make tile: hold repair on the rail stage's extraction
+# (flow/scripts/tile_eco_final.tcl), then the final report and GDS in the
+# variant eco_final. Its gate fails on negative slack at any corner.
+$(TILE_LAST): | $(TILE_RAIL)
+	rm -f $(TILE_STAMPS)/last-*
+	rm -rf $(TILE_LAST_RESULTS) $(TILE_LAST_REPORTS)
+	$(TILE_ORFS) FLOW_VARIANT=eco_final run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_final.tcl \
+	  RUN_LOG_NAME_STEM=6_0_final CORNERS='WC TC BC' TILE_ECO_SOURCE=$(TILE_RAIL_RESULTS) \
+	  TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc
+	test -s $(TILE_LAST_RESULTS)/6_1_fill.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco_final do-6_final.sdc do-6_report do-gds
+	test -s $(TILE_LAST_RESULTS)/6_final.gds
+	$(call TILE_CHECK,route,WC TC BC,eco_final,closed)
 	touch $@
 
 # Abstract and timing views of the signed-off tile, one session a corner

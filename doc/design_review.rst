@@ -8,8 +8,8 @@ the clock and power plans, and the design's own hazards. Only faults shown by a 
 were recorded. Cases R1 to R10 were found in the plan and fixed there. Cases R11 to R15 were
 found when the specification was worked through the same way, and are fixed in the
 specification. Cases R16 to R19 were found when the revision after the first full pass was
-reviewed against its measured figures, and cases R20 and R21 in probes of the routed top of run
-19. Cases C1 to C12, at the end, come from a review of the
+reviewed against its measured figures, cases R20 and R21 in probes of the routed top of run
+19, and case R22 in the tile's sign-off run 20-9. Cases C1 to C12, at the end, come from a review of the
 top's clock structure as the specification describes it, by a reviewer who read only the
 specification and the plan. No requirement was eased.
 
@@ -293,6 +293,24 @@ been run yet.
        after legalization, setup at placement -2.6 ps as before (run 20-2); the first trial
        left four nets of cells over the row and, with lockup latches free to move, one scan link
        detoured into a tile at -171.7 ps, so latches and clock gates now keep their places
+   * - R22
+     - moderate
+     - The tile's budget of 0.4% static drop is spent locally: its M5 straps stand in VDD/VSS
+       pairs 5.4 um apart, and between them a cell's current runs in the 18 nm M1 and M2
+       rails. The buffers of the free-running clock trees draw 15 to 36 uW each at the
+       workload's activity, against under 1 uW for most cells, and the tree builder places them
+       with no regard to the straps. On the tile built on its budgets one trunk buffer half way
+       between two pairs dropped 0.413% on VSS (run 20-9).
+     - Open. A rail stage after routing moved every trunk buffer of the free-running trees
+       (one that drives other clock buffers) to within 0.5 um of a strap pair, and a last
+       stage repaired the hold that the moves shifted (``flow/scripts/tile_eco_rail.tcl``,
+       ``flow/scripts/tile_eco_final.tcl``, built only by ``make tile-rail`` and ``make
+       tile-last``). The rule belongs in the tile's tree stage, ahead of its balancing.
+     - Sign-off's ``ir`` check on the tile; the project's IR sum across the levels.
+     - Run 21-3 on those stages: IR 0.395% on VSS (passes), hold +1.9 ps at FF, but port
+       skew 57.8 ps at SS against 55.6 (4 of 896 port registers, moved trunk buffers up to
+       10.75 um) and nine pins over 320 ps behind the last stage's delay cells; not in the
+       flow, and the tile of run 20-8 stays the flow's
 
 Review of the clock structure
 =============================

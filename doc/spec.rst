@@ -967,6 +967,17 @@ micrometres, so 0.4% leaves it room. Most of the drop is spreading in M9 and M8 
 bumps over each tile, so the top gets the larger share. The project's IR sum script adds each
 tile's drop to the top's drop at that tile's pins and holds the sum to 2.4%.
 
+Inside a tile the drop is local. The M5 straps stand 5.4 um apart in pairs, and between them a
+cell's current runs along the 18 nm M1 and M2 rails, about 35 ohm/um with both in parallel. The
+cells of highest power are the buffers of the free-running clock trees: 15 to 36 uW each at the
+workload's activity, against under 1 uW for most cells. One trunk buffer (a ``BUFx24`` of 35 uW)
+half way between two strap pairs dropped 2.9 mV, 0.413% on VSS, against the tile's 0.4% (run
+20-9). Moving every trunk buffer of the free-running trees to within 0.5 um of a strap pair
+after routing took the drop to 0.395% (runs 21-1 to 21-3), but moved them up to 10.75 um and
+put port registers up to 57.8 ps from the mean at SS, so those stages are not in the flow
+(runs/21_tile_final.rst). The place for that rule is the tile's tree stage, where the
+balancing still follows.
+
 Each SRAM counts at 2 mW, so an SRAM column draws 8 mW in 16.72 um by 168 um, which is
 2.8 W/mm2. That is at least as dense as the tiles, which is why a bump column stands over each
 SRAM column. The tiles are the hottest logic, because the eight row buses write crosspoints in

@@ -100,3 +100,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 20-9,5aeaaf4,xbar_tile,signoff,5.3,0.0,-3.0,,0,6301.0,"whole signoff run on run 20-8 (-j 6, about 38 min): SIGNOFF FAIL, 25 passed; failed slack (hold -3.037 ps at FF in func and shift, one scan link g_input[1].pin_data[43] to g_input[2].pin_data[3]) and ir (VSS 0.413% against 0.4% at clkload19); electrical, clocks, DRC, LVS, equivalence, gate-level simulation pass; power 7.19 mW; runs/signoff.csv put back (runs/20_top_crossings.rst)"
 20-10,5aeaaf4,xbar_top,cts,0.0,0.0,10.0,,,,"make xbar_top-global-route TOP_CORES=8 on the new tile's views (run 20-8), from the floorplan: crossing step moved 750 cells off the row and 22 round it, 60 + 3 nets round the row with corner buffers; placement 43375 cells, setup -0.4 ps at SS, hold -7.8 ps at FF, 0 nets across the row; tree 49792 cells, setup 0.0 ps, hold +10.1/+10.0 ps at SS/FF, mean latency 649.9 ps (clk) and 651.5 ps (cfg_clk) at SS, clock slew 66.6 ps at SS; global route running at the record (runs/20_top_crossings.rst)"
 20-10,5aeaaf4,xbar_top,global_route,0.0,0.0,0.4,0,,,"same build, global route with the repair session on its own full route: no overflow, 51537 cells, 0 nets across the row, setup 0.0/0.0 ps and hold +21.3/+0.4 ps at SS/FF, 1 pin over 320 ps with the limit on every pin (place13454/A 422.4 ps), clock slew 73.5 ps at SS at a g_shaper[5] leaf, mean latency 645.2 ps (clk) and 662.4 ps (cfg_clk); 4536 s from the floorplan on 8 threads (runs/20_top_crossings.rst)"
+21-1,5f89f33,xbar_tile,eco_rail,5.6,0.0,-9.8,,0,,"rail stage trial on run 20-8 in a copy of the build (flow/scripts/tile_eco_rail.tcl, then named tile_eco_final.tcl): 28 of 32 trunk buffers of the free-running trees moved 0.22 to 10.75 um onto M5 strap pairs, 45 cells displaced, 194 nets routed again in 20 passes (2 h 11 min); extraction hold +2.0/-4.9/-9.8 ps at SS/TT/FF, 106 endpoints under 3 ps at FF; its gate failed on hold (runs/21_tile_final.rst)"
+21-2,5f89f33,xbar_tile,eco_final,4.0,0.0,2.6,,0,6318.0,"hold stage on run 21-1's extraction (flow/scripts/tile_eco_final.tcl): 163 new or resized cells, 326 nets routed again in 13 passes (1 h 43 min); 30165 cells, SLVT 5.0%, setup +4.0/+146.1/+202.2 ps, hold +7.1/+6.1/+2.6 ps, clock slew 56.5 ps at TT; gate with negative slack failing passed (runs/21_tile_final.rst)"
+21-3,5f89f33,xbar_tile,signoff,4.0,0.0,1.9,,0,6318.0,"whole signoff run on run 21-2 (-j 6): SIGNOFF FAIL, 23 passed; IR 0.395% and hold +1.9 ps at FF now within their limits (their pending rows fail as unused), port skew 57.8 ps at SS against 55.6 (4 of 896 port registers) and 9 pins over 320 ps at SS behind the hold cells fail; power 7.27 mW; the stages stay out of make tile (runs/21_tile_final.rst)"

@@ -3,6 +3,12 @@ design = "designs/xbar_top.json"
 patience = 4
 related_clocks = [["clk", "cfg_clk"]]
 
+# The tile's final post-route variant (Makefile, TILE_FINAL_VARIANT), whose
+# GDS the top's layout merges; a top built on another one is judged with
+# -D tile_variant=NAME
+[vars]
+tile_variant = "eco_slew"
+
 [files]
 synth = "build/xbar_top/results/asap7/xbar_top/base/1_2_yosys.v"
 odb = "build/xbar_top/results/asap7/xbar_top/eco/6_final.odb"
@@ -23,7 +29,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "xbar_tile"
 lef = "build/xbar_tile/abstract/xbar_tile.lef"
-gds = "build/xbar_tile/results/asap7/xbar_tile/eco_slew/6_final.gds"
+gds = "build/xbar_tile/results/asap7/xbar_tile/$tile_variant/6_final.gds"
 lib = { slow = "build/xbar_tile/abstract/xbar_tile_WC.lib", typical = "build/xbar_tile/abstract/xbar_tile_TC.lib", fast = "build/xbar_tile/abstract/xbar_tile_BC.lib" }
 
 [[inserted]]

@@ -274,6 +274,9 @@ if {$built} {
       set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
       set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
       lappend summary ${name}_wns_ps_$corner [format %.1f $wns] ${name}_tns_ps_$corner [format %.1f $tns]
+      if {[info exists ::env(TILE_CHECK_CLOSED)]} {
+        gate ${name}_$corner [expr {$wns >= 0.0}] [format "%s slack at %s is %.1f ps" $name $corner $wns]
+      }
     }
   }
 

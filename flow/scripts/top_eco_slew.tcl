@@ -1,16 +1,20 @@
 # Post-route slew and hold repair of the top
 #
-# Not in the flow yet. Its trial on the routed top of run 19-4 (run 20-4,
-# runs/20_top_crossings.rst) placed and legalized its cells, but the
-# incremental detailed route stopped on pins with no access point (DRT-1231).
-# The retry below got it past both such pins, and that attempt was stopped in
-# its first pass after 31 minutes on 6 threads, with about 750 nets to route.
+# The first post-route stage of the top (variant eco_slew); the
+# threshold-voltage stage (flow/scripts/top_eco_vt.tcl) reads its extraction.
+# Its trial on the routed top of run 19-4, whose data slew the transition
+# limit at the tile pins had left at 2,354 pins (run 20-4,
+# runs/20_top_crossings.rst), placed and legalized its cells, but the
+# incremental detailed route stopped on pins with no access point (DRT-1231);
+# the retry below got past both such pins, and that attempt was stopped in its
+# first pass after 31 minutes on 6 threads, with about 750 nets to route.
 #
 # Reads the routed top (TOP_ECO_SOURCE) with its extraction at every corner,
 # adds buffers where long routed wires make the slew, repairs the hold that
 # is left with cells where setup can carry them, routes again only the nets
 # that changed, and writes 6_1_fill.odb and its constraints into this
-# variant's results, from which the threshold-voltage stage would continue.
+# variant's results, from which the flow's final report and then the
+# threshold-voltage stage continue.
 #
 # Why (run 19-5 on run 19-1): clock-pin slew of 60.9 ps at TT at eight pins at
 # the far end of one leaf net, data slew over 0.32 ns at SS at 69 pins, and

@@ -1,6 +1,7 @@
 # Threshold-voltage repair on the routed top
 #
-# Reads the routed top (TOP_ECO_SOURCE: 6_final.odb and its extraction),
+# Reads the routed top after its slew and hold stage (TOP_ECO_SOURCE, variant
+# eco_slew: 6_final.odb and its extraction),
 # moves data-path cells of the hold paths that miss at any corner to a slower
 # threshold voltage (SL to L, L to R) and then those of the setup paths that
 # miss at SS to a faster one, and writes 6_1_fill.odb and its constraints into

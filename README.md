@@ -23,7 +23,7 @@ row buses in the bands above and below, the clock trunks' nets highlighted in gr
 
 ## Status
 
-The design is **not signed off**. The tile of run 15-6 is signed off, but the flow at this commit builds the tile again on its budgets, and that tile's sign-off run failed by 3.0 ps of hold at one endpoint and 0.013 points of IR drop (run 20-9); the top is not signed off. RTL freeze is declared below.
+The design is **not signed off**. The tile of run 15-6 is signed off, but the flow at this commit builds the tile again on its budgets, and that tile's sign-off run failed by 3.0 ps of hold at one endpoint and 0.013 points of IR drop (run 20-9); two later post-route stages took both inside their limits but broke port skew and nine slew pins (run 21-3), so they are not in `make tile`. The top is not signed off. RTL freeze is declared below.
 
 The tile is signed off. Its whole `signoff run` on the variant `eco_slew` ended SIGNOFF PASS
 with 26 checks passed (run 15-6), and its figures are recorded in `runs/signoff.csv`; inside
@@ -123,6 +123,25 @@ cell (run 15-6: 0.377%); electrical, clocks, DRC, LVS, equivalence and gate-leve
 pass. Both are pending rows (`xbar_tile:slack`, `xbar_tile:ir`). The top's figures above stand
 on the tile of run 15-6.
 
+The IR miss is local to the tile's grid (runs/21_tile_final.rst, review case R22): its M5 straps
+stand in pairs 5.4 um apart with 18 nm rails between them, and the free-running clock trees'
+buffers, 15 to 36 uW each against under 1 uW for most cells, drop with their distance from the
+nearest pair; the worst node was a 35 uW trunk buffer 2.4 um from its pair. Two post-route
+stages tried the cure on a copy of the tile (`make tile-rail`, `make tile-last`; runs 21-1 and
+21-2): the first moved 28 trunk buffers onto strap pairs (up to 10.75 um) and routed 194 nets
+again in 2 h 11 min, the second repaired on its extraction the hold that the moves shifted
+(-9.8 to +2.6 ps at FF, 163 cells, 1 h 43 min). Their sign-off run (run 21-3) read IR 0.395%
+and hold +1.9 ps at FF, within both limits, but port skew 57.8 ps at SS against 55.6 and nine
+pins over 320 ps at SS behind the new delay cells, both of which passed before: `SIGNOFF FAIL
+xbar_tile (not signed off): 23 passed; failed: ir, slack, clocks, electrical` (ir and slack
+only for their now unused pending rows). The stages stay out of `make tile`; the rule belongs
+in the tile's tree stage.
+
+The top was detail-routed on the tile of run 20-8 (run 21-4, from run 20-10's global route; 5
+violations after eight passes at this commit, not finished). Its post-route stages are now the
+slew and hold stage with cells (`flow/scripts/top_eco_slew.tcl`, variant `eco_slew`), then the
+threshold-voltage stage on that stage's extraction (variant `eco`).
+
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
   and bound assertions. `signoff run --only lock,design,bench,mutants,coverage` passes at both
@@ -148,17 +167,18 @@ Open:
   step and the limit at the tile pins are in the flow and judged at global route on scratch
   (run 20-2); no top has been routed with them yet.
 - The new tile's two misses (run 20-9): hold -3.0 ps at FF on one scan link and IR 0.413% on
-  VSS against 0.4%;
+  VSS against 0.4% (the post-route cure of runs 21-1 to 21-3 broke port skew and slew, so the
+  trunk buffers' place on the straps is for the tile's tree stage);
   the top built again on it, padding its short row-bus paths (review cases R16 and C1). The
   top's build on the new tile's views reached global route with no overflow, setup 0.0 ps at
   SS and FF, hold +0.4 ps at FF, no net across the row and one pin over 320 ps (run 20-10); its
   detailed route (about 4 h) is next.
 - Flat timing of the whole hierarchy and port skew across the levels (run 19-5's layout, above).
-- The post-route slew and hold stage with cells, out of the flow until its incremental route
-  finishes: on run 19-4 the router stopped on pins with no access point (DRT-1231); the stage
-  now frees the nets round such a pin and routes again, which got past both such pins, and
-  that attempt was stopped in its first pass (30%, 4,896 violations, 31 minutes on 6 threads;
-  run 20-4).
+- The post-route slew and hold stage with cells, now the top's first post-route stage, has not
+  yet finished an incremental route on a routed top: on run 19-4 the router stopped on pins
+  with no access point (DRT-1231); the stage frees the nets round such a pin and routes again,
+  which got past both such pins, and that attempt was stopped in its first pass (30%, 4,896
+  violations, 31 minutes on 6 threads; run 20-4).
 - `make signoff` from a clean checkout on the current flow, and the record of the top's run.
   Such a run builds the tile (about 3 h with its post-route stages on 8 threads) and the top
   (about 6 h) before it signs off, more than one session holds.
@@ -202,9 +222,9 @@ and any later change needs a reason from a report, a review case or a failing te
 | Tile clock slew at TT | at most 60 ps | 54.8 ps, 0 of 8,875 pins over (78.8 ps at 3 pins on `eco_hold`, run 15-3) | same, run 15-6 |
 | Tile data slew, Liberty limit | at most 0.32 ns | no pin over (81 pins over at SS on `eco_hold`, run 15-3) | same, run 15-6 |
 | Tile port skew at SS | at most 55.6 ps | 30.8 ps | same, run 15-6 |
-| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.377% (VSS); the tile built on its budgets: 0 DRC, LVS pass, IR 0.413% (VSS, missed) | same, run 15-6; 5aeaaf4, run 20-9 |
+| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.377% (VSS); the tile built on its budgets: 0 DRC, LVS pass, IR 0.413% (VSS, missed); with the rail and last stages (not in the flow): 0.395% | same, run 15-6; 5aeaaf4, run 20-9; 5f89f33 with the stages of this commit, run 21-3 |
 | Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | same, run 15-6 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, figures in `runs/signoff.csv`; again in `make signoff` with 27 passed; the tile built on its budgets: SIGNOFF FAIL, 25 passed, failed ir and slack (missed) | 550e0fc with the tile's pending rows off (commit ac46e78), run 15-6; 05ebdb5, run 16-6; 5aeaaf4, run 20-9 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, figures in `runs/signoff.csv`; again in `make signoff` with 27 passed; the tile built on its budgets: SIGNOFF FAIL, 25 passed, failed ir and slack (missed); with the rail and last stages (not in the flow): SIGNOFF FAIL, 23 passed, failed clocks (port skew 57.8 ps) and electrical (9 pins), ir and slack only for their pending rows | 550e0fc with the tile's pending rows off (commit ac46e78), run 15-6; 05ebdb5, run 16-6; 5aeaaf4, run 20-9; run 21-3 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed (DRC, LVS, IR, port skew among them); open slack (hold -1.6 ps at FF), clocks (slew 60.9 ps at TT), electrical (69 data slew pins), record; run 16-7 on the stock tree: SIGNOFF FAIL, 25 passed | 9171dd3, run 19-5 on run 19-4; 05ebdb5, run 16-7 |
 | Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS) | 05ebdb5, `scripts/scan_shift.sh xbar_tile` in run 16-8 (on `eco_slew`) |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
@@ -245,8 +265,8 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3. N
 | `scripts/flat_check.sh interfaces` | flat timing at SS and FF in both modes by interface between the top and the tiles (row buses, credits, egress, register chain, time base and reset, scan, and the paths inside each level), each interface's register clock arrivals, and the transfers between `clk` and `cfg_clk`; a report in `build/flat/interfaces/<mode>/<corner>/interfaces.txt`, failing only when it cannot make its tables |
 | `scripts/flat_check.sh budgets` | the arrivals at the tile's pins at SS and FF in both modes, by interface and direction, against the mean clock arrival at the registers that receive them, and the minimum input or output delay that the tile's constraints could carry from them (doc/spec.rst, "Minimum delays at the tile boundary"); a table in `build/flat/budgets/budgets.txt`, failing only when it cannot make it |
 | `scripts/flat_check.sh arrivals PIN...` | the clock arrival at SS and FF in `func` at the pins that the patterns (or `@file` lists of them) name, such as `'u_tile*/clk'` and clock buffer outputs, on the routed extraction of both levels, into `build/flat/arrivals/arrivals.txt` |
-| `make tile` | the tile from RTL to GDS, its post-route stages (`tile-eco`, `tile-vt`, `tile-hold`, `tile-slew`), its abstract and its timing views at three corners |
-| `make xbar_top-route` | the top through the tree, routing and extraction, its post-route threshold-voltage repair (variant `eco`, `flow/scripts/top_eco_vt.tcl`) and GDS, with the tile's views |
+| `make tile` | the tile from RTL to GDS, its post-route stages (`tile-eco`, `tile-vt`, `tile-hold`, `tile-slew`), its abstract and its timing views at three corners; `make tile-rail` and `make tile-last` build the two stages of runs 21-1 and 21-2 after it, which the abstract does not read |
+| `make xbar_top-route` | the top through the tree, routing and extraction, its post-route slew and hold stage with cells (variant `eco_slew`, `flow/scripts/top_eco_slew.tcl`), its threshold-voltage repair (variant `eco`, `flow/scripts/top_eco_vt.tcl`) and GDS, with the tile's views |
 | `make xbar_top-place` | the top through placement, with the tile's views |
 | `make all` | both levels |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (`HANDOFF_DIR`), after both levels' builds; `make handoff-self-test` shows it failing on a missing or empty view |
