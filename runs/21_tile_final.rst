@@ -124,13 +124,28 @@ Run 21-4: the top routed on the tile of run 20-8
 ``make xbar_top-route TOP_CORES=10`` from run 20-10's global route (commit 5f89f33's flow),
 in the main build folder, beside the tile's stages.
 
-Its detailed route converged more slowly than run 19-1's on 12 threads, beside the tile's
-stages: 28,486, 5,197, 3,700, 287, 51, 17, 10 and 5 violations after eight passes, the first
-two taking about 70 and 110 minutes (run 19-1: 29,216, 5,317, 3,921, 183, 11, 7, 7, 0). At
-this record it had not finished. After it, the new post-route order runs on it by hand, with
-the route stage's results taken as they stand (``make -o`` on them, ``TILE_FINAL_VARIANT =
-eco_slew``): the slew and hold stage with cells (``flow/scripts/top_eco_slew.tcl``, variant
-``eco_slew``), then the threshold-voltage stage on its extraction (variant ``eco``).
+Its detailed route converged in ten passes, more slowly than run 19-1's on 12 threads, beside
+the tile's stages: 28,486, 5,197, 3,700, 287, 51, 17, 10, 5, 5 and 0 violations, the first two
+passes taking about 70 and 110 minutes (run 19-1: 29,216, 5,317, 3,921, 183, 11, 7, 7, 0). The
+route stage took 6 h 16 min with its extraction. The old make was then stopped before its
+post-route stage, and the new post-route order ran on the route as it stands (``make -o`` on
+the route stage's results, ``TILE_FINAL_VARIANT = eco_slew``): the slew and hold stage with
+cells (``flow/scripts/top_eco_slew.tcl``, variant ``eco_slew``), then the threshold-voltage
+stage on its extraction (variant ``eco``). The slew stage's first report, on the route's
+extraction at SS, TT and FF::
+
+    xbar_top slew eco: routed           11 clock pins over 58 ps, 112 pins over 300 ps
+    xbar_top slew eco: routed           WC setup    -22.5 ps, hold      1.9 ps
+    xbar_top slew eco: routed           TC setup      0.0 ps, hold      0.4 ps
+    xbar_top slew eco: routed           BC setup      0.0 ps, hold     -9.9 ps
+    xbar_top slew eco: 5 sinks of clknet_3_6__leaf_g_shaper[5].u_shaper.g_buffer[0].g_beat[0].beat_clk moved to a BUFx24_ASAP7_75t_L at (447.9, 85.7)
+    xbar_top slew eco: 6 sinks of clknet_3_6__leaf_g_shaper[5].u_shaper.g_buffer[1].g_beat[0].beat_clk moved to a BUFx24_ASAP7_75t_L at (448.4, 90.9)
+
+(run 19-1's route stage: setup -42.1 ps at SS, hold -9.1 ps at FF.) The slow clock pins are
+the far sinks of the g_shaper[5] leaf nets of run 20-10's tree: one ``BUFx24`` at y = 155 um
+drives eight flops at y = 85 to 118 um, behind the beat's clock gate. The stage was still
+running at this record; its incremental route and the threshold-voltage stage are not judged
+here.
 
 What follows
 ------------

@@ -103,3 +103,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 21-1,5f89f33,xbar_tile,eco_rail,5.6,0.0,-9.8,,0,,"rail stage trial on run 20-8 in a copy of the build (flow/scripts/tile_eco_rail.tcl, then named tile_eco_final.tcl): 28 of 32 trunk buffers of the free-running trees moved 0.22 to 10.75 um onto M5 strap pairs, 45 cells displaced, 194 nets routed again in 20 passes (2 h 11 min); extraction hold +2.0/-4.9/-9.8 ps at SS/TT/FF, 106 endpoints under 3 ps at FF; its gate failed on hold (runs/21_tile_final.rst)"
 21-2,5f89f33,xbar_tile,eco_final,4.0,0.0,2.6,,0,6318.0,"hold stage on run 21-1's extraction (flow/scripts/tile_eco_final.tcl): 163 new or resized cells, 326 nets routed again in 13 passes (1 h 43 min); 30165 cells, SLVT 5.0%, setup +4.0/+146.1/+202.2 ps, hold +7.1/+6.1/+2.6 ps, clock slew 56.5 ps at TT; gate with negative slack failing passed (runs/21_tile_final.rst)"
 21-3,5f89f33,xbar_tile,signoff,4.0,0.0,1.9,,0,6318.0,"whole signoff run on run 21-2 (-j 6): SIGNOFF FAIL, 23 passed; IR 0.395% and hold +1.9 ps at FF now within their limits (their pending rows fail as unused), port skew 57.8 ps at SS against 55.6 (4 of 896 port registers) and 9 pins over 320 ps at SS behind the hold cells fail; power 7.27 mW; the stages stay out of make tile (runs/21_tile_final.rst)"
+21-4,5f89f33,xbar_top,route,-22.5,,-9.9,0,0,,"make xbar_top-route TOP_CORES=10 from run 20-10's global route, on the tile of run 20-8, beside the tile's runs 21-1 to 21-3: 0 violations after ten passes (28486, 5197, 3700, 287, 51, 17, 10, 5, 5, 0), 6 h 16 min with extraction; on the extraction setup -22.5/0.0/0.0 ps and hold +1.9/+0.4/-9.9 ps at SS/TT/FF, 11 clock pins over 58 ps (far sinks of two g_shaper[5] leaf nets), 112 pins over 300 ps; the new slew stage then started on it by hand (make -o), not judged (runs/21_tile_final.rst)"

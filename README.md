@@ -137,10 +137,14 @@ xbar_tile (not signed off): 23 passed; failed: ir, slack, clocks, electrical` (i
 only for their now unused pending rows). The stages stay out of `make tile`; the rule belongs
 in the tile's tree stage.
 
-The top was detail-routed on the tile of run 20-8 (run 21-4, from run 20-10's global route; 5
-violations after eight passes at this commit, not finished). Its post-route stages are now the
-slew and hold stage with cells (`flow/scripts/top_eco_slew.tcl`, variant `eco_slew`), then the
-threshold-voltage stage on that stage's extraction (variant `eco`).
+The top was detail-routed on the tile of run 20-8 (run 21-4, from run 20-10's global route): 0
+violations after ten passes, 6 h 16 min with extraction on 10 threads beside the tile's stages.
+On its extraction setup reads -22.5 ps at SS and hold -9.9 ps at FF (run 19-1: -42.1 and -9.1
+ps), with 11 clock pins over 58 ps, all far sinks of two g_shaper[5] leaf nets whose buffer sits
+70 um from them, and 112 pins over 300 ps. Its post-route stages are now the slew and hold stage
+with cells (`flow/scripts/top_eco_slew.tcl`, variant `eco_slew`), then the threshold-voltage
+stage on that stage's extraction (variant `eco`); the slew stage was running on run 21-4 at
+this commit, and neither has been judged on it (runs/21_tile_final.rst).
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -242,7 +246,7 @@ and any later change needs a reason from a report, a review case or a failing te
 | Top after the tree, placement parasitics | as the tile | setup 0.0 ps at SS, hold +10.0 ps at FF, mean latency 644.8 ps (`clk`) and 651.1 ps (`cfg_clk`) at SS, clock slew 54.2 ps at SS, trunk on double spacing; 596.2 ps and 61.2 ps with the double-width trunk (run 16-2 with the stock tree: -11.1 ps, -6.6 ps, 892.3 ps) | 3fea5ee, run 17-14; 8dfff8d, run 17-7 |
 | Top at global route | setup and hold not negative | on the tile built on its budgets, with the crossing step and the limit at the tile pins: setup 0.0 ps at SS and FF, hold +0.4 ps at FF, no overflow, no net across the row, 1 pin over 320 ps; on the signed-off tile's views: hold -5.7 ps at FF (scratch run 20-2); run 18-6: hold -0.8 ps at FF | 5aeaaf4, run 20-10; 54e74d0, scratch run 20-2; scratch run 18-6 with the repair script of e220438 |
 | Top port registers at global route | within 55.6 ps of the mean | 52.7 ps at SS, 44.8 ps at TT, 40.6 ps at FF (run 18-5: 51.3, 43.5 and 39.3 ps; run 16-3: 66.9 and 76.0 ps) | run 18-6; 2aa9815, run 18-5 |
-| Top detailed route with the clock trunks | no violation | 0 after eight passes (29,216 after the first), 3 h 57 min on 12 threads; run 18-5 on the full route after the repair: 82 after five passes, unfinished | 50cf531, run 19-1; 2aa9815, run 18-5 |
+| Top detailed route with the clock trunks | no violation | 0 after eight passes (29,216 after the first), 3 h 57 min on 12 threads; on the tile built on its budgets with the crossing step: 0 after ten passes, 6 h 16 min on 10 threads beside other runs, setup -22.5 ps at SS and hold -9.9 ps at FF before the post-route stages; run 18-5 on the full route after the repair: 82 after five passes, unfinished | 50cf531, run 19-1; 5f89f33, run 21-4; 2aa9815, run 18-5 |
 | Flat hold between the levels at FF, global route | not negative | +29 to +78 ps on every interface but egress, -8.3 ps there (first pass, routed: -38.0 ps on egress) | ef2dfc7, run 17-13 (estimated parasitics) |
 | Port skew across the levels, global route | at most 55.6 ps | 50.9 ps at SS, tile means -20.1 to +3.1 ps from the top's (first pass, routed: 129.5 ps) | ef2dfc7, run 17-13 (estimated parasitics) |
 | Clock trunks: taps at global route | one latency for every tap | 597.5 to 623.2 ps at SS, 366.3 to 394.6 ps at FF over 41 taps; `cfg_clk` mean within 3.5 ps of `clk`'s | 9e8a535, run 17-11 |
