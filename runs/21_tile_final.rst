@@ -143,9 +143,18 @@ extraction at SS, TT and FF::
 
 (run 19-1's route stage: setup -42.1 ps at SS, hold -9.1 ps at FF.) The slow clock pins are
 the far sinks of the g_shaper[5] leaf nets of run 20-10's tree: one ``BUFx24`` at y = 155 um
-drives eight flops at y = 85 to 118 um, behind the beat's clock gate. The stage was still
-running at this record; its incremental route and the threshold-voltage stage are not judged
-here.
+drives eight flops at y = 85 to 118 um, behind the beat's clock gate. Before its incremental
+route the stage estimated (new nets without parasitics)::
+
+    xbar_top slew eco: hold finished    0 clock pins over 58 ps, 10 pins over 300 ps
+    xbar_top slew eco: hold finished    WC setup    -13.8 ps, hold      7.4 ps
+    xbar_top slew eco: hold finished    BC setup      0.0 ps, hold      2.1 ps
+    xbar_top slew eco: 145 new or resized cells (threshold-voltage swaps not counted)
+    xbar_top slew eco: 634 nets of abutting cells to route again as well
+    xbar_top slew eco: 842 nets to route again
+
+Its incremental route was running at this record; it and the threshold-voltage stage are not
+judged here.
 
 What follows
 ------------
