@@ -31,12 +31,13 @@ TILE_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/base
 TILE_LOGS := $(TILE_WORK)/logs/asap7/xbar_tile/base
 # The routed tile after its post-route change (variant eco), its
-# threshold-voltage pass (variant eco_vt), a hold repair (variant eco_hold)
-# and a slew repair (variant eco_slew): sign-off and the top read the last
-# (runs/15_top_signoff.rst). Two later stages (variants eco_rail and
-# eco_final, runs/21_tile_final.rst) are built only by their own targets,
-# not by make tile: on run 21-3 they took IR and hold inside their limits but
-# left port skew and nine slew pins over theirs.
+# threshold-voltage pass (variant eco_vt), a hold repair (variant eco_hold), a
+# slew repair (variant eco_slew, runs/15_top_signoff.rst), the rail stage
+# that puts the free-running trees' trunk buffers on the power straps
+# (variant eco_rail), a hold repair on its extraction (variant eco_final,
+# runs/21_tile_final.rst) and the closing stage for port skew and slew
+# (variant eco_close, runs/22_tile_close.rst): sign-off and the top read the
+# last.
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco
 TILE_ECO_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco
 TILE_VT_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_vt
@@ -49,7 +50,9 @@ TILE_RAIL_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_rail
 TILE_RAIL_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_rail
 TILE_LAST_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_final
 TILE_LAST_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_final
-TILE_FINAL_VARIANT := eco_slew
+TILE_CLOSE_RESULTS := $(TILE_WORK)/results/asap7/xbar_tile/eco_close
+TILE_CLOSE_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/eco_close
+TILE_FINAL_VARIANT := eco_close
 TILE_FINAL := $(TILE_WORK)/results/asap7/xbar_tile/$(TILE_FINAL_VARIANT)
 TILE_FINAL_REPORTS := $(TILE_WORK)/reports/asap7/xbar_tile/$(TILE_FINAL_VARIANT)
 TILE_CONFIG := $(CURDIR)/flow/xbar_tile/config.mk
@@ -87,7 +90,8 @@ TILE_HOLD_HASH := $(call content_hash,flow/scripts/tile_eco_hold.tcl,$(TILE_VT_H
 TILE_SLEW_HASH := $(call content_hash,flow/scripts/tile_eco_slew.tcl,$(TILE_HOLD_HASH))
 TILE_RAIL_HASH := $(call content_hash,flow/scripts/tile_eco_rail.tcl,$(TILE_SLEW_HASH))
 TILE_LAST_HASH := $(call content_hash,flow/scripts/tile_eco_final.tcl flow/scripts/tile_eco_hold.tcl,$(TILE_RAIL_HASH))
-TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_SLEW_HASH))
+TILE_CLOSE_HASH := $(call content_hash,flow/scripts/tile_eco_close.tcl,$(TILE_LAST_HASH))
+TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_CLOSE_HASH))
 
 TILE_SYNTH := $(TILE_STAMPS)/synth-$(TILE_SYNTH_HASH)
 TILE_FLOORPLAN := $(TILE_STAMPS)/floorplan-$(TILE_FLOORPLAN_HASH)
@@ -102,10 +106,11 @@ TILE_HOLD := $(TILE_STAMPS)/hold-$(TILE_HOLD_HASH)
 TILE_SLEW := $(TILE_STAMPS)/slew-$(TILE_SLEW_HASH)
 TILE_RAIL := $(TILE_STAMPS)/rail-$(TILE_RAIL_HASH)
 TILE_LAST := $(TILE_STAMPS)/last-$(TILE_LAST_HASH)
+TILE_CLOSE := $(TILE_STAMPS)/close-$(TILE_CLOSE_HASH)
 TILE_ABSTRACT := $(TILE_STAMPS)/abstract-$(TILE_ABSTRACT_HASH)
 
 .PHONY: tile tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route \
-  tile-eco tile-vt tile-hold tile-slew tile-rail tile-last tile-abstract tile-gates tile-image ci-tile-place tile-clean
+  tile-eco tile-vt tile-hold tile-slew tile-rail tile-last tile-close tile-abstract tile-gates tile-image ci-tile-place tile-clean
 tile: tile-abstract
 tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
@@ -120,6 +125,7 @@ tile-hold: $(TILE_HOLD)
 tile-slew: $(TILE_SLEW)
 tile-rail: $(TILE_RAIL)
 tile-last: $(TILE_LAST)
+tile-close: $(TILE_CLOSE)
 tile-abstract: $(TILE_ABSTRACT)
 
 # CI: the tile through global placement
@@ -238,9 +244,8 @@ $(TILE_SLEW): | $(TILE_HOLD)
 	$(call TILE_CHECK,route,WC TC BC,eco_slew)
 	touch $@
 
-# Not in the chain of make tile (runs/21_tile_final.rst): trunk clock buffers
-# onto the power straps (flow/scripts/tile_eco_rail.tcl says what and why),
-# then the final report and GDS in the variant eco_rail
+# Trunk clock buffers onto the power straps (flow/scripts/tile_eco_rail.tcl
+# says what and why), then the final report and GDS in the variant eco_rail
 $(TILE_RAIL): | $(TILE_SLEW)
 	rm -f $(TILE_STAMPS)/rail-*
 	rm -rf $(TILE_RAIL_RESULTS) $(TILE_RAIL_REPORTS)
@@ -253,9 +258,9 @@ $(TILE_RAIL): | $(TILE_SLEW)
 	$(call TILE_CHECK,route,WC TC BC,eco_rail)
 	touch $@
 
-# Not in the chain of make tile: hold repair on the rail stage's extraction
-# (flow/scripts/tile_eco_final.tcl), then the final report and GDS in the
-# variant eco_final. Its gate fails on negative slack at any corner.
+# Hold repair on the rail stage's extraction (flow/scripts/tile_eco_final.tcl),
+# then the final report and GDS in the variant eco_final. Its gate fails on
+# negative slack at any corner.
 $(TILE_LAST): | $(TILE_RAIL)
 	rm -f $(TILE_STAMPS)/last-*
 	rm -rf $(TILE_LAST_RESULTS) $(TILE_LAST_REPORTS)
@@ -268,8 +273,24 @@ $(TILE_LAST): | $(TILE_RAIL)
 	$(call TILE_CHECK,route,WC TC BC,eco_final,closed)
 	touch $@
 
+# Closing stage on the last stage's extraction: threshold-voltage swaps for
+# port skew and slew, and larger buffers where no swap is left
+# (flow/scripts/tile_eco_close.tcl), then the final report and GDS in the
+# variant eco_close. Its gate fails on negative slack at any corner.
+$(TILE_CLOSE): | $(TILE_LAST)
+	rm -f $(TILE_STAMPS)/close-*
+	rm -rf $(TILE_CLOSE_RESULTS) $(TILE_CLOSE_REPORTS)
+	$(TILE_ORFS) FLOW_VARIANT=eco_close run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_close.tcl \
+	  RUN_LOG_NAME_STEM=6_0_close CORNERS='WC TC BC' TILE_ECO_SOURCE=$(TILE_LAST_RESULTS) \
+	  TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc
+	test -s $(TILE_CLOSE_RESULTS)/6_1_fill.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco_close do-6_final.sdc do-6_report do-gds
+	test -s $(TILE_CLOSE_RESULTS)/6_final.gds
+	$(call TILE_CHECK,route,WC TC BC,eco_close,closed)
+	touch $@
+
 # Abstract and timing views of the signed-off tile, one session a corner
-$(TILE_ABSTRACT): | $(TILE_SLEW)
+$(TILE_ABSTRACT): | $(TILE_CLOSE)
 	rm -f $(TILE_STAMPS)/abstract-* $(TILE_WORK)/abstract/*
 	for corner in WC TC BC; do \
 	  $(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -293,10 +314,13 @@ tile-gates:
 	$(call TILE_CHECK,route,WC TC BC,eco)
 	$(call TILE_CHECK,route,WC TC BC,eco_vt)
 	$(call TILE_CHECK,route,WC TC BC,eco_hold)
-	$(call TILE_CHECK,route,WC TC BC,$(TILE_FINAL_VARIANT))
+	$(call TILE_CHECK,route,WC TC BC,eco_slew)
+	$(call TILE_CHECK,route,WC TC BC,eco_rail)
+	$(call TILE_CHECK,route,WC TC BC,eco_final,closed)
+	$(call TILE_CHECK,route,WC TC BC,$(TILE_FINAL_VARIANT),closed)
 
 # Picture of the routed tile
-tile-image: | $(TILE_SLEW)
+tile-image: | $(TILE_CLOSE)
 	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_image.tcl \
 	  RUN_LOG_NAME_STEM=image TILE_IMAGE=$(TILE_WORK)/xbar_tile_route.png
 	test -s $(TILE_WORK)/xbar_tile_route.png

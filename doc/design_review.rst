@@ -301,16 +301,17 @@ been run yet.
        workload's activity, against under 1 uW for most cells, and the tree builder places them
        with no regard to the straps. On the tile built on its budgets one trunk buffer half way
        between two pairs dropped 0.413% on VSS (run 20-9).
-     - Open. A rail stage after routing moved every trunk buffer of the free-running trees
-       (one that drives other clock buffers) to within 0.5 um of a strap pair, and a last
-       stage repaired the hold that the moves shifted (``flow/scripts/tile_eco_rail.tcl``,
-       ``flow/scripts/tile_eco_final.tcl``, built only by ``make tile-rail`` and ``make
-       tile-last``). The rule belongs in the tile's tree stage, ahead of its balancing.
+     - A rail stage after routing moves every trunk buffer of the free-running trees (one
+       that drives other clock buffers) to within 0.5 um of a strap pair, a last stage
+       repairs the hold that the moves shift, and a closing stage mends the port skew and
+       slew that those two leave, by threshold-voltage swaps and by splitting wire-bound
+       nets (``flow/scripts/tile_eco_rail.tcl``, ``tile_eco_final.tcl``,
+       ``tile_eco_close.tcl``; all three in ``make tile`` since run 22-3). The rule would
+       cost less in the tile's tree stage, ahead of its balancing; that is not done.
      - Sign-off's ``ir`` check on the tile; the project's IR sum across the levels.
-     - Run 21-3 on those stages: IR 0.395% on VSS (passes), hold +1.9 ps at FF, but port
-       skew 57.8 ps at SS against 55.6 (4 of 896 port registers, moved trunk buffers up to
-       10.75 um) and nine pins over 320 ps behind the last stage's delay cells; not in the
-       flow, and the tile of run 20-8 stays the flow's
+     - Closed on run 22-3: IR 0.395% on VDD and 0.349% on VSS, SIGNOFF PASS (run 21-3 on the
+       first two stages alone: IR 0.395% on VSS, but port skew 57.8 ps at SS and nine pins
+       over 320 ps)
 
 Review of the clock structure
 =============================

@@ -39,7 +39,7 @@ Deliverables
      - ``build/xbar_tile/abstract/``: ``xbar_tile.lef`` and Liberty at three corners
        (``_WC``, ``_TC``, ``_BC``)
    * - Tile GDS and netlist
-     - ``build/xbar_tile/results/asap7/xbar_tile/eco_slew/``
+     - ``build/xbar_tile/results/asap7/xbar_tile/eco_close/``
 
 The Makefile builds no LEF abstract and no Liberty model of ``xbar_top`` yet. Until it does,
 the block must be timed flat from its netlist and SPEF with the tile's views, as the project's

@@ -104,3 +104,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 21-2,5f89f33,xbar_tile,eco_final,4.0,0.0,2.6,,0,6318.0,"hold stage on run 21-1's extraction (flow/scripts/tile_eco_final.tcl): 163 new or resized cells, 326 nets routed again in 13 passes (1 h 43 min); 30165 cells, SLVT 5.0%, setup +4.0/+146.1/+202.2 ps, hold +7.1/+6.1/+2.6 ps, clock slew 56.5 ps at TT; gate with negative slack failing passed (runs/21_tile_final.rst)"
 21-3,5f89f33,xbar_tile,signoff,4.0,0.0,1.9,,0,6318.0,"whole signoff run on run 21-2 (-j 6): SIGNOFF FAIL, 23 passed; IR 0.395% and hold +1.9 ps at FF now within their limits (their pending rows fail as unused), port skew 57.8 ps at SS against 55.6 (4 of 896 port registers) and 9 pins over 320 ps at SS behind the hold cells fail; power 7.27 mW; the stages stay out of make tile (runs/21_tile_final.rst)"
 21-4,5f89f33,xbar_top,route,-22.5,,-9.9,0,0,,"make xbar_top-route TOP_CORES=10 from run 20-10's global route, on the tile of run 20-8, beside the tile's runs 21-1 to 21-3: 0 violations after ten passes (28486, 5197, 3700, 287, 51, 17, 10, 5, 5, 0), 6 h 16 min with extraction; on the extraction setup -22.5/0.0/0.0 ps and hold +1.9/+0.4/-9.9 ps at SS/TT/FF, 11 clock pins over 58 ps (far sinks of two g_shaper[5] leaf nets), 112 pins over 300 ps; the new slew stage then started on it by hand (make -o), not judged (runs/21_tile_final.rst)"
+21-5,605a177,xbar_top,eco,,,,,,,"the top's slew stage on run 21-4 (make xbar_top-route TOP_CORES=10, variant eco_slew): 145 cells, 842 nets, DRT-1231 on the scan input of g_shaper[5].u_shaper.row_data[45] again, 36 nets round it freed; 11080 violations after the first pass, 5761 at 70% of the second; stopped after 2 h 56 min, the top to be built again on the new tile (runs/22_tile_close.rst)"
+22-1,605a177,xbar_tile,signoff,5.1,0.0,2.4,,0,6318.5,"closing stage, first version, on run 21-2 in the copy (flow/scripts/tile_eco_close.tcl, variant eco_close): 9 threshold-voltage swaps (leaf 8 SL to L, leaf 51 L to R, slew drivers to faster flavours), place2585 and place3029 resized to BUFx24, 4 nets routed again in 8 passes; whole signoff run: SIGNOFF FAIL, 26 passed, failed electrical only (_25868_/B1 324 ps at SS, 331 ps at FF, loads of the resized buffer's net); port skew 52.4 ps, IR 0.395% VDD, setup +5.1 ps SS, hold +2.4 ps FF (runs/22_tile_close.rst)"
+22-2,605a177,xbar_tile,eco_close,3.7,0.0,2.6,,0,6318.3,"closing stage with net splitting in place of resizing (variant eco_close2 in the copy): same 9 swaps, place2585 and place3029 split (9 of 18 and 3 of 7 loads to a copy), 6 nets routed in 7 passes (51 min on 4 threads); 30167 cells, SLVT 5.0%, clock slew 56.6 ps at TT (runs/22_tile_close.rst)"
+22-3,605a177,xbar_tile,signoff,3.7,0.0,2.0,,0,6318.3,"whole signoff run on run 22-2 (-D variant=eco_close2 -j 4 --record): SIGNOFF PASS, 27 passed; IR 0.395% VDD, port skew 52.4 ps SS, clock slew 56.6 ps TT, worst data slew 304.9 ps SS, setup +3.7 ps SS, hold +5.8 ps FF (output hold +2.0 ps FF), power 7.27 mW; adopted into the main build folder as eco_close (runs/22_tile_close.rst)"
+22-4,605a177,xbar_top,global_route,-1.7,-1.7,-13.9,0,,,"scratch copy of build/xbar_top, from the floorplan on the views of run 22-2 (make xbar_top-global-route TOP_CORES=8), tree stage with the far-sink step (16 leaf nets, sinks over 30 um from their buffer moved to siblings): tree gate setup 0.0 ps, hold +12.0/+9.9 ps at SS/FF, clock slew 43.4 ps at SS (run 20-10: 66.6), mean latency 623.4 ps; global route: 50566 cells, no net across the row, setup -1.7 ps SS, hold -13.9 ps FF (input ports into g_shaper[7] ingress registers clocked 74 ps after the reference), 12 pins over 320 ps, clock slew 50.4 ps at SS; not routed (runs/22_tile_close.rst)"

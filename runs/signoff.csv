@@ -31,15 +31,15 @@ xbar_tile,bench_single_stream_ingress_rate_pct,100
 xbar_tile,bench_tile_latency_max_cycles,7
 xbar_tile,bench_workload_window_end_ns,179489
 xbar_tile,bench_workload_window_start_ns,157269
-xbar_tile,cell_area_um2,6403.35
+xbar_tile,cell_area_um2,6318.35
 xbar_tile,core_area_um2,8723.36
 xbar_tile,die_area_um2,9025.22
 xbar_tile,excepted_endpoints,0
 xbar_tile,exceptions,2
-xbar_tile,hold_slack_ns,0.005401
+xbar_tile,hold_slack_ns,0.001977
 xbar_tile,period_ns,1.111
-xbar_tile,power_mw,7.3486
-xbar_tile,setup_slack_ns,0.008546
+xbar_tile,power_mw,7.26658
+xbar_tile,setup_slack_ns,0.003739
 xbar_tile,synth_cells,22178
 xbar_tile,timed_endpoints,36924
-xbar_tile,wire_length_um,362035
+xbar_tile,wire_length_um,363227

@@ -12,7 +12,7 @@ usage() {
 out=build/handoff
 groups=gds,abstract,netlist,spef,sdc,ir
 mode=normal
-tile_final=${TILE_FINAL:-build/xbar_tile/results/asap7/xbar_tile/eco_slew}
+tile_final=${TILE_FINAL:-build/xbar_tile/results/asap7/xbar_tile/eco_close}
 tile_abstract=build/xbar_tile/abstract
 top_results=${TOP_RESULTS:-build/xbar_top/results/asap7/xbar_top/eco}
 tile_record=build/xbar_tile/reports/asap7/xbar_tile/base/scan_chain.txt

@@ -12,9 +12,9 @@ level=${1:-}
 [ "$level" = xbar_tile ] || [ "$level" = xbar_top ] || usage
 shift
 mode=normal
-# The tile's signed-off layout is its last post-route stage, the slew repair (variant eco_slew)
+# The tile's layout is its last post-route stage, the closing stage (variant eco_close)
 odb=build/xbar_top/results/asap7/xbar_top/eco/6_final.odb
-tile_odb=build/xbar_tile/results/asap7/xbar_tile/eco_slew/6_final.odb
+tile_odb=build/xbar_tile/results/asap7/xbar_tile/eco_close/6_final.odb
 [ "$level" = xbar_tile ] && odb=$tile_odb
 record=build/xbar_tile/reports/asap7/xbar_tile/base/scan_chain.txt
 [ "$level" = xbar_top ] && record=build/xbar_top/reports/asap7/xbar_top/base/scan_chain_order.txt

@@ -5,7 +5,7 @@ patience = 2
 # The tile's final post-route variant (Makefile, TILE_FINAL_VARIANT); another
 # one is judged with -D variant=NAME
 [vars]
-variant = "eco_slew"
+variant = "eco_close"
 
 [files]
 synth = "build/xbar_tile/results/asap7/xbar_tile/base/1_2_yosys.v"

@@ -7,7 +7,7 @@ related_clocks = [["clk", "cfg_clk"]]
 # GDS the top's layout merges; a top built on another one is judged with
 # -D tile_variant=NAME
 [vars]
-tile_variant = "eco_slew"
+tile_variant = "eco_close"
 
 [files]
 synth = "build/xbar_top/results/asap7/xbar_top/base/1_2_yosys.v"

@@ -127,6 +127,100 @@ if {$rams != 8} {
   error "xbar_top tree: reconnected $rams SRAMs, not 8"
 }
 
+# Far sinks of the leaf trees
+# The tree builder's leaf clusters can hold a few registers far from the rest:
+# on run 21-4 one BUFx24 at y = 155 um drove the beat registers of
+# g_shaper[5] that sit at y = 85 and 118 um, beside their SRAM, and the eleven
+# farthest read 62 to 74 ps of clock slew against 60 on the routed
+# extraction; the post-route slew stage then moved them to new buffers and
+# routed 842 nets again. Here, before the taps are balanced, the sinks of a
+# leaf net farther than leaf_reach from its buffer move to a new buffer of the
+# leaf buffer's own cell, driven from the leaf buffer's input net and placed
+# at their centre, off every macro: a sibling of the leaf buffer, at the same
+# depth of the tree (as the slew stages of both levels do after routing).
+# (The hook runs inside a procedure, so the list of macros that a procedure
+# reads is global.)
+set leaf_reach 30.0
+set ::top_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::top_macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+proc off_macros {x y} {
+  foreach box $::top_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set best ""
+    foreach option [list [list [expr {$x0 - 1.0}] $y] [list [expr {$x1 + 1.0}] $y] \
+                      [list $x [expr {$y0 - 1.0}]] [list $x [expr {$y1 + 1.0}]]] {
+      set d [expr {abs([lindex $option 0] - $x) + abs([lindex $option 1] - $y)}]
+      if {$best eq "" || $d < [lindex $best 0]} { set best [list $d {*}$option] }
+    }
+    lassign $best d x y
+  }
+  return [list $x $y]
+}
+set far_moves {}
+foreach net [$block getNets] {
+  if {[string match clktrunk_* [$net getName]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [box_centre [[$driver getInst] getBBox]] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+    if {[string match clkload* [$inst getName]]} continue
+    lassign [box_centre [$inst getBBox]] sx sy
+    if {(abs($sx - $dx) + abs($sy - $dy)) / double($dbu) > $leaf_reach} {
+      lappend far [list [$inst getName] [$iterm getMTerm] $sx $sy]
+    }
+  }
+  if {[llength $far]} {
+    lappend far_moves [list [$net getName] [[$driver getInst] getName] $far]
+  }
+}
+set serial 0
+foreach move $far_moves {
+  lassign $move leaf_name buffer_name far
+  set leaf_buffer [$block findInst $buffer_name]
+  set master [$leaf_buffer getMaster]
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $far {
+    lassign $item inst_name mterm sx sy
+    set sum_x [expr {$sum_x + $sx / double($dbu)}]
+    set sum_y [expr {$sum_y + $sy / double($dbu)}]
+  }
+  lassign [off_macros [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]] x y
+  set sibling [odb::dbInst_create $block $master clkbuf_far_$serial]
+  $sibling setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $sibling setPlacementStatus PLACED
+  set sibling_net [odb::dbNet_create $block clknet_far_$serial]
+  $sibling_net setSigType CLOCK
+  [$sibling findITerm A] connect $parent_net
+  [$sibling findITerm Y] connect $sibling_net
+  foreach item $far {
+    lassign $item inst_name mterm sx sy
+    set iterm [[$block findInst $inst_name] findITerm [$mterm getName]]
+    $iterm disconnect
+    $iterm connect $sibling_net
+  }
+  utl::info FLW 946 [format "xbar_top tree: %d sinks of %s farther than %.0f um from %s moved to a sibling %s at (%.1f, %.1f)" \
+    [llength $far] $leaf_name $leaf_reach $buffer_name [$master getName] $x $y]
+  incr serial
+}
+utl::info FLW 947 "xbar_top tree: $serial leaf nets with sinks farther than $leaf_reach um"
+
 # Taps of the trunks balanced on the leaf trees
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1

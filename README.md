@@ -17,21 +17,39 @@ from the block is in [doc/integration.rst](doc/integration.rst).
 <img src="runs/xbar_tile_route.png" alt="routed xbar_tile" height="260">
 <img src="runs/xbar_top_route.png" alt="routed xbar_top" height="260">
 
-The routed tile after its post-route stages (left, 49.3 x 183.1 um, run 12-2) and the routed
+The routed tile after its seven post-route stages (left, 49.3 x 183.1 um, run 22-2, the layout signed off in run 22-3) and the routed
 top (right, 477.5 x 247.3 um: the eight tiles in one row, the SRAM columns at both ends, the
 row buses in the bands above and below, the clock trunks' nets highlighted in green, run 19-4).
 
 ## Status
 
-The design is **not signed off**. The tile of run 15-6 is signed off, but the flow at this commit builds the tile again on its budgets, and that tile's sign-off run failed by 3.0 ps of hold at one endpoint and 0.013 points of IR drop (run 20-9); two later post-route stages took both inside their limits but broke port skew and nine slew pins (run 21-3), so they are not in `make tile`. The top is not signed off. RTL freeze is declared below.
+The design is **not signed off**: the tile is, the top is not. RTL freeze is declared below.
 
-The tile is signed off. Its whole `signoff run` on the variant `eco_slew` ended SIGNOFF PASS
-with 26 checks passed (run 15-6), and its figures are recorded in `runs/signoff.csv`; inside
-`make signoff` at commit 05ebdb5 it passed again with 27 (run 16-6). That variant is the
-routed tile after four post-route stages (runs 09 and 12) and a slew stage
-(runs/15_top_signoff.rst): 35 new or resized cells and 48 nets routed again took the three
-clock pins over 60 ps at TT and the 81 data pins over 0.32 ns to none; setup +8.5 ps at SS,
-hold +5.4 ps at FF.
+- The tile. `make tile` now builds it through seven post-route stages, the last three new to
+  its chain: the rail stage that moves the free-running clock trees' trunk buffers onto the
+  M5 strap pairs (variant `eco_rail`), a hold repair on its extraction (`eco_final`), and a
+  closing stage of threshold-voltage swaps and net splits for port skew and slew (`eco_close`,
+  `flow/scripts/tile_eco_close.tcl`). Its whole `signoff run` on that layout ended `SIGNOFF
+  PASS xbar_tile: 27 passed` (run 22-3, runs/22_tile_close.rst): setup +3.7 ps at SS, hold +5.8
+  ps at FF (output hold +2.0 ps), IR 0.395% against 0.4%, port skew 52.4 ps against 55.6, clock
+  slew 56.6 ps at TT, worst data slew 304.9 ps, power 7.27 mW; its figures are in
+  `runs/signoff.csv`. The margins are thin. The layout was built in a copy of the build folder
+  and adopted into the main one with stamps made by hand (the record says how); a clean
+  checkout builds every stage again, about 9 to 10 hours on 8 threads.
+- The top. Its last routed layout (run 21-4) stands on the tile of run 20-8, and its
+  post-route slew stage was stopped in its second pass (11,080 violations after the first),
+  since the top must be built again on the signed-off tile's views. That build (run 22-4, in a
+  copy of the top's build folder) reached the tree stage with a new step that moves a leaf
+  net's sinks farther than 30 um from its buffer to a sibling buffer: clock slew 43.4 ps at SS
+  against 66.6 ps on run 20-10, setup 0.0 ps at SS and hold +9.9 ps at FF. Its global route
+  read setup -1.7 ps at SS, hold -13.9 ps at FF and 12 pins over 320 ps (run 20-10 on the old
+  tile: 0.0 ps, +0.4 ps and one pin): the hold misses run from input ports into ingress
+  registers of `g_shaper[7]` and `g_shaper[0]` clocked 74 ps after the ports' reference
+  register, whose cause is not yet found. It is not routed. The top's last whole sign-off run
+  is run 19-5 (below).
+- `make signoff` from a clean checkout: the tile (9 to 10 hours) and the top (about 8 hours)
+  in sequence exceed one session, so that run, and the release, need a build that continues
+  across sessions.
 
 The top is now built with its designed clock structure (doc/spec.rst, "Clock structure";
 runs/17_top_clock_structure.rst): `clk` and `cfg_clk` enter side by side at the middle of the
@@ -134,8 +152,9 @@ again in 2 h 11 min, the second repaired on its extraction the hold that the mov
 and hold +1.9 ps at FF, within both limits, but port skew 57.8 ps at SS against 55.6 and nine
 pins over 320 ps at SS behind the new delay cells, both of which passed before: `SIGNOFF FAIL
 xbar_tile (not signed off): 23 passed; failed: ir, slack, clocks, electrical` (ir and slack
-only for their now unused pending rows). The stages stay out of `make tile`; the rule belongs
-in the tile's tree stage.
+only for their now unused pending rows). They stayed out of `make tile` until the closing
+stage of run 22-2 mended both (run 22-3, above); the rule would cost less in the tile's tree
+stage.
 
 The top was detail-routed on the tile of run 20-8 (run 21-4, from run 20-10's global route): 0
 violations after ten passes, 6 h 16 min with extraction on 10 threads beside the tile's stages.
@@ -143,8 +162,9 @@ On its extraction setup reads -22.5 ps at SS and hold -9.9 ps at FF (run 19-1: -
 ps), with 11 clock pins over 58 ps, all far sinks of two g_shaper[5] leaf nets whose buffer sits
 70 um from them, and 112 pins over 300 ps. Its post-route stages are now the slew and hold stage
 with cells (`flow/scripts/top_eco_slew.tcl`, variant `eco_slew`), then the threshold-voltage
-stage on that stage's extraction (variant `eco`); the slew stage was running on run 21-4 at
-this commit, and neither has been judged on it (runs/21_tile_final.rst).
+stage on that stage's extraction (variant `eco`). On run 21-4 the slew stage's incremental route
+read 11,080 violations after its first pass and was stopped in its second (run 21-5); the tree
+stage's far-sink step now removes the cause of its clock moves before routing.
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -162,6 +182,8 @@ Closed so far:
   on run 19-4's layout).
 - The four-state reset simulation (`scripts/four_state_reset.sh`, Icarus), in CI with its
   self-test.
+- The tile built on its budgets: SIGNOFF PASS with 27 checks passed (run 22-3), IR drop within
+  the tile's 0.4% (review case R22), its pending rows removed.
 
 Open:
 - The top's last misses (pending rows `xbar_top:slack`, `xbar_top:clocks`,
@@ -170,13 +192,13 @@ Open:
   tile pins that no limit covered (R20). The region change of the repair session, the crossing
   step and the limit at the tile pins are in the flow and judged at global route on scratch
   (run 20-2); no top has been routed with them yet.
-- The new tile's two misses (run 20-9): hold -3.0 ps at FF on one scan link and IR 0.413% on
-  VSS against 0.4% (the post-route cure of runs 21-1 to 21-3 broke port skew and slew, so the
-  trunk buffers' place on the straps is for the tile's tree stage);
-  the top built again on it, padding its short row-bus paths (review cases R16 and C1). The
-  top's build on the new tile's views reached global route with no overflow, setup 0.0 ps at
-  SS and FF, hold +0.4 ps at FF, no net across the row and one pin over 320 ps (run 20-10); its
-  detailed route (about 4 h) is next.
+- The top built again on the signed-off tile, padding its short row-bus paths (review cases
+  R16 and C1), then routed, through its post-route stages and signed off: at global route
+  (run 22-4) hold at FF is -13.9 ps on input ports into late-clocked ingress registers. On the tile of run 20-8 the top reached global route with
+  no overflow, setup 0.0 ps at SS and FF, hold +0.4 ps at FF, no net across the row and one pin
+  over 320 ps (run 20-10), and its routed extraction read setup -22.5 ps at SS, hold -9.9 ps at
+  FF and 112 pins over 300 ps (run 21-4): the fall from the global route's estimate to the
+  extraction, about 10 ps of hold at FF and 20 ps of setup at SS, is not yet explained.
 - Flat timing of the whole hierarchy and port skew across the levels (run 19-5's layout, above).
 - The post-route slew and hold stage with cells, now the top's first post-route stage, has not
   yet finished an incremental route on a routed top: on run 19-4 the router stopped on pins
@@ -184,8 +206,8 @@ Open:
   which got past both such pins, and that attempt was stopped in its first pass (30%, 4,896
   violations, 31 minutes on 6 threads; run 20-4).
 - `make signoff` from a clean checkout on the current flow, and the record of the top's run.
-  Such a run builds the tile (about 3 h with its post-route stages on 8 threads) and the top
-  (about 6 h) before it signs off, more than one session holds.
+  Such a run builds the tile (9 to 10 hours with its seven post-route stages on 8 threads) and
+  the top (about 8 hours) before it signs off, more than one session holds.
 - The other open cases of the clock structure's review (C3 to C9, C11): among them the taps on
   the routed extraction (C6).
 
@@ -221,14 +243,14 @@ and any later change needs a reason from a report, a review case or a failing te
 | Setup at SS, top placed | WNS no worse than -55 ps | +140.4 ps (`clk`), +467.7 ps (`cfg_clk`) | 269b6cb, run 05 |
 | SLVT share | at most 25% of cells | tile 13.8%, top 6.0% (placed) | runs 03 and 04 |
 | Routing layers | tile M1 to M6, top signals to M7 | set in the flows, held by the floorplan check | 1ad163c |
-| Tile setup at SS, routed | WNS not negative | +8.5 ps (sign-off, `eco_slew`); -92.8 ps before the post-route change (run 08) | 550e0fc with the tile's pending rows off (commit ac46e78), run 15-6 (`signoff run`, `eco_slew`) |
-| Tile hold, routed, both modes | WNS not negative | +10.4 ps at SS, +11.0 ps at TT, +5.4 ps at FF (sign-off); -7.1 ps at SS after the pin move (run 12-1); the tile built on its budgets: -3.0 ps at FF at one endpoint (missed) | same, run 15-6; 5aeaaf4, run 20-9 |
-| Tile clock slew at TT | at most 60 ps | 54.8 ps, 0 of 8,875 pins over (78.8 ps at 3 pins on `eco_hold`, run 15-3) | same, run 15-6 |
-| Tile data slew, Liberty limit | at most 0.32 ns | no pin over (81 pins over at SS on `eco_hold`, run 15-3) | same, run 15-6 |
-| Tile port skew at SS | at most 55.6 ps | 30.8 ps | same, run 15-6 |
-| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.377% (VSS); the tile built on its budgets: 0 DRC, LVS pass, IR 0.413% (VSS, missed); with the rail and last stages (not in the flow): 0.395% | same, run 15-6; 5aeaaf4, run 20-9; 5f89f33 with the stages of this commit, run 21-3 |
-| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | same, run 15-6 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, figures in `runs/signoff.csv`; again in `make signoff` with 27 passed; the tile built on its budgets: SIGNOFF FAIL, 25 passed, failed ir and slack (missed); with the rail and last stages (not in the flow): SIGNOFF FAIL, 23 passed, failed clocks (port skew 57.8 ps) and electrical (9 pins), ir and slack only for their pending rows | 550e0fc with the tile's pending rows off (commit ac46e78), run 15-6; 05ebdb5, run 16-6; 5aeaaf4, run 20-9; run 21-3 |
+| Tile setup at SS, routed | WNS not negative | +3.7 ps (sign-off, `eco_close`); +8.5 ps on the tile of run 15-6; -92.8 ps before the post-route change (run 08) | 605a177's flow with this commit's closing stage, run 22-3 (`signoff run`); 550e0fc, run 15-6 |
+| Tile hold, routed, both modes | WNS not negative | +5.8 ps at FF, output hold +2.0 ps at FF (sign-off, `eco_close`); the tile of run 20-8: -3.0 ps at FF at one endpoint | run 22-3; 5aeaaf4, run 20-9 |
+| Tile clock slew at TT | at most 60 ps | 56.6 ps, 0 of 8,875 pins over | run 22-3 |
+| Tile data slew, Liberty limit | at most 0.32 ns | no pin over, worst 0.305 ns at SS (run 22-1 before the net splits: 2 pins over, 0.331 ns) | run 22-3 |
+| Tile port skew at SS | at most 55.6 ps | 52.4 ps (run 21-3 before the closing stage: 57.8 ps) | run 22-3 |
+| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.395% (VDD), 0.349% (VSS); the tile of run 20-8: IR 0.413% (VSS, missed) | run 22-3; 5aeaaf4, run 20-9 |
+| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists, 20 runs) | run 22-3 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, figures in `runs/signoff.csv`; earlier: the tile of run 15-6 passed (run 15-6, and in `make signoff`, run 16-6); the tile built on its budgets failed ir and slack (run 20-9), with the rail and last stages clocks and electrical (run 21-3), with the closing stage's first version electrical alone (run 22-1) | run 22-3 on the layout of run 22-2, adopted as `eco_close` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed (DRC, LVS, IR, port skew among them); open slack (hold -1.6 ps at FF), clocks (slew 60.9 ps at TT), electrical (69 data slew pins), record; run 16-7 on the stock tree: SIGNOFF FAIL, 25 passed | 9171dd3, run 19-5 on run 19-4; 05ebdb5, run 16-7 |
 | Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS) | 05ebdb5, `scripts/scan_shift.sh xbar_tile` in run 16-8 (on `eco_slew`) |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
@@ -269,7 +291,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3. N
 | `scripts/flat_check.sh interfaces` | flat timing at SS and FF in both modes by interface between the top and the tiles (row buses, credits, egress, register chain, time base and reset, scan, and the paths inside each level), each interface's register clock arrivals, and the transfers between `clk` and `cfg_clk`; a report in `build/flat/interfaces/<mode>/<corner>/interfaces.txt`, failing only when it cannot make its tables |
 | `scripts/flat_check.sh budgets` | the arrivals at the tile's pins at SS and FF in both modes, by interface and direction, against the mean clock arrival at the registers that receive them, and the minimum input or output delay that the tile's constraints could carry from them (doc/spec.rst, "Minimum delays at the tile boundary"); a table in `build/flat/budgets/budgets.txt`, failing only when it cannot make it |
 | `scripts/flat_check.sh arrivals PIN...` | the clock arrival at SS and FF in `func` at the pins that the patterns (or `@file` lists of them) name, such as `'u_tile*/clk'` and clock buffer outputs, on the routed extraction of both levels, into `build/flat/arrivals/arrivals.txt` |
-| `make tile` | the tile from RTL to GDS, its post-route stages (`tile-eco`, `tile-vt`, `tile-hold`, `tile-slew`), its abstract and its timing views at three corners; `make tile-rail` and `make tile-last` build the two stages of runs 21-1 and 21-2 after it, which the abstract does not read |
+| `make tile` | the tile from RTL to GDS, its seven post-route stages (`tile-eco`, `tile-vt`, `tile-hold`, `tile-slew`, `tile-rail`, `tile-last`, `tile-close`), its abstract and its timing views at three corners from the last (variant `eco_close`) |
 | `make xbar_top-route` | the top through the tree, routing and extraction, its post-route slew and hold stage with cells (variant `eco_slew`, `flow/scripts/top_eco_slew.tcl`), its threshold-voltage repair (variant `eco`, `flow/scripts/top_eco_vt.tcl`) and GDS, with the tile's views |
 | `make xbar_top-place` | the top through placement, with the tile's views |
 | `make all` | both levels |
@@ -287,7 +309,7 @@ empty or fails its check, and exits non-zero if there is any. `SHA256SUMS` lists
 
 | view | path under `build/handoff/` | made by |
 |---|---|---|
-| GDS of the tile (variant `eco_slew`) | `xbar_tile/xbar_tile.gds` | `make tile`, copied |
+| GDS of the tile (variant `eco_close`) | `xbar_tile/xbar_tile.gds` | `make tile`, copied |
 | GDS of the top, with the tile's layout merged in | `xbar_top/xbar_top.gds`, `xbar_top/gds_check.txt` | `make xbar_top-route`, copied; `scripts/handoff_check.py gds` (KLayout) checks each of the eight placements against the tile's own GDS |
 | Tile abstract | `xbar_tile/xbar_tile.lef` | `make tile` (`flow/scripts/tile_views.tcl`), copied |
 | Tile Liberty at SS, TT and FF | `xbar_tile/xbar_tile_WC.lib`, `_TC.lib`, `_BC.lib` | same, one session a corner |
