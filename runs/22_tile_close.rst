@@ -190,10 +190,19 @@ enables of ``u_timebase`` and ``u_cfg`` registers in the configuration region at
 ps). The hold misses at FF run from input ports into the ingress registers of
 ``g_shaper[7]`` and ``g_shaper[0]``: ``in_data[478]`` to ``g_shaper[7].u_shaper.ingress_data[30]``
 at -13.9 ps, whose clock arrives at 452.4 ps against 378.8 ps at the port's reference register,
-74 ps later. That is beyond the port registers' bar of 55.6 ps, where run 20-10 at the same
-stage read hold +0.4 ps at FF and one pin over 320 ps: the cause (the far-sink moves, the new
-tile's views or the taps' correction on the routes) is not yet found, and the top is not routed
-on it.
+74 ps later: the capture register hangs on the ``north6`` tap, eight trunk stages and seven
+pad stages from the root, the reference register on the ``east1`` tap, four trunk stages and
+eleven pads. The taps' own report (``FLW-0944``) shows their spread grown against run 20-10::
+
+    run 22-4  taps at tree:      WC 596.0 to 654.1 ps; BC 380.8 to 423.8 ps
+    run 22-4  taps at repaired:  WC 598.1 to 671.7 ps; BC 389.3 to 434.0 ps
+    run 20-10 taps at tree:      WC 624.8 to 667.0 ps; BC 394.3 to 430.9 ps
+    run 20-10 taps at repaired:  WC 617.4 to 663.9 ps; BC 396.3 to 433.3 ps
+
+Run 20-10 at the same stage read hold +0.4 ps at FF and one pin over 320 ps. Whether the far-sink
+moves (which add a buffer's input to a parent net and may put the sibling far from it), the new
+tile's views or the taps' balance itself widened the spread is not yet found, and the top is
+not routed on it.
 
 Two other changes were tried in the global-route stage's repair and taken out again before
 the run above. A hold margin of 20 ps there (against the 10 ps of the flow), meant to carry the
