@@ -143,7 +143,9 @@ differs from run 21-1's by its messages and comments (runs/21_tile_final.rst). T
 again after the chain changed; it was stopped at once, and only that stage's logs remain. The
 last and closing stages read nothing of it. ``make tile`` from a clean checkout builds every
 stage again. A second whole sign-off run on the main build folder's ``eco_close``, the same
-files, was running at the record.
+files (``signoff run signoff/xbar_tile.toml -j 4 --record``, run 22-5), ended ``SIGNOFF PASS
+xbar_tile: 27 passed`` with the same figures; its output replaces run 22-3's in
+``build/signoff/xbar_tile``, which the flat checks read.
 
 Why the tile's chain is long
 ----------------------------

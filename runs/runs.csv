@@ -109,3 +109,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 22-2,605a177,xbar_tile,eco_close,3.7,0.0,2.6,,0,6318.3,"closing stage with net splitting in place of resizing (variant eco_close2 in the copy): same 9 swaps, place2585 and place3029 split (9 of 18 and 3 of 7 loads to a copy), 6 nets routed in 7 passes (51 min on 4 threads); 30167 cells, SLVT 5.0%, clock slew 56.6 ps at TT (runs/22_tile_close.rst)"
 22-3,605a177,xbar_tile,signoff,3.7,0.0,2.0,,0,6318.3,"whole signoff run on run 22-2 (-D variant=eco_close2 -j 4 --record): SIGNOFF PASS, 27 passed; IR 0.395% VDD, port skew 52.4 ps SS, clock slew 56.6 ps TT, worst data slew 304.9 ps SS, setup +3.7 ps SS, hold +5.8 ps FF (output hold +2.0 ps FF), power 7.27 mW; adopted into the main build folder as eco_close (runs/22_tile_close.rst)"
 22-4,605a177,xbar_top,global_route,-1.7,-1.7,-13.9,0,,,"scratch copy of build/xbar_top, from the floorplan on the views of run 22-2 (make xbar_top-global-route TOP_CORES=8), tree stage with the far-sink step (16 leaf nets, sinks over 30 um from their buffer moved to siblings): tree gate setup 0.0 ps, hold +12.0/+9.9 ps at SS/FF, clock slew 43.4 ps at SS (run 20-10: 66.6), mean latency 623.4 ps; global route: 50566 cells, no net across the row, setup -1.7 ps SS, hold -13.9 ps FF (input ports into g_shaper[7] ingress registers clocked 74 ps after the reference), 12 pins over 320 ps, clock slew 50.4 ps at SS; not routed (runs/22_tile_close.rst)"
+22-5,0210f7e,xbar_tile,signoff,3.7,0.0,2.0,,0,6318.3,"whole signoff run on the main build folder's eco_close (run 22-2's files adopted): SIGNOFF PASS, 27 passed, the same figures as run 22-3 (runs/22_tile_close.rst)"

@@ -33,8 +33,9 @@ The design is **not signed off**: the tile is, the top is not. RTL freeze is dec
   PASS xbar_tile: 27 passed` (run 22-3, runs/22_tile_close.rst): setup +3.7 ps at SS, hold +5.8
   ps at FF (output hold +2.0 ps), IR 0.395% against 0.4%, port skew 52.4 ps against 55.6, clock
   slew 56.6 ps at TT, worst data slew 304.9 ps, power 7.27 mW; its figures are in
-  `runs/signoff.csv`. The margins are thin. The layout was built in a copy of the build folder
-  and adopted into the main one with stamps made by hand (the record says how); a clean
+  `runs/signoff.csv`, and again on the main build folder (run 22-5, the same figures). The
+  margins are thin. The layout was built in a copy of the build folder and adopted into the
+  main one with stamps made by hand (the record says how); a clean
   checkout builds every stage again, about 9 to 10 hours on 8 threads.
 - The top. Its last routed layout (run 21-4) stands on the tile of run 20-8, and its
   post-route slew stage was stopped in its second pass (11,080 violations after the first),
