@@ -244,14 +244,14 @@ and any later change needs a reason from a report, a review case or a failing te
 | Setup at SS, top placed | WNS no worse than -55 ps | +140.4 ps (`clk`), +467.7 ps (`cfg_clk`) | 269b6cb, run 05 |
 | SLVT share | at most 25% of cells | tile 13.8%, top 6.0% (placed) | runs 03 and 04 |
 | Routing layers | tile M1 to M6, top signals to M7 | set in the flows, held by the floorplan check | 1ad163c |
-| Tile setup at SS, routed | WNS not negative | +3.7 ps (sign-off, `eco_close`); +8.5 ps on the tile of run 15-6; -92.8 ps before the post-route change (run 08) | 605a177's flow with this commit's closing stage, run 22-3 (`signoff run`); 550e0fc, run 15-6 |
-| Tile hold, routed, both modes | WNS not negative | +5.8 ps at FF, output hold +2.0 ps at FF (sign-off, `eco_close`); the tile of run 20-8: -3.0 ps at FF at one endpoint | run 22-3; 5aeaaf4, run 20-9 |
-| Tile clock slew at TT | at most 60 ps | 56.6 ps, 0 of 8,875 pins over | run 22-3 |
-| Tile data slew, Liberty limit | at most 0.32 ns | no pin over, worst 0.305 ns at SS (run 22-1 before the net splits: 2 pins over, 0.331 ns) | run 22-3 |
-| Tile port skew at SS | at most 55.6 ps | 52.4 ps (run 21-3 before the closing stage: 57.8 ps) | run 22-3 |
-| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.395% (VDD), 0.349% (VSS); the tile of run 20-8: IR 0.413% (VSS, missed) | run 22-3; 5aeaaf4, run 20-9 |
-| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists, 20 runs) | run 22-3 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, figures in `runs/signoff.csv`; earlier: the tile of run 15-6 passed (run 15-6, and in `make signoff`, run 16-6); the tile built on its budgets failed ir and slack (run 20-9), with the rail and last stages clocks and electrical (run 21-3), with the closing stage's first version electrical alone (run 22-1) | run 22-3 on the layout of run 22-2, adopted as `eco_close` |
+| Tile setup at SS, routed | WNS not negative | +3.7 ps (sign-off, `eco_close`); +8.5 ps on the tile of run 15-6; -92.8 ps before the post-route change (run 08) | 0210f7e's flow, run 22-3 (`signoff run`, again as run 22-5); 550e0fc, run 15-6 |
+| Tile hold, routed, both modes | WNS not negative | +5.8 ps at FF, output hold +2.0 ps at FF (sign-off, `eco_close`); the tile of run 20-8: -3.0 ps at FF at one endpoint | 0210f7e, run 22-3; 5aeaaf4, run 20-9 |
+| Tile clock slew at TT | at most 60 ps | 56.6 ps, 0 of 8,875 pins over | 0210f7e, run 22-3 |
+| Tile data slew, Liberty limit | at most 0.32 ns | no pin over, worst 0.305 ns at SS (run 22-1 before the net splits: 2 pins over, 0.331 ns) | 0210f7e, run 22-3 |
+| Tile port skew at SS | at most 55.6 ps | 52.4 ps (run 21-3 before the closing stage: 57.8 ps) | 0210f7e, run 22-3 |
+| Tile DRC, LVS, IR drop | clean; IR at most 0.4% | 0 DRC, LVS pass, IR 0.395% (VDD), 0.349% (VSS); the tile of run 20-8: IR 0.413% (VSS, missed) | 0210f7e, run 22-3; 5aeaaf4, run 20-9 |
+| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists, 20 runs) | 0210f7e, run 22-3 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, figures in `runs/signoff.csv`; earlier: the tile of run 15-6 passed (run 15-6, and in `make signoff`, run 16-6); the tile built on its budgets failed ir and slack (run 20-9), with the rail and last stages clocks and electrical (run 21-3), with the closing stage's first version electrical alone (run 22-1) | 0210f7e, run 22-3 on the layout of run 22-2, adopted as `eco_close`, and run 22-5 on it |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed (DRC, LVS, IR, port skew among them); open slack (hold -1.6 ps at FF), clocks (slew 60.9 ps at TT), electrical (69 data slew pins), record; run 16-7 on the stock tree: SIGNOFF FAIL, 25 passed | 9171dd3, run 19-5 on run 19-4; 05ebdb5, run 16-7 |
 | Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS) | 05ebdb5, `scripts/scan_shift.sh xbar_tile` in run 16-8 (on `eco_slew`) |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
