@@ -201,6 +201,12 @@ eleven pads. The taps' own report (``FLW-0944``) shows their spread grown agains
     run 20-10 taps at tree:      WC 624.8 to 667.0 ps; BC 394.3 to 430.9 ps
     run 20-10 taps at repaired:  WC 617.4 to 663.9 ps; BC 396.3 to 433.3 ps
 
+Tap by tap at the tree stage (``FLW-0945``), against run 20-10: the west taps within 7 ps
+(``west3_gates`` and ``west3`` aside), every east and north tap 20 to 55 ps earlier at SS with
+one pad stage fewer, the south taps 4 to 38 ps earlier, and two gated taps' sinks shared out
+differently (``north6_gates`` 384 to 192 sinks, ``north7_gates`` 214 to 406). One pad stage is
+about 14 ps at SS, so most of the change lies in the trunk or the leaf trees, not in the pads.
+
 Run 20-10 at the same stage read hold +0.4 ps at FF and one pin over 320 ps. Whether the far-sink
 moves (which add a buffer's input to a parent net and may put the sibling far from it), the new
 tile's views or the taps' balance itself widened the spread is not yet found, and the top is

@@ -253,7 +253,7 @@ and any later change needs a reason from a report, a review case or a failing te
 | Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists, 20 runs) | 0210f7e, run 22-3 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, figures in `runs/signoff.csv`; earlier: the tile of run 15-6 passed (run 15-6, and in `make signoff`, run 16-6); the tile built on its budgets failed ir and slack (run 20-9), with the rail and last stages clocks and electrical (run 21-3), with the closing stage's first version electrical alone (run 22-1) | 0210f7e, run 22-3 on the layout of run 22-2, adopted as `eco_close`, and run 22-5 on it |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed (DRC, LVS, IR, port skew among them); open slack (hold -1.6 ps at FF), clocks (slew 60.9 ps at TT), electrical (69 data slew pins), record; run 16-7 on the stock tree: SIGNOFF FAIL, 25 passed | 9171dd3, run 19-5 on run 19-4; 05ebdb5, run 16-7 |
-| Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS) | 05ebdb5, `scripts/scan_shift.sh xbar_tile` in run 16-8 (on `eco_slew`) |
+| Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS, none inverting) | d0f9900, `scripts/scan_shift.sh xbar_tile` on `eco_close` (the layout of runs 22-3 and 22-5); 05ebdb5, run 16-8 on `eco_slew` |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
 | Top global route | no overflow | 0 (and 0 with the clock trunks) | a5133ff, run 16-3; 2aa9815, run 18-5 |
 | Top setup and hold, routed | WNS not negative | setup met at SS, TT and FF in both modes; hold -1.6 ps at FF (3 endpoints in `func`, 4 in `shift`, missed); route stage before the threshold-voltage repair: setup -42.1 ps at SS, hold -9.1 ps at FF (run 19-1); run 16-7 on the stock tree: setup -191.1 ps, hold -130.5 ps | 9171dd3, run 19-5 (`signoff run`) on run 19-4 |
