@@ -207,10 +207,21 @@ one pad stage fewer, the south taps 4 to 38 ps earlier, and two gated taps' sink
 differently (``north6_gates`` 384 to 192 sinks, ``north7_gates`` 214 to 406). One pad stage is
 about 14 ps at SS, so most of the change lies in the trunk or the leaf trees, not in the pads.
 
-Run 20-10 at the same stage read hold +0.4 ps at FF and one pin over 320 ps. Whether the far-sink
-moves (which add a buffer's input to a parent net and may put the sibling far from it), the new
-tile's views or the taps' balance itself widened the spread is not yet found, and the top is
-not routed on it.
+Run 20-10 at the same stage read hold +0.4 ps at FF and one pin over 320 ps.
+
+Run 22-6 took the far-sink step out of the question: the same tree stage on run 22-4's placement,
+in another copy of the top's build folder, with a copy of ``top_cts_post.tcl`` whose reach was
+100 mm bound over the script for that run alone (``make xbar_top-cts TOP_CORES=8``)::
+
+    xbar_top tree: 0 leaf nets with sinks farther than 100000.0 um
+    xbar_top taps at tree: latencies WC 596.1 to 650.4 ps; BC 380.8 to 418.3 ps
+    setup_wns_ps_WC 0.0, hold_wns_ps_WC 11.9, hold_wns_ps_BC 10.0
+    mean_latency_ps_clk_WC 621.3, clock_slew_ps_WC 61.5 (g_shaper[5] beat registers)
+
+The taps spread as with the step (596.0 to 654.1 ps at SS), and without it the far beat
+registers of g_shaper[5] are back at 61.5 ps of clock slew at SS. The wider spread comes with
+the new tile's views or the placement made on them, not from the far-sink moves; its cause is
+not yet found, and the top is not routed on it.
 
 Two other changes were tried in the global-route stage's repair and taken out again before
 the run above. A hold margin of 20 ps there (against the 10 ps of the flow), meant to carry the

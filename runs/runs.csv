@@ -110,3 +110,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 22-3,605a177,xbar_tile,signoff,3.7,0.0,2.0,,0,6318.3,"whole signoff run on run 22-2 (-D variant=eco_close2 -j 4 --record): SIGNOFF PASS, 27 passed; IR 0.395% VDD, port skew 52.4 ps SS, clock slew 56.6 ps TT, worst data slew 304.9 ps SS, setup +3.7 ps SS, hold +5.8 ps FF (output hold +2.0 ps FF), power 7.27 mW; adopted into the main build folder as eco_close (runs/22_tile_close.rst)"
 22-4,605a177,xbar_top,global_route,-1.7,-1.7,-13.9,0,,,"scratch copy of build/xbar_top, from the floorplan on the views of run 22-2 (make xbar_top-global-route TOP_CORES=8), tree stage with the far-sink step (16 leaf nets, sinks over 30 um from their buffer moved to siblings): tree gate setup 0.0 ps, hold +12.0/+9.9 ps at SS/FF, clock slew 43.4 ps at SS (run 20-10: 66.6), mean latency 623.4 ps; global route: 50566 cells, no net across the row, setup -1.7 ps SS, hold -13.9 ps FF (input ports into g_shaper[7] ingress registers clocked 74 ps after the reference), 12 pins over 320 ps, clock slew 50.4 ps at SS; not routed (runs/22_tile_close.rst)"
 22-5,0210f7e,xbar_tile,signoff,3.7,0.0,2.0,,0,6318.3,"whole signoff run on the main build folder's eco_close (run 22-2's files adopted): SIGNOFF PASS, 27 passed, the same figures as run 22-3 (runs/22_tile_close.rst)"
+22-6,8274029,xbar_top,cts,0.0,0.0,10.0,,,,"tree stage on run 22-4's placement with the far-sink step off (a copy of top_cts_post.tcl with a 100 mm reach bound over the script for that run, copy of the build folder): taps at SS 596.1 to 650.4 ps (with the step 596.0 to 654.1), clock slew 61.5 ps at SS (with the step 43.4), hold +11.9/+10.0 ps at SS/FF, mean latency 621.3 ps; the taps' spread does not come from the step (runs/22_tile_close.rst)"

@@ -46,7 +46,9 @@ The design is **not signed off**: the tile is, the top is not. RTL freeze is dec
   read setup -1.7 ps at SS, hold -13.9 ps at FF and 12 pins over 320 ps (run 20-10 on the old
   tile: 0.0 ps, +0.4 ps and one pin): the hold misses run from input ports into ingress
   registers of `g_shaper[7]` and `g_shaper[0]` clocked 74 ps after the ports' reference
-  register, whose cause is not yet found. It is not routed. The top's last whole sign-off run
+  register: the trunk's taps spread by 58 ps at SS at the tree stage (42 ps on run 20-10), with
+  the far-sink step as without it (run 22-6), so the cause lies with the new tile's views or the
+  placement on them and is not yet found. It is not routed. The top's last whole sign-off run
   is run 19-5 (below).
 - `make signoff` from a clean checkout: the tile (9 to 10 hours) and the top (about 8 hours)
   in sequence exceed one session, so that run, and the release, need a build that continues
