@@ -220,8 +220,18 @@ in another copy of the top's build folder, with a copy of ``top_cts_post.tcl`` w
 
 The taps spread as with the step (596.0 to 654.1 ps at SS), and without it the far beat
 registers of g_shaper[5] are back at 61.5 ps of clock slew at SS. The wider spread comes with
-the new tile's views or the placement made on them, not from the far-sink moves; its cause is
-not yet found, and the top is not routed on it.
+the new tile's views or the placement made on them, not from the far-sink moves.
+
+A probe of both tree-stage databases (placement parasitics, the clock on M5, as the stage gate
+times them) read the trunk's own arrival at SS: ``clktrunk_west_2`` 118.7 ps on run 20-10 and
+115.6 ps on run 22-4, but ``clktrunk_east_4`` 203.2 and 183.6 ps, ``clktrunk_tap_east1`` 527.0 and
+490.2 ps, ``clktrunk_tap_north6`` 537.8 and 501.4 ps. The trunk cells, their sites and their
+loads by cell are the same in both; the first pad stage of each tap on the east trunk's nets
+stands at y = 29 to 30 um on run 20-10 and at y = 14 to 16 um on run 22-4, beside the trunk
+at y = 17 um, so the east trunk's nets are shorter and faster, and the balance, which adds
+whole pad stages of about 14 ps at the worse corner, left the east taps early. The pads'
+places, and a balance that trims the remainder, are for the next build; the top is not routed
+on run 22-4.
 
 Two other changes were tried in the global-route stage's repair and taken out again before
 the run above. A hold margin of 20 ps there (against the 10 ps of the flow), meant to carry the

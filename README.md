@@ -47,8 +47,10 @@ The design is **not signed off**: the tile is, the top is not. RTL freeze is dec
   tile: 0.0 ps, +0.4 ps and one pin): the hold misses run from input ports into ingress
   registers of `g_shaper[7]` and `g_shaper[0]` clocked 74 ps after the ports' reference
   register: the trunk's taps spread by 58 ps at SS at the tree stage (42 ps on run 20-10), with
-  the far-sink step as without it (run 22-6), so the cause lies with the new tile's views or the
-  placement on them and is not yet found. It is not routed. The top's last whole sign-off run
+  the far-sink step as without it (run 22-6): the first pad stages of the east taps stand
+  beside the trunk on this placement, so its east nets are shorter and 20 to 37 ps faster at
+  SS, and the balance, in whole pad stages of about 14 ps, left the east taps early. It is not
+  routed. The top's last whole sign-off run
   is run 19-5 (below).
 - `make signoff` from a clean checkout: the tile (9 to 10 hours) and the top (about 8 hours)
   in sequence exceed one session, so that run, and the release, need a build that continues
