@@ -34,7 +34,7 @@ been run yet.
        shaper's first cycle and came back only when the slot emptied, about 15 cycles later,
        so the stream reached 80% of line rate at depth 3 and 53% at depth 2.
      - Credit checked at the launch register and returned from the grant register. The egress
-       always empties a granted slot in four cycles. The loop is 7 cycles against a budget of 8.
+       always empties a granted slot in four cycles. The loop is 8 cycles, equal to the budget.
      - ``test=single_stream``, one input to one output at 100%, and a permutation of all
        inputs
      - Passed: 100% single stream, 100% permutation

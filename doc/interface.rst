@@ -15,9 +15,9 @@ Conventions used below:
   ends a cycle in which valid and ready are both 1.
 * A reset ends at the first rising edge of its clock that samples it high at the port. The
   first cycle after the reset is the cycle that begins at that edge.
-* The reset value of an output is the value it takes within four cycles of its reset being
-  asserted at the port. It holds that value until the logic behind it is ready. Data outputs
-  marked "none" are not reset and are meaningful only while their valid is 1.
+* The reset value of an output holds from the fourth cycle after the first cycle in which its
+  reset is low at the port, until the logic behind it is ready. Data outputs marked "none" are
+  not reset and are meaningful only while their valid is 1.
 * Port p of a packed vector occupies the slice given in the table, for p = 0 to 7.
 * ``QUEUE_DEPTH`` is 3 (legal 2 to 3, set from trial synthesis) and K = 8 x ``QUEUE_DEPTH`` + 11,
   which is 35.
@@ -284,8 +284,8 @@ Egress
   ``eg_tag`` of output k do not change.
 * EG-4. A cell is four beats with ``eg_last`` on the fourth, and ``eg_tag`` is the same on all
   four. ``eg_tag`` is {flow, D}, with D the deadline computed by the shaper.
-* EG-5. While ``eg_ready[k]`` stays 1, the four beats of a cell go out in consecutive cycles. A
-  gap inside a cell follows only a cycle in which ``eg_ready[k]`` was 0.
+* EG-5. While ``eg_ready[k]`` stays 1, the four beats of a cell go out in consecutive cycles. No
+  cycle with ``eg_valid[k]`` at 0 falls inside a cell.
 
 A cell whose beats are accepted back to back from cycle a, whose flow has a token (or with
 ``shape_en`` 0), whose destination has a credit and whose tile made no grant in the four cycles
@@ -391,10 +391,10 @@ AXI4-Lite
      - Nothing changes
 
 A write of CTRL is used by every cell whose shaper cycle 0 falls after the write's B handshake.
-A cell already in its read-modify-write may use the old or the new value. A RATE write is used
-by every cell of that flow whose read-modify-write starts after the OKAY, and a RATE read
-returns the value of the last RATE write that completed with OKAY, or the rate left by the last
-initialization.
+A cell whose shaper cycle 0 falls before the B handshake may use the old or the new value. A
+RATE write is used by every cell of that flow whose read-modify-write starts after the OKAY, and
+a RATE read returns the value of the last RATE write that completed with OKAY, or the rate left
+by the last initialization.
 
 
 xbar_tile
@@ -599,7 +599,8 @@ Row bus
 * ROW-3. While ``row_valid[p]`` is 0, ``row_first``, ``row_data`` and ``row_side`` of input p
   are ignored.
 * ROW-4. Every tile sees every row bus. Only the tile whose ``tile_id`` equals the destination
-  stores the cell, and the others ignore it.
+  stores the cell, and the others ignore it. A tile stores a cell whose beat 0 is on the row
+  pins in the first cycle after ``rst_n`` ends, or later.
 * ROW-5. A shaper launches a cell to output k only with a credit for k, so input p never has
   more than ``QUEUE_DEPTH`` cells for one tile on the row bus and in that tile's queue together.
 
@@ -642,7 +643,8 @@ The chain runs on ``clk`` from ``xbar_cfg`` into tile 0's ``chain_in``, from eac
   node performs the access and sends a response frame in the request's place, two cycles after
   the request, with header [7] = 1, the same
   write, sequence, tile and register bits, and the register's value after the access as data.
-  For a write that is the value as stored. Counters are sampled in the header's cycle.
+  For a write that is the value as stored. Counters are sampled in the cycle after the header
+  is on ``chain_in``.
 * CH-3. The master inverts the sequence bit for each new request. The bit is 0 after a core
   reset.
 * CH-4. The master accepts only a response whose sequence, tile and register bits match its
@@ -678,9 +680,10 @@ The chain runs on ``clk`` from ``xbar_cfg`` into tile 0's ``chain_in``, from eac
      - 0
      - Grants of heads that were overdue, wraps at 2^32
 
-Writes to the RO registers are ignored and answered like any write. Clearing the grant enable
-stops new grants from the cycle after the write. A grant already registered is completed and its
-cell is sent.
+Writes to the RO registers are ignored and answered like any write. A CTRL write acts at the
+end of the cycle after its first data byte is on ``chain_in``. When it clears the grant enable
+and its header is on ``chain_in`` in cycle h, no grant registers at the end of cycle h + 3 or
+later. A grant already registered is completed and its cell is sent.
 
 
 Requests that meet
@@ -734,13 +737,13 @@ Configuration and chain
      - The write goes first unless it is held off, in which case the read goes first unless it
        is held off too.
    * - CTRL write and cells in flight
-     - Cells whose cycle 0 falls after the B handshake use the new value. A cell in flight may
+     - Cells whose cycle 0 falls after the B handshake use the new value, and earlier cells may
        use either.
    * - Tile CTRL write and a grant in the same tile
      - A grant registered before the write is completed. No grant follows the write while the
        enable is 0.
    * - Read of CELLS or OVERDUE and a count in the same cycle
-     - Order free. The value is sampled in the header's cycle.
+     - Order free. The value is sampled in the cycle that CH-2 gives.
    * - A chain response with a stale sequence bit
      - Dropped by the master. The outstanding request waits for its own response.
 
@@ -791,9 +794,9 @@ Resets
        a later access. A new access waits until the core side is free and gets its own
        response.
    * - ``cfg_rst_n`` alone during traffic
-     - Traffic continues. ``shape_en`` and ``depth`` return to 1 and 2 for cells stamped after
-       the core sees the reset. Rates and tile registers are kept, and ``defaults_pending`` is
-       set.
+     - Traffic continues. ``shape_en`` and ``depth`` return to 1 and 2 for cells whose shaper
+       cycle 0 is five or more ``clk`` cycles after ``cfg_rst_n`` is first low at the pin. Rates
+       and tile registers are kept, and ``defaults_pending`` is set.
    * - RATE write after ``cfg_rst_n`` alone and before the next ``rst_n``
      - The write lands and is used, but the next core reset's initialization replaces it by
        the default rate, because ``defaults_pending`` is set.
@@ -817,5 +820,6 @@ Resets
    * - AXI access in the first cycle after ``cfg_rst_n`` ends
      - Accepted when the ready signals rise, within four cycles, and served normally.
    * - ``rst_n`` and ``cfg_rst_n`` together
-     - Power-up. Every register and every rate takes its default. ``cfg_rst_n`` must be
-       released no later than ``rst_n``.
+     - At power-up every register and every rate takes its default, and ``cfg_rst_n`` must be
+       released no later than ``rst_n``. At other times the two may overlap in any order, with
+       the outcome that the ``defaults_pending`` rule gives.

@@ -35,7 +35,9 @@ every stamp that is still compared stays inside that range.
 
 The time base reaches the shapers and the tiles through register pipelines of equal depth,
 counting the tile's own input register. A shaper and a tile's logic therefore see the same
-``time_now`` in the same cycle. The tiles do not receive the phase.
+``time_now`` in the same cycle. The tiles do not receive the phase. With R the first cycle after
+a core reset, the shapers see ``time_now`` at 0 through cycle R + 7 and at 1 from R + 8. Every D
+at the ports depends on this offset.
 
 A cell flows as follows:
 
@@ -271,9 +273,13 @@ The candidates are the valid heads whose beat 1 has been written, whose eligible
 bit holds, and that are not already granted and being read. The ranking is:
 
 1. Overdue heads first, in round-robin order starting after the input of the last overdue
-   grant.
+   grant. After a core reset the order starts from input 0.
 2. Otherwise the eligible head with the smallest ``D - now`` (unsigned 16-bit, every value lies
    in [0, 2^15)), ties to the lowest input number.
+
+For a grant registered at the end of cycle c, the eligible test uses ``time_now`` as it was at
+the tile's pins in cycle c - 3 (through the sticky bit), and the overdue test uses its value in
+cycle c - 2.
 
 A grant may start in any cycle at least four cycles after the previous grant, independent of
 the time base phase. It needs room for a whole cell in the egress buffer and the grant enable
@@ -285,9 +291,11 @@ Egress
 ------
 
 The egress copies the granted cell's four beats out of its slot in the four cycles after the
-grant. It never stalls there, because it grants only when its two-cell buffer has room. It
+grant. It never stalls there, because it grants only when its two-cell buffer has room. A cell's
+place in the buffer is free for a grant in the cycle after its last beat's handshake. The egress
 streams the buffered cells out with valid/ready from registers, with ``eg_tag`` = {flow, D} held
-for the four beats.
+for the four beats. While ``eg_ready`` stays 1, a granted cell's beat 0 follows the previous
+cell's last beat in the next cycle, or in the cycle after its own copy starts if that is later.
 
 Latency
 -------
@@ -308,19 +316,21 @@ in 7 cycles against the limit of 9. Cycle 0 is the cycle in which beat 0 is on t
    * - 2
      - Beat 1 written (D, flow)
    * - 3
-     - Head selectable, selector stage 1
+     - Head's ready bit registered
    * - 4
-     - Selector stage 2, grant registered at the end of the cycle
+     - Selector stage 1
    * - 5
-     - Beat 0 read from the slot into the output register
+     - Selector stage 2, grant registered at the end of the cycle
    * - 6
+     - Beat 0 read from the slot into the output register
+   * - 7
      - Beat 0 on ``eg_data`` with ``eg_valid`` high
 
 The count is the same at each of the four arrival phases, because the grant does not wait for a
 phase. If grants could start only in one phase of the cell time, a cell arriving just after that
 phase would wait up to three more cycles and reach 10. At the top level, a cell whose beats are
-accepted back to back from cycle a is on the row pins in cycle a + 6 and in the tile's pin
-register (tile cycle 0) in cycle a + 7, so its beat 0 is on ``eg_data`` in cycle a + 13. That holds when the flow has a token (or ``shape_en`` is 0), the
+accepted back to back from cycle a has beat 0 on the row pins (tile cycle 0) in cycle a + 6 and
+on ``eg_data`` in cycle a + 13. That holds when the flow has a token (or ``shape_en`` is 0), the
 destination has a credit and the tile made no grant in the four cycles before.
 
 Credit loop
@@ -338,21 +348,21 @@ cell is on the row pins:
      - Event
    * - S
      - Beat 0 on the row pins (the credit was taken at launch)
-   * - S + 4
-     - Grant registered at the end of the cycle
    * - S + 5
-     - Credit pulse on ``credit_out[p]``, registered in the shaper
+     - Grant registered at the end of the cycle
    * - S + 6
-     - Shaper credit counter updated
+     - Credit pulse on ``credit_out[p]``, registered in the shaper
    * - S + 7
+     - Shaper credit counter updated
+   * - S + 8
      - Next beat 0 using that credit on the row pins
 
-The loop is 7 cycles. Each shaper starts with ``QUEUE_DEPTH`` credits per output, so one input
-can send to one output at line rate when ``4 x QUEUE_DEPTH`` is at least the loop. We budget the
-loop at 8 cycles, which is ``4 x QUEUE_DEPTH`` at depth 2, so line rate holds with one cycle to
-spare at either depth. The slot is also reused safely: the old beat k is read in cycle S + 5 + k
-and the new beat k is written in S + 8 + k, three cycles later. A credit pulse and a launch to
-the same output in one cycle leave the counter unchanged.
+Each shaper starts with ``QUEUE_DEPTH`` credits per output, so one input can send to one output
+at line rate when ``4 x QUEUE_DEPTH`` is at least the loop. The loop is 8 cycles, equal to the
+budget of ``4 x QUEUE_DEPTH`` at depth 2, so line rate holds with no cycle to spare at depth 2
+and with four at depth 3. The slot is also reused safely: the old beat k is read in cycle
+S + 6 + k and the new beat k is written in S + 9 + k, three cycles later. A credit pulse and a
+launch to the same output in one cycle leave the counter unchanged.
 
 
 Stamp range
@@ -749,9 +759,10 @@ so this is more than four times what it must clear.
 
 Both together
    This is the power-up reset, after which every register and every flow holds its default.
-   ``cfg_rst_n`` must be released no later than ``rst_n``. If it were still asserted when the
-   initialization ends, ``defaults_pending`` would be set again, and rates written later would
-   be replaced at the next core reset alone.
+   At power-up ``cfg_rst_n`` must be released no later than ``rst_n``. If it were still
+   asserted when the initialization ends, ``defaults_pending`` would be set again, and rates
+   written later would be replaced at the next core reset alone. At other times the two resets
+   may overlap in any order, with the outcome that the ``defaults_pending`` rule gives.
 
 In the first cycle after ``rst_n`` ends, no ingress beat is accepted and core addresses are
 held off. Both open when the initialization is done, 512 to 540 cycles later. In the first
