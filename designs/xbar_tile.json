@@ -67,7 +67,9 @@
       "+test=contention",
       "+test=contention +seed=3",
       "+test=eligibility",
-      "+test=reset_init"
+      "+test=reset_init",
+      "+test=cfg_reset_unaccepted",
+      "+test=stamp_shape_switch"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,7 +4,9 @@ Acrylic-XBAR interface
 
 Both levels drive every output port from a register, and every input port goes straight to a
 register, except ``eg_ready``, which feeds the next-state logic of the egress output registers,
-and ``scan_en``, which is a static mode pin. No path runs from an input port to an output port
+the AXI4-Lite valids and readies (``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``,
+``axi_bready``, ``axi_rready``), which feed the slave's next-state logic, and ``scan_en``, which
+is a static mode pin. No path runs from an input port to an output port
 at either level. The arithmetic behind the stamps, the resets and the timing of the pipelines
 are derived in the specification. This document gives what is seen at the ports
 and registers.

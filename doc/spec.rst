@@ -177,7 +177,8 @@ which is line rate. ``depth`` (token bucket depth, 0 to 7) and ``shape_en`` are 
 registers. One cell is stamped as follows, with all time arithmetic modulo its width::
 
    ahead = fin_int - now                        signed 16-bit
-   if ahead <= 0:  S = {now, 4'b0}; T = depth   flow idle, restart at now, bucket refilled
+   if ahead <= 0 or !shape_en:
+                   S = {now, 4'b0}; T = depth   restart at now, bucket refilled
    else:           S = fin;         T = tok
    if !shape_en:  E = now;      T' = T
    elif T > 0:    E = now;      T' = T - 1
@@ -190,7 +191,8 @@ A flow that keeps to its rate finds its finish time already reached (``ahead <= 
 cell arrives, so its cells are eligible at once and its bucket stays full. A flow that sends
 faster uses its tokens first and then gets eligibility times spaced ``incr`` apart. The deadline
 is the virtual finish time of the cell, so the selector serves flows in order of their
-rate-scaled finish times.
+rate-scaled finish times. With ``shape_en`` clear every cell restarts its flow at ``now``, so its
+D is ``now`` plus its increment and the stored finish time leads ``now`` by one increment at most.
 
 A cell is eligible when ``E - now <= 0`` and overdue when ``D - now < 0``, both signed 16-bit.
 Because ``E <= S <= F'``, a cell always becomes eligible no later than it becomes overdue.
@@ -381,37 +383,39 @@ when ``K x i >= 2^15``, where::
 
    K = 8 x Q + 11      (27 at Q = 2, 35 at Q = 3)
 
-Take a busy period of a flow, during which its stored ``fin_int`` stays ahead of ``now``. Its
-first cell restarts at ``now_0`` with a full bucket, and every later cell has ``S = fin``, so
-cell n of the period has ``S_n = now_0 + (n - 1) x i`` and ``F_n = now_0 + n x i``. Tokens are
-only consumed inside the period, so at most ``depth <= 7`` of its cells use one. Every other
-cell has ``E_n = S_n``.
+Take a busy period of a flow. Its first cell restarts at ``now_0`` with a full bucket, either
+because the flow was idle or because ``shape_en`` was clear. Every later cell finds ``fin_int``
+ahead of ``now`` with ``shape_en`` set and has ``S = fin``, so cell n of the period has
+``S_n = now_0 + (n - 1) x i`` and ``F_n = now_0 + n x i``. Only shaped cells use tokens, and the
+bucket is refilled only at a restart, so the cells that use one are among cells 1 to 8 of the
+period (cells 1 to 7 if the first is shaped, 2 to 8 if not). Cell 1 is eligible at once in
+either case, and every other cell that uses no token has ``E_n = S_n``.
 
 Now let cell k be stamped at time t. The cells of the flow that are stamped but not yet granted
 sit in the tiles or in the shaper. The tiles hold at most ``8 x Q`` cells of this port, because
 that is the port's credit, and the shaper holds at most three. So some cell n with
 ``n >= k - 8Q - 3`` has been granted, and a granted cell was eligible, ``E_n <= t``.
 
-* If cell n used a token, then ``n <= 7``, so ``k <= 8Q + 10`` and the lead
-  ``F_k - t <= k x i <= (8Q + 10) x i``.
+* If cell n used a token or is cell 1, then ``n <= 8``, so ``k <= 8Q + 11 = K`` and the lead
+  ``F_k - t <= k x i <= K x i``.
 * Otherwise ``S_n < t + 1`` (E is S truncated to whole cell times), so
   ``F_k - t < (k - n + 1) x i + 1 <= (8Q + 4) x i + 1``.
-* If no cell has been granted yet, ``k <= 8Q + 3`` and the lead is at most ``(8Q + 3) x i``.
+* If no cell of the period has been granted yet, ``k <= 8Q + 3`` and the lead is at most
+  ``(8Q + 3) x i``.
 
-In every case the lead is below ``(K - 1) x i + 1``, which is below 2^15 whenever ``K x i`` is.
-The spare 1 in K covers the truncation. If ``incr`` changes during the period, each step uses
-the increment in force, and every accepted increment meets the bound. E and D of every cell are
-at most F, so they lead by less than 2^15 as well.
+An accepted increment has ``K x i < 2^15``, so the first and last cases stay below 2^15. The
+second does too, because ``(8Q + 4) x i + 1`` is below ``K x i`` once i exceeds 1/7, and is a
+few cell times otherwise. If ``incr`` changes during the period, each step uses the increment in
+force, and every accepted increment meets the bound. E and D of every cell are at most F, so
+they lead by less than 2^15 as well.
 
 The bound limits how slow a flow can be. At Q = 2 the largest accepted ``incr`` is 19,418
 (1,213.6 cell times, 47.5 Mb/s at the 57.6 Gb/s cell rate), and 19,419 gets SLVERR because
 27 x 19,419 = 524,313 >= 524,288. At Q = 3 the largest is 14,979 (61.5 Mb/s).
 
-The bound holds with ``shape_en`` set. With ``shape_en`` clear every cell is eligible at once,
-so nothing stops a flow offered above its rate from running ``fin`` ahead by the excess at each
-cell. Eligibility cannot stall then, because E is always ``now``. When the lead passes 2^15, the
-next cell reads a negative ``ahead`` and restarts at ``now``, and the one cell stamped just before may
-read as overdue and be ranked first.
+The bound holds whatever ``shape_en`` was before. A cell stamped with ``shape_en`` clear
+restarts its flow, so it leads by one increment, and the first shaped cell after it continues the
+busy period that it began.
 
 Lag: the sweep
 --------------
@@ -494,8 +498,8 @@ the wrap.
 
 The lead grows by three cell times per cell until the port's credits run out. Cells 3 and 4
 become eligible at ``now`` = 2 and 6, four cell times apart, which is the flow's rate. By the bound (at depth 2,
-K = 27) the lead stays below ``26 x 4 + 1 = 105`` cell times. At the largest increment, 19,418, the same
-burst to all eight outputs leads by at most ``26 x 1,213.6 + 1 = 31,555`` cell times, still
+K = 27) the lead stays at or below ``27 x 4 = 108`` cell times. At the largest increment, 19,418, the same
+burst to all eight outputs leads by at most ``27 x 1,213.6 = 32,767.9`` cell times, still
 below 32,768.
 
 The flow then falls idle at ``fin_int`` = 1,004. The sweep visits flow 9 every 8,192 cell times.

@@ -101,7 +101,8 @@ package xbar_model_pkg;
     lag = state.fin[19:4] - now;
     consistent = ($signed(lag) <= 0) == ((state.fin_abs >>> 4) - now_abs <= 0);
 
-    if ($signed(lag) <= 0) begin
+    // Restart at now
+    if ($signed(lag) <= 0 || !shape_en) begin
       start = {now, 4'b0};
       start_abs = now_abs <<< 4;
       tokens = depth;

@@ -147,6 +147,14 @@ module xbar_cfg
   assign read_go = ar_valid_q & (core_ready | (ar_region == REGION_GLOBAL) | (ar_region == REGION_NONE));
   assign op_region = region_of(op_addr);
 
+  // Handshake in the decode cycle
+  // The readies are high in SLAVE_DECODE, so an access transfers only if its valids are still
+  // high at the pins then. Under the AXI4 rules a master lowers a valid before its handshake only
+  // in a reset, which reaches this block two cycles late, so such an access is dropped unseen.
+  logic handshake;
+
+  assign handshake = op_write ? (axi_awvalid & axi_wvalid) : axi_arvalid;
+
   // Global registers
   logic                 ctrl_shape_en;
   logic [TOK_WIDTH-1:0] ctrl_depth;
@@ -176,24 +184,26 @@ module xbar_cfg
     finish_data = 32'b0;
     case (slave_state)
       SLAVE_DECODE: begin
-        case (op_region)
-          REGION_GLOBAL: begin
-            finish = 1'b1;
-            finish_data = global_rdata;
-          end
-          REGION_NONE: begin
-            finish = 1'b1;
-            finish_resp = RESP_DECERR;
-          end
-          REGION_RATE: begin
-            finish = rate_error | core_in_reset;
-            finish_resp = RESP_SLVERR;
-          end
-          default: begin
-            finish = core_in_reset;
-            finish_resp = RESP_SLVERR;
-          end
-        endcase
+        if (handshake) begin
+          case (op_region)
+            REGION_GLOBAL: begin
+              finish = 1'b1;
+              finish_data = global_rdata;
+            end
+            REGION_NONE: begin
+              finish = 1'b1;
+              finish_resp = RESP_DECERR;
+            end
+            REGION_RATE: begin
+              finish = rate_error | core_in_reset;
+              finish_resp = RESP_SLVERR;
+            end
+            default: begin
+              finish = core_in_reset;
+              finish_resp = RESP_SLVERR;
+            end
+          endcase
+        end
       end
       SLAVE_REQUEST: begin
         finish = core_in_reset;
@@ -256,12 +266,16 @@ module xbar_cfg
           axi_awready <= 1'b0;
           axi_wready <= 1'b0;
           axi_arready <= 1'b0;
-          if ((op_region == REGION_GLOBAL) & op_write & (op_addr[3:2] == ADDR_CTRL[3:2]) & op_strb[0]) begin
-            ctrl_shape_en <= op_data[0];
-            ctrl_depth <= op_data[6:4];
-          end
-          if (!finish) begin
-            slave_state <= SLAVE_REQUEST;
+          if (!handshake) begin
+            slave_state <= SLAVE_IDLE;
+          end else begin
+            if ((op_region == REGION_GLOBAL) & op_write & (op_addr[3:2] == ADDR_CTRL[3:2]) & op_strb[0]) begin
+              ctrl_shape_en <= op_data[0];
+              ctrl_depth <= op_data[6:4];
+            end
+            if (!finish) begin
+              slave_state <= SLAVE_REQUEST;
+            end
           end
         end
 

@@ -188,8 +188,9 @@ module xbar_shaper
   logic [TOK_WIDTH-1:0]  stamp_tokens;
   logic [FIN_WIDTH-1:0]  stamp_finish;
 
+  // An unshaped cell restarts its flow at now, so no lead built without shaping outlasts it
   always_comb begin
-    if (s2_idle) begin
+    if (s2_idle | !shape_en) begin
       start_time = {s2_now, 4'b0000};
       start_tokens = token_depth;
     end else begin

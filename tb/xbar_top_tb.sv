@@ -299,6 +299,9 @@ module xbar_top_tb;
     longint now_depart;
     expected = {c.flow, c.stamp.deadline};
     checked_total++;
+    if ($signed(16'(c.tag_out[15:0] - c.now_abs[15:0])) < 0)
+      fail($sformatf("%s: deadline %0d is not within 2^15 cell times ahead of now %0d", c.describe(),
+                     c.tag_out[15:0], c.now_abs));
     if (c.tag_out !== expected)
       fail($sformatf("%s: eg_tag %h, model %h (E %0d, now %0d)", c.describe(), c.tag_out, expected,
                      c.stamp.eligible, c.now_abs));
@@ -942,6 +945,7 @@ module xbar_top_tb;
 
   // AXI4-Lite master, driven on the half cycle after each cfg_clk rising edge
   bit axi_slow_ready = 1'b0;
+  longint axi_write_valid_edge;
   longint axi_write_address_edge;
   longint axi_write_response_edge;
   longint axi_read_address_edge;
@@ -967,6 +971,7 @@ module xbar_top_tb;
     axi_wdata = data;
     axi_wstrb = strobe;
     axi_wvalid = write_delay == 0;
+    axi_write_valid_edge = cycle + 2;
     delay = write_delay;
     address_done = 1'b0;
     data_done = 1'b0;
@@ -1558,6 +1563,7 @@ module xbar_top_tb;
     bit read_completed;
     longint stop_edge;
     int sent_before;
+    int sweep_base;
     logic [15:0] rates [6];
     rates = '{16'h0030, 16'h0010, 16'h0020, 16'h0040, 16'h0010, 16'h0050};
 
@@ -1628,10 +1634,12 @@ module xbar_top_tb;
     read_check(ADDR_CTRL, 32'h0000_0031);
     ctrl_write(DEFAULT_SHAPE_EN, DEFAULT_DEPTH);
 
-    // Every shaper runs one flow at line rate while its rate is rewritten. Shaping is
-    // off so that the flow keeps line rate at any increment, and rare ingress gaps move
-    // the cell pipeline against the write, so writes land at every cycle of it.
-    ctrl_write(1'b0, DEFAULT_DEPTH);
+    // Every shaper offers one flow at line rate while its rate is rewritten. Shaping is on
+    // with an empty bucket, so above one cell time the stored finish time runs ahead and
+    // shows in every deadline, and a write-back that loses the new rate or puts back an old
+    // finish time is seen. The credits and rare ingress gaps move the cell pipeline against
+    // the write, so writes land at every cycle of it.
+    ctrl_write(1'b1, 3'd0);
     for (int port = 0; port < PORTS; port++)
       generator_start(port, DEST_FIXED, (port + 5) % PORTS, 60 + port, 60 + port, 3);
     wait_cycles(100);
@@ -1657,6 +1665,30 @@ module xbar_top_tb;
     for (int port = 0; port < PORTS; port++)
       if (rate_changes[port][60 + port].size() != 0)
         fail($sformatf("rate write to port %0d flow %0d never decided by a cell", port, 60 + port));
+
+    // Sweep visits to flows whose finish time runs ahead must leave them alone. The sweep
+    // visits flow k about k intervals after the initialization. Three flows that it reaches
+    // shortly get three cells each just before, and one more cell after the visits still
+    // finds the finish time ahead. The bucket holds a token for every cell.
+    sweep_base = int'((cycle - init_done_edge) / xbar_pkg::SWEEP_INTERVAL) + 16;
+    ctrl_write(1'b1, 3'd7);
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 3; index++)
+        rate_write(port, (sweep_base + index) % FLOWS, 16'h0800);
+    if (cycle > init_done_edge + xbar_pkg::SWEEP_INTERVAL * (sweep_base - 2))
+      fail("bench: the sweep reached the flows before their cells");
+    while (cycle < init_done_edge + xbar_pkg::SWEEP_INTERVAL * (sweep_base - 2))
+      @(clk_tick_ev);
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 3; index++)
+        for (int count = 0; count < 3; count++)
+          send_cell(make_cell(port, (port + 2) % PORTS, (sweep_base + index) % FLOWS));
+    while (cycle < init_done_edge + xbar_pkg::SWEEP_INTERVAL * (sweep_base + 4))
+      @(clk_tick_ev);
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 3; index++)
+        send_cell(make_cell(port, (port + 2) % PORTS, (sweep_base + index) % FLOWS));
+    wait_drain();
     ctrl_write(DEFAULT_SHAPE_EN, DEFAULT_DEPTH);
     check_cell_counters();
   endtask
@@ -2161,6 +2193,169 @@ module xbar_top_tb;
     check_cell_counters();
   endtask
 
+  // A write whose valids fall at a configuration reset that reaches the pin a given number of
+  // cfg_clk cycles after they rose. The readies rise two cycles after the valids, so with the
+  // reset one or two cycles after them nothing transfers, and from three cycles on the access
+  // is under way and may land.
+  task automatic write_cut_by_cfg_reset(input logic [15:0] address, input logic [31:0] data, input int offset,
+                                        output bit transferred);
+    logic [1:0] response;
+    bit completed;
+    bit readies;
+    axi_write_address_edge = -1;
+    fork
+      axi_write(address, data, 4'hf, response, completed);
+      begin
+        @(cfg_tick_ev);
+        repeat (offset - 1)
+          @(cfg_tick_ev);
+        cfg_reset_left = CFG_RESET_CYCLES;
+        while (!cfg_reset_active)
+          @(cfg_tick_ev);
+        readies = axi_awready && axi_wready;
+        while (cfg_reset_active)
+          @(cfg_tick_ev);
+      end
+    join
+    if (completed)
+      fail($sformatf("write of %h completed across a configuration reset", address));
+    if (cfg_assert_edge - axi_write_valid_edge != 2 * offset)
+      fail($sformatf("bench: configuration reset %0d cycles after the valids, not %0d",
+                     (cfg_assert_edge - axi_write_valid_edge) / 2, offset));
+    if (offset == 2 && !readies)
+      fail("bench: the readies did not rise in the first cycle of the configuration reset");
+    transferred = axi_write_address_edge >= 0;
+  endtask
+
+  // Items checked after each cut write: the rate read back and used by the next cells, and
+  // the tile's grant enable read back and seen at its output
+  task automatic rate_write_cut(int port, int flow, logic [15:0] value, int offset);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    bit transferred;
+    logic [15:0] previous;
+    rate_change_t change;
+    previous = rate_config[port][flow];
+    write_cut_by_cfg_reset(rate_address(port, flow), {16'($urandom), value}, offset, transferred);
+    axi_read(rate_address(port, flow), data, response, completed);
+    $display("rate write, configuration reset in cycle A+%0d: port %0d flow %0d reads %h, %h before", offset, port, flow,
+             data, previous);
+    if (!completed || response !== RESP_OKAY) begin
+      fail($sformatf("rate read of port %0d flow %0d after the reset gave %b", port, flow, response));
+    end else if (data === {16'h0000, value} && transferred) begin
+      change.start_edge = axi_write_valid_edge;
+      change.end_edge = cycle;
+      change.value = value;
+      rate_changes[port][flow].push_back(change);
+      rate_config[port][flow] = value;
+    end else if (data !== {16'h0000, previous}) begin
+      fail($sformatf("port %0d flow %0d reads rate %h after a write %0s cut off %0d cycles after its valids, expected %h",
+                     port, flow, data, transferred ? "accepted and" : "never accepted and", offset, previous));
+    end
+    for (int count = 0; count < 2; count++)
+      send_cell(make_cell(port, (port + 1) % PORTS, flow));
+    wait_drain();
+  endtask
+
+  task automatic tile_ctrl_write_cut(int tile, int offset);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    bit transferred;
+    longint sent_before;
+    generator_start((tile + 3) % PORTS, DEST_FIXED, tile, 40, 50);
+    wait_cycles(200);
+    write_cut_by_cfg_reset(tile_address(tile, TILE_REG_CTRL), 32'h0, offset, transferred);
+    axi_read(tile_address(tile, TILE_REG_CTRL), data, response, completed);
+    $display("tile CTRL write, configuration reset in cycle A+%0d: tile %0d reads %h", offset, tile, data);
+    if (!completed || response !== RESP_OKAY || !(data === 32'h1 || (transferred && data === 32'h0)))
+      fail($sformatf("tile %0d CTRL reads %h %b after a write of 0 %0s cut off %0d cycles after its valids", tile,
+                     data, response, transferred ? "accepted and" : "never accepted and", offset));
+    sent_before = sent_since_reset[tile];
+    wait_cycles(400);
+    if (data === 32'h1 && sent_since_reset[tile] - sent_before < 50)
+      fail($sformatf("output %0d sent %0d cells in 100 cell times with its grant enable read as 1", tile,
+                     sent_since_reset[tile] - sent_before));
+    if (data !== 32'h1)
+      write_check(tile_address(tile, TILE_REG_CTRL), 32'h1);
+    generators_off();
+    wait_drain();
+  endtask
+
+  // RATE and tile CTRL writes cut by a configuration reset two cycles after their valids
+  // rose, in several shapers and tiles, then one and three cycles after
+  task automatic run_cfg_reset_unaccepted();
+    int offsets [6];
+    offsets = '{2, 2, 2, 2, 1, 3};
+    foreach (offsets[index]) begin
+      int port;
+      int flow;
+      port = (3 * index + 1) % PORTS;
+      flow = 60 + index;
+      rate_write(port, flow, 16'h0030 + 16'(index * 16));
+      rate_write_cut(port, flow, 16'h0100 + 16'(index * 16), offsets[index]);
+      rate_read(port, flow);
+      tile_ctrl_write_cut((5 * index + 2) % PORTS, offsets[index]);
+    end
+    check_cell_counters();
+  endtask
+
+  // A flow at the largest legal increment is sent far above its rate with shaping off, and
+  // is then shaped. Every cell must keep its stamps in range, leave at its eligibility time
+  // and never be counted overdue.
+  task automatic run_stamp_shape_switch();
+    cell_c shaped [$];
+    cell_c first;
+    cell_c last;
+    logic [31:0] overdue_before;
+    logic [31:0] overdue_after;
+    logic [1:0] response;
+    bit completed;
+    longint switch_edge;
+    longint limit;
+
+    axi_read(tile_address(2, TILE_REG_OVERDUE), overdue_before, response, completed);
+    rate_write(2, 199, 16'd14979);
+    ctrl_write(1'b0, 3'd2);
+    for (int count = 0; count < 33; count++) begin
+      last = make_cell(2, 2, 199);
+      if (count == 0)
+        first = last;
+      send_cell(last);
+    end
+    wait_drain();
+    if (last.first_edge - first.first_edge != 4 * 32)
+      fail($sformatf("33 unshaped cells took %0d cycles at the ingress, not one per cell time",
+                     last.first_edge - first.first_edge));
+
+    ctrl_write(1'b1, 3'd2);
+    switch_edge = cycle;
+    for (int count = 0; count < 6; count++) begin
+      last = make_cell(2, 2, 199);
+      last.prompt = 1'b1;
+      shaped.push_back(last);
+      send_cell(last);
+    end
+
+    // Two tokens, then one increment apart, from the finish time of the last unshaped cell
+    limit = 4 * (6 * 14979 / 16 + 64);
+    foreach (shaped[index]) begin
+      wait_observed(shaped[index], int'(switch_edge + limit - cycle));
+      if (shaped[index].observed && shaped[index].stamped
+          && now_at(shaped[index].depart_edge) > unwrap(shaped[index], shaped[index].stamp.deadline))
+        fail($sformatf("%s left after its deadline %0d", shaped[index].describe(), shaped[index].stamp.deadline));
+    end
+    if (last.observed)
+      $display("FIGURE shape_switch_last_cycles %0d", last.valid_edge - switch_edge);
+
+    axi_read(tile_address(2, TILE_REG_OVERDUE), overdue_after, response, completed);
+    if (!completed || response !== RESP_OKAY || overdue_after !== overdue_before)
+      fail($sformatf("tile 2 OVERDUE moved from %0d to %0d with no cell past its deadline", overdue_before,
+                     overdue_after));
+    check_cell_counters();
+  endtask
+
   initial begin
     int seed;
     seed = 1;
@@ -2185,6 +2380,8 @@ module xbar_top_tb;
       "contention": run_contention();
       "eligibility": run_eligibility();
       "reset_init": run_reset_init();
+      "cfg_reset_unaccepted": run_cfg_reset_unaccepted();
+      "stamp_shape_switch": run_stamp_shape_switch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain();
