@@ -17,6 +17,15 @@ if { $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL
 echo "$$verdict $(1) $$((SECONDS - start)) s: $$(tail -n 1 $(CHECKS_DIR)/$(1).log)" | tee -a $(CHECKS_DIR)/results
 endef
 
+# $(call floorplan_check,level,stage,database,libraries): the floorplan and
+# scan targets of one level, with the slow corner's cell libraries
+FLOORPLAN_LIBS := $(filter-out %250407%,$(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+floorplan_check = CHECK_LEVEL=$(1) CHECK_STAGE=$(2) CHECK_ODB=$(3) CHECK_CONFIG=flow/$(1)/config.mk \
+  CHECK_SDC=constraints/$(1).func.sdc CHECK_LIBS='$(FLOORPLAN_LIBS) $(4)' \
+  openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+TOP_CHECK_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TOP_TILE_LIB)
+
 # A level counts only with SIGNOFF PASS; OPEN leaves it unsigned
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) && \
   tail -n 1 $(CHECKS_DIR)/signoff_$(1).log | grep -q '^SIGNOFF PASS'
@@ -80,6 +89,10 @@ signoff-flat-budgets: signoff-run-top
 signoff-beside-runs:
 	$(call signoff_step,utilization,UTIL_TILE_START=$(TILE_RESULTS)/2_floorplan.odb UTIL_TILE=$(TILE_FINAL)/6_final.odb \
 	  UTIL_TOP=$(TOP_FINAL)/6_final.odb openroad -no_init -exit -threads 2 scripts/utilization.tcl)
+	# Floorplan targets on the tile as placed, since its utilization range is that of placement,
+	# and on the top as routed, where every target is judged
+	$(call signoff_step,floorplan_xbar_tile,$(call floorplan_check,xbar_tile,placed,$(TILE_RESULTS)/3_place.odb))
+	$(call signoff_step,floorplan_xbar_top,$(call floorplan_check,xbar_top,routed,$(TOP_FINAL)/6_final.odb,$(TOP_CHECK_LIBS)))
 	# Clock-path slew is measured only where an SDC limits it, and no script does that yet
 	$(call signoff_step,clock_slew,! grep -n -e '-clock_path' constraints/*.sdc && echo "CLOCK SLEW PASS no SDC limits clock-path slew")
 	# Simulations
@@ -101,3 +114,8 @@ signoff-self-tests:
 	FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh arrivals --self-test
 	bash scripts/four_state_reset.sh --self-test
 	bash scripts/handoff.sh --self-test $(CHECKS_DIR)/self_tests/handoff
+	TURNED_INPUT=$(TOP_FINAL)/6_final.odb TURNED_OUTPUT=$(CHECKS_DIR)/self_tests/floorplan_turned_ram.odb \
+	  openroad -no_init -exit -threads 1 tests/cases/floorplan_turned_ram.tcl
+	! $(call floorplan_check,xbar_top,routed,$(CHECKS_DIR)/self_tests/floorplan_turned_ram.odb,$(TOP_CHECK_LIBS)) \
+	  > $(CHECKS_DIR)/self_tests/floorplan_turned_ram.out
+	grep '^FAIL ram_orientation: 1 SRAMs' $(CHECKS_DIR)/self_tests/floorplan_turned_ram.out

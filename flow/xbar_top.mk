@@ -87,6 +87,26 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/stamps/synth.sha
 
 xbar_top-synth: $(TOP_RESULTS)/1_2_yosys.v
 
+# CI floorplan
+# CI has no routed tile, so it takes the top's netlist through the floorplan
+# stage in a folder of its own, on the abstract that the tile's floorplan
+# writes. The stage runs without the tile's Liberty, so its timing repair sees
+# the tiles as untimed boxes.
+CI_TOP_BUILD := $(TOP_ROOT)/build/ci_top
+CI_TOP_RESULTS := $(CI_TOP_BUILD)/results/asap7/xbar_top/base
+CI_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(CI_TOP_BUILD) FLOW_VARIANT=base \
+  NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  TOP_TILE_LEF=$(TILE_WORK)/early/xbar_tile.lef TOP_TILE_LIB= TOP_TILE_LIB_TC= TOP_TILE_LIB_BC=
+
+.PHONY: ci-top-floorplan
+ci-top-floorplan: $(TOP_RESULTS)/1_2_yosys.v | $(TILE_FLOORPLAN)
+	rm -rf $(CI_TOP_BUILD)
+	mkdir -p $(CI_TOP_RESULTS)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(CI_TOP_RESULTS)/
+	$(CI_TOP_ORFS) do-1_synth do-floorplan
+	$(call top_gate,$(CI_TOP_RESULTS)/2_floorplan.odb,CI floorplan)
+
 # Floorplan, macros, taps, scan flops and power grid
 TOP_FLOORPLAN_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
   $(TOP_TILE_SOURCE_FILES) \

@@ -1,13 +1,16 @@
-# Floorplan and scan targets of a placed level
+# Floorplan and scan targets of a level
 #
 # Run as: openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
-# with CHECK_LEVEL (xbar_tile or xbar_top), CHECK_ODB, CHECK_CONFIG (the level's
+# with CHECK_LEVEL (xbar_tile or xbar_top), CHECK_STAGE (floorplan, placed or
+# routed, which the database must be at), CHECK_ODB, CHECK_CONFIG (the level's
 # flow config.mk), CHECK_LIBS (Liberty files, space separated) and CHECK_SDC.
 # Every target prints one line, and any failed or unreadable target ends the
-# session with exit status 1.
+# session with exit status 1. A target that needs a later stage prints a
+# NOT JUDGED line and is named in the verdict.
 
 set failures 0
 set checked 0
+set unjudged {}
 
 proc target {name ok detail} {
   global failures checked
@@ -20,6 +23,12 @@ proc target {name ok detail} {
   }
 }
 
+proc not_judged {name reason} {
+  global unjudged
+  lappend unjudged $name
+  puts "NOT JUDGED $name: $reason"
+}
+
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL setup: $name is not set"
@@ -29,6 +38,7 @@ proc need {name} {
 }
 
 set level [need CHECK_LEVEL]
+set stage [need CHECK_STAGE]
 set odb_file [need CHECK_ODB]
 set config_file [need CHECK_CONFIG]
 set sdc_file [need CHECK_SDC]
@@ -41,6 +51,10 @@ foreach file [concat $odb_file $config_file $sdc_file $lib_files] {
 }
 if {$level ni {xbar_tile xbar_top}} {
   puts "FAIL setup: unknown level $level"
+  exit 1
+}
+if {$stage ni {floorplan placed routed}} {
+  puts "FAIL setup: unknown stage $stage"
   exit 1
 }
 
@@ -71,6 +85,8 @@ set plain_flops {}
 set scan_flops {}
 set gates {}
 set macros {}
+set floorplan_cells 0
+set placed_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -80,12 +96,35 @@ foreach inst [$block getInsts] {
   }
   if {[string match FILLER* $name] || [string match DECAP* $name]} continue
   incr std_cells
+  if {[regexp {^(TAPCELL|TIE)} $name]} {
+    incr floorplan_cells
+  } elseif {[$inst isPlaced]} {
+    incr placed_cells
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[string match DFF* $name] || [string match ASYNC_DFF* $name]} { lappend plain_flops $inst }
   if {[string match SDF* $name]} { lappend scan_flops $inst }
   if {[string match ICG* $name]} { lappend gates $inst }
 }
 target cells [expr {$std_cells > 0}] "$std_cells standard cells"
+
+# Stage of the database
+# The floorplan stage places the tap and tie cells, so they do not count.
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { incr routed_nets }
+}
+set movable [expr {$std_cells - $floorplan_cells}]
+if {$routed_nets > 0} {
+  set found routed
+} elseif {$movable > 0 && $placed_cells == $movable} {
+  set found placed
+} elseif {$placed_cells == 0} {
+  set found floorplan
+} else {
+  set found "partly placed"
+}
+target stage [expr {$found eq $stage}] "database at $found ($placed_cells of $movable cells placed, $routed_nets signal nets with wires), CHECK_STAGE $stage"
 
 # Utilization and outline
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -274,42 +313,51 @@ if {$level eq "xbar_tile"} {
 
 # Routing layers
 set top_layer [expr {$level eq "xbar_tile" ? "M6" : "M7"}]
-set supply_layers [expr {$level eq "xbar_tile" ? {M6} : {M8 M9}}]
+set supply_layers [expr {$level eq "xbar_tile" ? {M6} : {M9}}]
 set max_layer [setting MAX_ROUTING_LAYER]
 target routing_layer [expr {$max_layer eq $top_layer}] "MAX_ROUTING_LAYER is '$max_layer', the plan's top signal layer $top_layer"
 set top_number [[$tech findLayer $top_layer] getRoutingLevel]
-set above {}
-set path [odb::dbWirePath]
-set shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set high 0
-  while {!$high && [$paths getNextPath $path]} {
-    set high [expr {[[$path cget -layer] getRoutingLevel] > $top_number}]
-    while {!$high && [$paths getNextShape $shape]} {
-      set high [expr {[[$shape cget -layer] getRoutingLevel] > $top_number}]
+if {$stage ne "routed"} {
+  not_judged signal_layers "no signal wires at the $stage stage"
+} else {
+  set above {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set high 0
+    while {!$high && [$paths getNextPath $path]} {
+      set high [expr {[[$path cget -layer] getRoutingLevel] > $top_number}]
+      while {!$high && [$paths getNextShape $shape]} {
+        set high [expr {[[$shape cget -layer] getRoutingLevel] > $top_number}]
+      }
     }
+    if {$high} { lappend above [$net getName] }
   }
-  if {$high} { lappend above [$net getName] }
+  target signal_layers [expr {![llength $above]}] "[llength $above] signal nets routed above $top_layer"
 }
-target signal_layers [expr {![llength $above]}] "[llength $above] signal nets routed above $top_layer"
+
+# Supply pins
+# The top's supply pins are its bump pads, which stand on the M9 straps.
 set supply_pins {}
+set supply_nets {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       lappend supply_pins [[$box getTechLayer] getName]
+      lappend supply_nets [[$bterm getNet] getName]
     }
   }
 }
 set supply_pins [lsort -unique $supply_pins]
-if {$level eq "xbar_tile"} {
-  target supply_pins [expr {$supply_pins eq $supply_layers}] "supply pins on {$supply_pins}, the plan's $supply_layers"
-}
+set supply_nets [lsort -unique $supply_nets]
+target supply_pins [expr {$supply_pins eq $supply_layers && $supply_nets eq {VDD VSS}}] \
+  "pins of {$supply_nets} on {$supply_pins}, the plan's VDD and VSS on $supply_layers"
 
 # Macros: the tile row and the SRAM columns
 if {$level eq "xbar_top"} {
@@ -358,37 +406,71 @@ if {$level eq "xbar_top"} {
   target ram_orientation [expr {[llength $rams] == 8 && ![llength $facing]}] "[llength $facing] SRAMs whose pins face away from their shaper [lrange $facing 0 3]"
 
   # Keep-outs around the macros
-  set intruders 0
+  # The rows are cut round every macro in the floorplan, so the rows are held
+  # at every stage and the cells once they are placed.
   set halo [expr {round(1.0 * $dbu)}]
+  set keep_outs {}
   foreach inst $macros {
     set box [$inst getBBox]
-    set xl [expr {[$box xMin] - $halo}]
-    set yl [expr {[$box yMin] - $halo}]
-    set xh [expr {[$box xMax] + $halo}]
-    set yh [expr {[$box yMax] + $halo}]
-    foreach other [$block getInsts] {
-      if {[[$other getMaster] isBlock]} continue
-      if {[string match TAPCELL* [[$other getMaster] getName]]} continue
-      set cell [$other getBBox]
-      if {[$cell xMax] > $xl && [$cell xMin] < $xh && [$cell yMax] > $yl && [$cell yMin] < $yh} {
-        incr intruders
-      }
-    }
+    lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
-  target macro_keep_out [expr {$intruders == 0}] "$intruders standard cells within 1 um of a macro"
+  proc in_keep_out {box} {
+    foreach keep_out $::keep_outs {
+      lassign $keep_out xl yl xh yh
+      if {[$box xMax] > $xl && [$box xMin] < $xh && [$box yMax] > $yl && [$box yMin] < $yh} { return 1 }
+    }
+    return 0
+  }
+
+  set close_rows 0
+  foreach row [$block getRows] {
+    if {[in_keep_out [$row getBBox]]} { incr close_rows }
+  }
+  target macro_rows [expr {[llength [$block getRows]] > 0 && $close_rows == 0}] \
+    "$close_rows of [llength [$block getRows]] standard-cell rows within 1 um of a macro"
+
+  if {$stage eq "floorplan"} {
+    not_judged macro_keep_out "the standard cells are not placed at the floorplan stage"
+  } else {
+    set intruders {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+      if {[in_keep_out [$inst getBBox]]} { lappend intruders [$inst getName] }
+    }
+    target macro_keep_out [expr {![llength $intruders]}] "[llength $intruders] standard cells within 1 um of a macro [lrange $intruders 0 3]"
+  }
 }
 
 # Scan
 target scan_flops [expr {![llength $plain_flops] && [llength $scan_flops] > 0}] \
   "[llength $scan_flops] scan flops, [llength $plain_flops] flops without scan"
-set scan_en [$block findNet scan_en]
+
+# From placement on, scan_en reaches the SE pins through a buffer tree
+set scan_port [$block findBTerm scan_en]
+set enable_nets {}
+if {$scan_port ne "NULL" && [$scan_port getNet] ne "NULL"} {
+  set queue [list [$scan_port getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $enable_nets $net]} continue
+    dict set enable_nets $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+}
 set loose {}
 foreach inst [concat $scan_flops $gates] {
   set pin [$inst findITerm SE]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [$pin getNet] ne $scan_en} { lappend loose [$inst getName] }
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || ![dict exists $enable_nets [$pin getNet]]} { lappend loose [$inst getName] }
 }
-target scan_enable [expr {$scan_en ne "NULL" && ![llength $loose]}] \
-  "[llength $loose] scan flops or clock gates whose SE is not on scan_en [lrange $loose 0 3]"
+target scan_enable [expr {[dict size $enable_nets] > 0 && ![llength $loose]}] \
+  "[llength $loose] scan flops or clock gates whose SE is not fed by scan_en or its buffers, [dict size $enable_nets] scan enable nets [lrange $loose 0 3]"
 target clock_gates [expr {[llength $gates] > 0}] "[llength $gates] ICG clock gates"
 
 # Chains are stitched after placement. Until then every SI must still be driven, so
@@ -432,9 +514,11 @@ foreach path $through {
 }
 target port_to_port [expr {![llength $through]}] "[llength $through] paths from an input port to an output port [lrange $names 0 3]"
 
-puts "checked $checked targets, $failures failed"
+puts "checked $checked targets, $failures failed, [llength $unjudged] not judged"
+set verdict "$level at the $stage stage, $checked targets"
+if {[llength $unjudged]} { append verdict ", not judged: $unjudged" }
 if {$failures || !$checked} {
-  puts "FLOORPLAN CHECK FAIL"
+  puts "FLOORPLAN CHECK FAIL $verdict, $failures failed"
   exit 1
 }
-puts "FLOORPLAN CHECK PASS"
+puts "FLOORPLAN CHECK PASS $verdict"

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Continuous integration: function checks of both levels, the tile through
-# global placement, early sign-off of both levels, the floorplan targets and
-# the four-state reset simulation.
+# global placement, early sign-off of both levels, the floorplan targets of the
+# placed tile and of the top's floorplan, and the four-state reset simulation.
 # Each step runs in the background with a fixed thread count; the script ends
 # with one line of passed and failed steps and fails if any step failed.
 set -uo pipefail
@@ -43,17 +43,20 @@ signoff_step() {
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 slow_libs=$(ls "$lib_dir"/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib* | grep -v 250407 | tr '\n' ' ')
 tile_odb=build/xbar_tile/results/asap7/xbar_tile/base/3_3_place_gp.odb
+top_odb=build/ci_top/results/asap7/xbar_top/base/2_floorplan.odb
 
-# floorplan_check LEVEL ODB CONFIG SDC
+# floorplan_check LEVEL STAGE ODB CONFIG SDC
 floorplan_check() {
-  CHECK_LEVEL=$1 CHECK_ODB=$2 CHECK_CONFIG=$3 CHECK_SDC=$4 CHECK_LIBS="$slow_libs" \
+  local libs=$slow_libs
+  [ "$1" = xbar_top ] && libs="$slow_libs $lib_dir/fakeram_256x64.lib"
+  CHECK_LEVEL=$1 CHECK_STAGE=$2 CHECK_ODB=$3 CHECK_CONFIG=$4 CHECK_SDC=$5 CHECK_LIBS="$libs" \
     openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 }
 
 # The floorplan check must fail on a flow setting that breaks a target, and on
 # a tile with one of its top-driven pins 20 um from the west end
 floorplan_check_fails() {
-  if floorplan_check xbar_tile "$tile_odb" tests/cases/floorplan_bad_layer.mk constraints/xbar_tile.func.sdc \
+  if floorplan_check xbar_tile placed "$tile_odb" tests/cases/floorplan_bad_layer.mk constraints/xbar_tile.func.sdc \
       > "$ci_dir/floorplan_bad.out" 2>&1; then
     echo "the floorplan check passed a configuration whose top routing layer is M7"
     return 1
@@ -62,7 +65,7 @@ floorplan_check_fails() {
   MOVED_INPUT=$tile_odb MOVED_OUTPUT=$ci_dir/floorplan_moved_pin.odb \
     openroad -no_init -exit -threads 1 tests/cases/floorplan_moved_pin.tcl > "$ci_dir/floorplan_moved_pin.log" 2>&1 &&
     [ -s "$ci_dir/floorplan_moved_pin.odb" ] || { echo "no database with a moved pin"; return 1; }
-  if floorplan_check xbar_tile "$ci_dir/floorplan_moved_pin.odb" flow/xbar_tile/config.mk \
+  if floorplan_check xbar_tile placed "$ci_dir/floorplan_moved_pin.odb" flow/xbar_tile/config.mk \
       constraints/xbar_tile.func.sdc > "$ci_dir/floorplan_moved.out" 2>&1; then
     echo "the floorplan check passed a tile whose scan_in is 20 um from the west end"
     return 1
@@ -70,19 +73,44 @@ floorplan_check_fails() {
   grep -q "^FAIL corner_pins: 1 of 24 .*scan_in" "$ci_dir/floorplan_moved.out"
 }
 
-top_early() {
-  make xbar_top-synth &&
-    signoff_step top_early signoff/xbar_top.toml --early build/xbar_top/synth.v -j 2
+# The top's floorplan from the CI netlist on the tile's early abstract. The
+# floorplan stage places no standard cells, so the check names the targets
+# that it cannot judge there.
+top_floorplan() {
+  make ci-top-floorplan &&
+    floorplan_check xbar_top floorplan "$top_odb" flow/xbar_top/config.mk constraints/xbar_top.func.sdc
 }
 
-# The top's synthesis reads the tile's floorplan abstract, so it follows the tile
+# The check must fail on a top whose SRAM of port 0 faces the west edge
+top_floorplan_fails() {
+  [ -s "$top_odb" ] || { echo "no top floorplan"; return 1; }
+  TURNED_INPUT=$top_odb TURNED_OUTPUT=$ci_dir/floorplan_turned_ram.odb \
+    openroad -no_init -exit -threads 1 tests/cases/floorplan_turned_ram.tcl > "$ci_dir/floorplan_turned_ram.log" 2>&1 &&
+    [ -s "$ci_dir/floorplan_turned_ram.odb" ] || { echo "no database with a turned SRAM"; return 1; }
+  if floorplan_check xbar_top floorplan "$ci_dir/floorplan_turned_ram.odb" flow/xbar_top/config.mk \
+      constraints/xbar_top.func.sdc > "$ci_dir/floorplan_turned.out" 2>&1; then
+    echo "the floorplan check passed a top whose SRAM of port 0 faces away from its shaper"
+    return 1
+  fi
+  grep -q "^FAIL ram_orientation: 1 SRAMs" "$ci_dir/floorplan_turned.out"
+}
+
+top_group() {
+  step top_synth make xbar_top-synth
+  grep -q '^PASS top_synth' "$ci_dir/results" || return
+  step top_early signoff_step top_early signoff/xbar_top.toml --early build/xbar_top/synth.v -j 2 &
+  { step top_floorplan top_floorplan; step top_floorplan_fails top_floorplan_fails; } &
+  wait
+}
+
+# The top's floorplan reads the tile's floorplan abstract, so it follows the tile
 layout_group() {
   step tile_place make ci-tile-place
   if grep -q '^PASS tile_place' "$ci_dir/results"; then
     step tile_early signoff_step tile_early signoff/xbar_tile.toml --early "$tile_odb" -j 2 &
-    step floorplan floorplan_check xbar_tile "$tile_odb" flow/xbar_tile/config.mk constraints/xbar_tile.func.sdc &
+    step floorplan floorplan_check xbar_tile placed "$tile_odb" flow/xbar_tile/config.mk constraints/xbar_tile.func.sdc &
     step floorplan_fails floorplan_check_fails &
-    step top_early top_early &
+    top_group &
     wait
   fi
 }
@@ -109,7 +137,7 @@ passed=$(grep -c '^PASS' "$ci_dir/results")
 failed=$(grep -c '^FAIL' "$ci_dir/results")
 for log in "$ci_dir"/*.log; do
   echo "== $log"
-  grep -E "^(PASS|FAIL|OPEN|SIGNOFF|FLOORPLAN)" "$log" | tail -40
+  grep -E "^(PASS|FAIL|OPEN|NOT JUDGED|SIGNOFF|FLOORPLAN)" "$log" | tail -40
 done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
