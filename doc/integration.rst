@@ -9,12 +9,12 @@ the block's pins, and the supply through bumps over the block's own area. The fu
 ports is specified in Acrylic-XBAR interface, and the derivations behind the budgets in
 Acrylic-XBAR specification.
 
-The block is **not signed off at the top level**. The tile is signed off (SIGNOFF PASS, run
-16-6). The top's latest layout (runs 16-1 to 16-4) passes DRC, LVS, IR drop and equivalence
-but misses setup, hold, port skew and slew (run 16-7), and the flat checks of the whole
-hierarchy miss too (run 16-8). The section on open items lists every miss. The top's clock
-structure is being redesigned, so the clock figures below describe the present build and will
-change.
+The block is **not signed off**. The tile's last sign-off run passed (run 22-3), but it took
+power and IR drop over the whole workload run, and sign-off now takes them over the peak
+workload, where the tile has not been measured yet. The top has not been laid out on the RTL of
+this release, and its last whole sign-off run (run 19-5) missed hold, clock slew and data slew.
+The section on open items lists every miss. Figures from older layouts below describe those
+layouts and will change.
 
 Every figure names the run that produced it (``runs/runs.csv``). Figures without a run are
 targets or planned values from the constraints and the specification.
@@ -484,15 +484,19 @@ Current per bump
 ----------------
 
 The static current of a rail is the power over the supply voltage, and it scales linearly to
-1.25 times the peak workload's power. The top's sign-off (run 16-7) gives 114.3 mW at TT on the
-peak workload, and its IR analysis runs at 0.7 V, so each rail carries 163.3 mA at the
-workload's power and 204.1 mA at 1.25 times, which is 8.2 mA a bump on average over the 25
-bumps of each rail. The share of each bump comes from the IR analysis of run 16-7, which
+1.25 times the peak workload's power. The figures below are not yet those of the peak workload.
+The top's sign-off run 16-7 took power over the whole workload run, 114.3 mW at TT, and that run
+holds a 150 us pause with every generator off and about 70 us of light traffic besides its
+full-load window, whose toggle counts on the tile's data nets are about seven times the run's
+average. Sign-off now takes power and IR drop over the window alone, and no layout of this
+design has been through that run yet, so every current and drop in this section understates the
+peak. At run 16-7's power and 0.7 V each rail carries 163.3 mA, and 204.1 mA at 1.25 times,
+which is 8.2 mA a bump on average over the 25 bumps of each rail. The share of each bump comes from the IR analysis of run 16-7, which
 records the current in every element of the grid. The current that leaves each pad's M9
 straps, added over the pads, gives 163.3 mA a rail, which agrees with the figure above, and
 scaled by 1.25 it gives the table.
 
-.. list-table:: Current per bump at 1.25 x peak power (mA, run 16-7)
+.. list-table:: Current per bump at 1.25 times the whole run's power (mA, run 16-7)
    :header-rows: 1
    :widths: 46 10 16 16 12
 
@@ -529,9 +533,11 @@ IR drop between the levels
 --------------------------
 
 The limit is 3% static drop per rail at 1.25 times the peak power, which is 2.4% at the
-workload's own power. The levels' drops add inside a tile, so the budget is split:
+peak workload's own power. The levels' drops add inside a tile, so the budget is split. The
+figures below were measured at the power of the whole workload run, as in the section above, so
+they understate the drop at the peak workload:
 
-.. list-table:: IR drop at the workload's power, per rail
+.. list-table:: IR drop at the power of the whole workload run, per rail
    :header-rows: 1
    :widths: 30 12 34 24
 

@@ -956,9 +956,13 @@ Power grid and IR drop
 ======================
 
 The limit is 3% static drop per rail at 1.25 times the power of the peak workload. Static drop
-is proportional to current, so the limit equals ``3% / 1.25 = 2.4%`` at the workload's own
-power, which is what sign-off measures. The drops of the two levels add at every point in a
-tile, so the budget is shared out:
+is proportional to current, so the limit equals ``3% / 1.25 = 2.4%`` at the peak workload's own
+power. The peak workload is the full-load window of the testbench's workload run, in which all
+eight ports run at line rate with flows spread evenly over the outputs and random payload. The
+run prints the window's bounds (``workload_window_start_ns``, ``workload_window_end_ns``), and
+sign-off takes power and IR drop over that window at both levels. The rest of the run holds a
+pause with every generator off and some light traffic, so its average is well below the peak.
+The drops of the two levels add at every point in a tile, so the budget is shared out:
 
 .. list-table:: IR drop budget at the workload's power, per rail
    :header-rows: 1
@@ -986,12 +990,10 @@ Inside a tile the drop is local. The M5 straps stand 5.4 um apart in pairs, and 
 cell's current runs along the 18 nm M1 and M2 rails, about 35 ohm/um with both in parallel. The
 cells of highest power are the buffers of the free-running clock trees: 15 to 36 uW each at the
 workload's activity, against under 1 uW for most cells. One trunk buffer (a ``BUFx24`` of 35 uW)
-half way between two strap pairs dropped 2.9 mV, 0.413% on VSS, against the tile's 0.4% (run
-20-9). Moving every trunk buffer of the free-running trees to within 0.5 um of a strap pair
-after routing took the drop to 0.395% (runs 21-1 to 21-3), but moved them up to 10.75 um and
-put port registers up to 57.8 ps from the mean at SS, so those stages are not in the flow
-(runs/21_tile_final.rst). The place for that rule is the tile's tree stage, where the
-balancing still follows.
+half way between two strap pairs drops several times more than one beside a pair, so the
+tile's rail stage moves every trunk buffer of the free-running trees onto a strap pair after
+routing, and its later stages repair the hold and port skew that the moves shift. The rule
+would cost less in the tile's tree stage, where the balancing still follows.
 
 Each SRAM counts at 2 mW, so an SRAM column draws 8 mW in 16.72 um by 168 um, which is
 2.8 W/mm2. That is at least as dense as the tiles, which is why a bump column stands over each

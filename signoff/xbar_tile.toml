@@ -12,6 +12,11 @@ synth = "build/xbar_tile/results/asap7/xbar_tile/base/1_2_yosys.v"
 odb = "build/xbar_tile/results/asap7/xbar_tile/$variant/6_final.odb"
 gds = "build/xbar_tile/results/asap7/xbar_tile/$variant/6_final.gds"
 
+# Power and IR drop on the peak workload: the full-load window of test=workload
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xbar_tile.func.sdc"]

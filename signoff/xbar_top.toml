@@ -73,8 +73,11 @@ what = "unread_input"
 names = ["axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "no register has a writable bit in bytes 2 and 3: CTRL's fields lie in byte 0, RATE writes [15:0] and ignores WSTRB[3:2], and tile registers ignore WSTRB (doc/interface.rst, register map)"
 
+# Power and IR drop on the peak workload: the full-load window of test=workload
 [power]
 mode = "func"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
 
 # Drivers and loads at every port, the clocks too
 [[timing.port]]
