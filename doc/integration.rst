@@ -604,8 +604,7 @@ top's open hold misses (section Open items).
 Open items
 ==========
 
-The design is not signed off at the top. These rows stand in ``signoff/pending`` with their
-figures:
+The design is not signed off. These rows stand in ``signoff/pending`` with their figures:
 
 .. list-table::
    :header-rows: 1
@@ -614,35 +613,42 @@ figures:
    * - Row
      - Miss
      - Run
+   * - ``xbar_tile:ir``
+     - Static drop on the peak workload 0.541% on ``VDD`` and 0.469% on ``VSS`` against 0.4%,
+       at a leaf clock buffer in the strip between the last M5 strap pair and the tile's east
+       edge, measured on the tile's route stage. Its final layout has not been measured on the
+       peak workload.
+     - 23-2
    * - ``xbar_top:slack``
-     - Setup -191.1 ps at SS (348 endpoints). Hold -63.3 ps at SS, -70.7 ps at TT and
-       -130.5 ps at FF (1,940 endpoints at FF), in both modes. ``scan_out`` output hold
-       -2.2 ps at FF (6 endpoints).
-     - 16-7
+     - Hold -1.6 ps at FF at three endpoints in ``func`` and four in ``shift``.
+     - 19-5
    * - ``xbar_top:clocks``
-     - Port registers 66.1, 96.6 and 115.0 ps from the mean at SS, TT and FF against 55.6 ps.
-       Clock-pin slew 87.4 ps at TT against 60 ps (18 pins).
-     - 16-7
+     - Clock-pin slew 60.9 ps at TT at 8 of 9,549 pins against 60 ps.
+     - 19-5
    * - ``xbar_top:electrical``
-     - Data slew over 0.32 ns at 547 pins at SS (worst 0.544 ns), 130 at TT, 121 at FF. The
-       global-route repair is skipped.
-     - 16-7
+     - Data slew over 0.32 ns at 69 pins at SS (worst 0.626 ns) on nets that crossed the tile
+       row unbuffered; with the limit now set on every pin, 2,354 pins of that layout.
+     - 19-5, 20-3
    * - ``xbar_top:record``
      - No passing run of the top has recorded its figures yet.
      -
    * - ``flat_timing``
-     - Whole hierarchy: setup -267.2 ps at SS, hold -130.5 ps at FF.
-     - 16-8
+     - Whole hierarchy: setup -295.0 ps at SS, hold -10.2 ps at FF in ``func`` and -10.8 ps in
+       ``shift``.
+     - 19-5
    * - ``port_skew``
-     - Registers between the levels 129.5 ps (SS) and 116.8 ps (FF) from the top's mean
-       against 55.6 ps.
-     - 16-8
+     - Registers between the levels 60.6 ps from the mean at SS against 55.6 ps.
+     - 19-5
+
+The top's rows describe a layout on an earlier tile and an earlier RTL. The top has not been
+laid out on the RTL of this release, and its power and IR drop have not been measured on the
+peak workload.
 
 Other limitations that integration should know:
 
-* The top's clock structure is being redesigned, and every clock figure above will change.
+* Clock figures above come from layouts before the current RTL and will change with the next
+  layout of the top.
 * The Makefile builds no LEF or Liberty view of ``xbar_top``.
-* No lockup latch stands where a scan chain passes between the top and a tile.
 * The DRC of run 16-7 ran on 240 of the die's 1,200 windows and did not judge 280,149 markers
   in 17 rules that stock blocks break as well. ASAP7 has no LVS deck, so LVS traced the metal
   to the cells' pins without extracting devices, and did not look inside the tiles at the top.

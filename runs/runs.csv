@@ -111,3 +111,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 22-4,605a177,xbar_top,global_route,-1.7,-1.7,-13.9,0,,,"scratch copy of build/xbar_top, from the floorplan on the views of run 22-2 (make xbar_top-global-route TOP_CORES=8), tree stage with the far-sink step (16 leaf nets, sinks over 30 um from their buffer moved to siblings): tree gate setup 0.0 ps, hold +12.0/+9.9 ps at SS/FF, clock slew 43.4 ps at SS (run 20-10: 66.6), mean latency 623.4 ps; global route: 50566 cells, no net across the row, setup -1.7 ps SS, hold -13.9 ps FF (input ports into g_shaper[7] ingress registers clocked 74 ps after the reference), 12 pins over 320 ps, clock slew 50.4 ps at SS; not routed (runs/22_tile_close.rst)"
 22-5,0210f7e,xbar_tile,signoff,3.7,0.0,2.0,,0,6318.3,"whole signoff run on the main build folder's eco_close (run 22-2's files adopted): SIGNOFF PASS, 27 passed, the same figures as run 22-3 (runs/22_tile_close.rst)"
 22-6,8274029,xbar_top,cts,0.0,0.0,10.0,,,,"tree stage on run 22-4's placement with the far-sink step off (a copy of top_cts_post.tcl with a 100 mm reach bound over the script for that run, copy of the build folder): taps at SS 596.1 to 650.4 ps (with the step 596.0 to 654.1), clock slew 61.5 ps at SS (with the step 43.4), hold +11.9/+10.0 ps at SS/FF, mean latency 621.3 ps; the taps' spread does not come from the step (runs/22_tile_close.rst)"
+23-1,5b696c0,xbar_tile,route,-61.9,,-3.2,0,0,,"make tile at 8 threads from an empty build folder (flow and RTL of 0210f7e's tile): synthesis to global route in 31 min, detailed route 0 violations after fourteen passes in 1 h 28 min; on the extraction setup -61.9 ps at SS, hold +0.5/-0.2/-3.2 ps at SS/TT/FF, the figures of run 20-1; the post-route stages running at the record's writing (runs/23_peak_power.rst)"
+23-2,5b696c0,xbar_tile,signoff,,,,,,,"signoff --only power,ir -D variant=base on run 23-1 with power over the workload's full-load window (157,269 to 179,489 ns): power 13.116 mW (clock 5.31, sequential 4.59, combinational 3.22, leakage 0.08); IR 0.541% VDD, 0.469% VSS against 0.4% at clkbuf_leaf_43_clk_regs in the strip east of the last M5 strap pair, every other node under 0.37%; SIGNOFF FAIL on ir (runs/23_peak_power.rst)"
