@@ -982,7 +982,7 @@ The drops of the two levels add at every point in a tile, so the budget is share
      - Equals 3% at 1.25 times the peak power
 
 A tile's own drop is small, because its M6 and M5 grid carries the current only a few tens of
-micrometres, so 0.4% leaves it room. Most of the drop is spreading in M9 and M8 from the few
+micrometres, so the tile gets the smaller share. Most of the drop is spreading in M9 and M8 from the few
 bumps over each tile, so the top gets the larger share. The project's IR sum script adds each
 tile's drop to the top's drop at that tile's pins and holds the sum to 2.4%.
 
@@ -994,6 +994,12 @@ half way between two strap pairs drops several times more than one beside a pair
 tile's rail stage moves every trunk buffer of the free-running trees onto a strap pair after
 routing, and its later stages repair the hold and port skew that the moves shift. The rule
 would cost less in the tile's tree stage, where the balancing still follows.
+
+The strap pairs start 1.2 um from the core's west edge, so the last pair stands 4.3 um from its
+east edge, and the cells in that strip are fed along the rails from one side only. At the peak
+workload a leaf clock buffer there drops 0.54% on ``VDD`` against the tile's 0.4%, while every
+other node of the tile stays under 0.37% (run 23-2, on the tile's route stage). A strap pair
+over that strip is the cure, and it changes the tile's floorplan.
 
 Each SRAM counts at 2 mW, so an SRAM column draws 8 mW in 16.72 um by 168 um, which is
 2.8 W/mm2. That is at least as dense as the tiles, which is why a bump column stands over each
