@@ -31,8 +31,11 @@ the inputs reproduce the layout:
      - -0.2
      - -3.2
 
-The seven post-route stages followed in the same make. They were still running when this
-record was written.
+The seven post-route stages followed in the same make (run 23-3). The first two read the
+figures of runs 20-5 and 20-6 again: setup -127.1 ps at SS after the post-route change, then
++6.3 ps at SS and hold +3.1 ps at FF after the threshold-voltage stage, 1 h 24 min after the
+route stage. The hold, slew, rail, last and closing stages were still running when this record
+was written, and the rail and last stages alone took 3 h 54 min in runs 21-1 and 21-2.
 
 Run 23-2: power and IR drop over the full-load window
 ------------------------------------------------------
@@ -87,3 +90,46 @@ the pending row ``xbar_tile:ir``. The top has not been measured on the window, s
 been laid out on the current RTL. Its drop of run 19-5 (1.76% on ``VSS`` against 2.0%) was taken
 at the whole run's power, and if the top's power rises as the tile's did, its drop would pass
 2.0% too.
+
+Run 23-4: the top's tap balance on a scratch build
+--------------------------------------------------
+
+The top's global route of run 22-4 missed hold at FF by 13.9 ps on taps that the tree stage's
+balance left 20 to 37 ps early at SS. To try the balance while the tile's post-route stages ran,
+we wrote the tile's views from its route stage (one session a corner) into a scratch copy of
+the project with the current RTL, and built the top there through placement (43,371 cells,
+setup 0.0 ps at SS, the new handshake logic of ``xbar_cfg`` off every critical path) and three
+versions of the tree stage. These views are not the signed-off tile's, so the absolute
+latencies do not carry over, but every version met the same views.
+
+.. list-table:: Taps after the tree stage's balance (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Balance
+     - SS
+     - FF
+   * - (a) The flow's two rounds towards the latest tap, then a flavour trim of the pads
+     - 564.9 to 636.5
+     - 361.4 to 416.4
+   * - (b) Up to five rounds towards the latest tap, each tap on the step its own pads gave
+     - 511.4 to 801.6
+     - 293.4 to 500.5
+   * - (c) Up to four rounds towards the latest tap before the first, pads given back on
+       overshoot, own steps
+     - 500.2 to 572.9
+     - 321.6 to 369.9
+
+The trim measured one pad swap from L to SL at -6.3 ps at SS and -3.3 ps at FF, and to R at
++1.3 ps and -1.1 ps, so R gives an early tap almost nothing and the trim cannot close a gap of
+tens of picoseconds. In (b) a few taps overshot, became the latest tap and pulled every other
+tap up after them in the next round. In (c) the rounds ended with no change wanted, yet the
+report after them put the north taps 50 to 70 ps before the south ones: the latencies that the
+rounds acted on and those of the final report disagree, and we have not found why. Version (a)
+kept hold at FF at +10.0 ps after the stage's repair with 51 delay cells.
+
+None of the three is in the flow, whose balance stays as it was (two rounds, one step for every
+tap). The cause of the early north and east taps, pads whose wires are shorter than the probe
+pad's near the core's edge or beside the trunk, is the lead for the next attempt, together with
+the disagreement seen in (c).
+

@@ -75,7 +75,11 @@ Closed so far:
   self-test.
 
 Open:
-- The tile's power and IR drop on the peak workload, and with them its sign-off.
+- The tile's IR drop on the peak workload (`xbar_tile:ir`): a strap pair over the east strip,
+  then the tile's layout, its post-route stages and its sign-off on the window again.
+- The balance of the top's trunk taps. Three trials of the tree stage on a scratch build with
+  the tile's route-stage views (run 23-4) left the taps 56 to 72 ps apart at SS; none is in
+  the flow, and the record names the leads.
 - The top on the current RTL and the signed-off tile: tree stage, global route, detailed route
   (4 to 6 hours), post-route stages and sign-off, with power and IR on the peak workload; the
   IR sum of both levels; the pending rows `xbar_top:slack`, `xbar_top:clocks`,
