@@ -116,7 +116,7 @@ latencies do not carry over, but every version met the same views.
      - 511.4 to 801.6
      - 293.4 to 500.5
    * - (c) Up to four rounds towards the latest tap before the first, pads given back on
-       overshoot, own steps
+       overshoot, own steps, then the flavour trim
      - 500.2 to 572.9
      - 321.6 to 369.9
 
@@ -124,12 +124,55 @@ The trim measured one pad swap from L to SL at -6.3 ps at SS and -3.3 ps at FF, 
 +1.3 ps and -1.1 ps, so R gives an early tap almost nothing and the trim cannot close a gap of
 tens of picoseconds. In (b) a few taps overshot, became the latest tap and pulled every other
 tap up after them in the next round. In (c) the rounds ended with no change wanted, yet the
-report after them put the north taps 50 to 70 ps before the south ones: the latencies that the
-rounds acted on and those of the final report disagree, and we have not found why. Version (a)
-kept hold at FF at +10.0 ps after the stage's repair with 51 delay cells.
+report after the trim put the north taps 50 to 70 ps before the south ones.
 
-None of the three is in the flow, whose balance stays as it was (two rounds, one step for every
-tap). The cause of the early north and east taps, pads whose wires are shorter than the probe
-pad's near the core's edge or beside the trunk, is the lead for the next attempt, together with
-the disagreement seen in (c).
+Run 23-5: the balance without the trim
+--------------------------------------
 
+We ran (c) again with the trim replaced by a dump of every tap's latency as the rounds last saw
+it and as a fresh measurement after new parasitics. The two agreed to 0.1 ps on all 43 taps, at
+542.2 to 579.9 ps at SS, so the disagreement in (c) came from the trim's swaps, and the trim
+was dropped. The version now in the flow (``top_clock_balance.tcl``, ``top_clock_taps.tcl``)
+keeps the target at the latest tap's latency before the first round, lets a tap give back pads
+when it overshoots, moves each tap on the step that its own pads gave in the round before, and
+runs up to six rounds until no tap changes. The global-route stage's rebalance
+(``top_clock_grt.tcl``) uses the same steps for up to three rounds towards the median tap.
+
+.. list-table:: Scratch top on the tile's route-stage views, current RTL
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Old balance, (a)
+     - New balance
+   * - Rounds at the tree stage
+     - 2 (376, 86 pads)
+     - 5 (376, +1/-22, +14, -11, +4 pads), none in the sixth
+   * - Taps at the tree stage, SS
+     - 564.9 to 636.5 ps
+     - 546.5 to 580.2 ps
+   * - Taps at the tree stage, FF
+     - 361.4 to 416.4 ps
+     - 347.4 to 381.6 ps
+   * - Tree stage after repair: setup SS, hold FF
+     - 0.0, +10.0 ps (51 delay cells)
+     - 0.0, +10.0 ps (38 delay cells)
+   * - Taps at global route before its rounds, SS
+     -
+     - 550.1 to 600.2 ps
+   * - Taps at global route after its three rounds, SS and FF
+     -
+     - 559.4 to 589.3 ps, 355.2 to 380.3 ps
+   * - Global route after repair: setup SS, hold FF
+     -
+     - 0.0 ps, -5.1 ps (4 endpoints, input ports into ingress registers)
+   * - Clock-pin slew at SS, global route
+     -
+     - 68.0 ps (a ``g_shaper[6]`` leaf net)
+
+The old balance was stopped in its global route, so the two compare at the tree stage, where
+the new one halves the spread at SS. The hold misses at global route are of the same kind as
+run 22-4's (-13.9 ps on the signed-off tile's views), smaller, and the clock-pin slew at global
+route is above the tree stage's 57.5 ps on these views. These views are not the final tile's,
+so the figures show the balance's effect, not the top's closure, which waits for the tile's
+final views.

@@ -19,21 +19,39 @@ set latencies [taps_latencies $taps $insertions]
 set steps [taps_pad_steps $taps $insertions $latencies [taps_targets $latencies] {estimate_parasitics -placement}]
 set latencies [taps_latencies $taps $insertions]
 
-foreach round {1 2} {
-  set targets [taps_targets $latencies]
+# Rounds until no tap changes. The target stays the latest tap's latency
+# before the first round, because a target that followed the latest tap would
+# rise with every tap that overshoots. A tap that overshoots gives back pads,
+# and each tap moves on its own step once it has one.
+set targets [taps_targets $latencies]
+set tap_steps [dict create]
+dict for {name tap} $taps {
+  dict set tap_steps $name $steps
+}
+foreach round {1 2 3 4 5 6} {
   set added 0
+  set removed 0
+  set counts [dict create]
   dict for {name tap} $taps {
-    set count [taps_pads_needed $latencies $targets $steps $name 0]
+    set pads [llength [taps_pads $name $tap]]
+    set count [taps_pads_needed $latencies $targets [dict get $tap_steps $name] $name $pads]
+    dict set counts $name $count
     if {$count > 0} {
       taps_add_pads $name $tap $count
       incr added $count
+    } elseif {$count < 0} {
+      taps_remove_pads $name $tap [expr {-$count}]
+      incr removed [expr {-$count}]
     }
   }
+  if {!$added && !$removed} break
   taps_legalize
   global_connect
   estimate_parasitics -placement
+  set before $latencies
   set latencies [taps_latencies $taps $insertions]
-  utl::info FLW 943 "xbar_top taps: round $round added $added pad stages"
+  set tap_steps [taps_own_steps $tap_steps $before $latencies $counts]
+  utl::info FLW 943 "xbar_top taps: round $round added $added and removed $removed pad stages"
 }
 
 taps_report tree

@@ -37,13 +37,19 @@ set latencies [taps_report global_route]
 set steps [taps_pad_steps $taps $insertions $latencies [taps_targets $latencies 1] grt_estimate]
 set latencies [taps_latencies $taps $insertions]
 
-foreach round {1 2} {
+set tap_steps [dict create]
+dict for {name tap} $taps {
+  dict set tap_steps $name $steps
+}
+foreach round {1 2 3} {
   set targets [taps_targets $latencies 1]
   set added 0
   set removed 0
+  set counts [dict create]
   dict for {name tap} $taps {
     set pads [llength [taps_pads $name $tap]]
-    set count [taps_pads_needed $latencies $targets $steps $name $pads]
+    set count [taps_pads_needed $latencies $targets [dict get $tap_steps $name] $name $pads]
+    dict set counts $name $count
     if {$count > 0} {
       taps_add_pads $name $tap $count
       incr added $count
@@ -52,10 +58,13 @@ foreach round {1 2} {
       incr removed [expr {-$count}]
     }
   }
+  if {!$added && !$removed} break
   taps_legalize
   global_connect
   grt_estimate
+  set before $latencies
   set latencies [taps_latencies $taps $insertions]
+  set tap_steps [taps_own_steps $tap_steps $before $latencies $counts]
   utl::info FLW 946 "xbar_top taps: global-route round $round added $added and removed $removed pad stages"
 }
 

@@ -298,3 +298,27 @@ proc taps_pad_steps {taps insertions latencies targets estimate} {
   utl::info FLW 942 "xbar_top taps: a pad stage adds [join [lmap corner $::env(CORNERS) {format "%s %.1f ps" $corner [dict get $steps $corner]}] {, }] (tap $name)"
   return $steps
 }
+
+# Pad step of each tap, from what its last pads added
+# A pad's delay follows its wire, and pads near the core's edge or beside
+# the trunk get short ones, so one step for every tap leaves such taps early
+# by several stages. A tap that got pads in a round takes its own step from
+# the change they made at each corner, where that is at least 2 ps.
+proc taps_own_steps {tap_steps before after counts} {
+  dict for {name count} $counts {
+    if {$count <= 0} continue
+    set own [dict create]
+    foreach corner $::env(CORNERS) {
+      set step [expr {([dict get $after $name $corner] - [dict get $before $name $corner]) / double($count)}]
+      if {$step < 2.0} {
+        set own ""
+        break
+      }
+      dict set own $corner $step
+    }
+    if {$own ne ""} {
+      dict set tap_steps $name $own
+    }
+  }
+  return $tap_steps
+}

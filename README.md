@@ -77,9 +77,11 @@ Closed so far:
 Open:
 - The tile's IR drop on the peak workload (`xbar_tile:ir`): a strap pair over the east strip,
   then the tile's layout, its post-route stages and its sign-off on the window again.
-- The balance of the top's trunk taps. Three trials of the tree stage on a scratch build with
-  the tile's route-stage views (run 23-4) left the taps 56 to 72 ps apart at SS; none is in
-  the flow, and the record names the leads.
+- The top's trunk taps. The tree stage's balance now holds its target fixed, gives back pads
+  on overshoot and moves each tap on its own step: on a scratch build with the tile's
+  route-stage views and the current RTL (run 23-5) the taps' spread at SS fell from 71.6 to
+  33.7 ps at the tree stage, and global route read hold -5.1 ps at FF at 4 input ports into
+  ingress registers and clock-pin slew 68.0 ps at SS. Not yet judged on the final tile's views.
 - The top on the current RTL and the signed-off tile: tree stage, global route, detailed route
   (4 to 6 hours), post-route stages and sign-off, with power and IR on the peak workload; the
   IR sum of both levels; the pending rows `xbar_top:slack`, `xbar_top:clocks`,
