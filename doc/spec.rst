@@ -995,7 +995,7 @@ tile's rail stage moves every trunk buffer of the free-running trees onto a stra
 routing, and its later stages repair the hold and port skew that the moves shift. The rule
 would cost less in the tile's tree stage, where the balancing still follows.
 
-The strap pairs start 1.2 um from the core's west edge, so the last pair stands 4.3 um from its
+The strap pairs start 1.1 um from the core's west edge, so the last pair ends 3.6 um from its
 east edge, and the cells in that strip are fed along the rails from one side only. At the peak
 workload a leaf clock buffer there drops 0.54% on ``VDD`` against the tile's 0.4%, while every
 other node of the tile stays under 0.37% (run 23-2, on the tile's route stage). A strap pair

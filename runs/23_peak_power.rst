@@ -76,16 +76,19 @@ Cause of the miss. We read the drop at every cell in ``ir/VDD.voltage.csv``. The
 3.79 mV, is the leaf buffer ``clkbuf_leaf_43_clk_regs`` at x = 47.8 um, with the edge cells
 beside it at 3.75 mV. The next worst anywhere in the tile is 2.55 mV (0.36%, a register-tree
 buffer at x = 20.1 um), and in 2 um columns across the tile the worst node stays between 0.6
-and 2.6 mV, except in the two columns from x = 46 um, at 3.8 mV. The M5 strap pairs start at
-x = 1.2 um with a 5.4 um pitch, so the last pair stands at x = 44.4 um, and the 4.3 um strip
-from there to the core's east edge (x = 48.76 um) is fed only along the M1 and M2 rails from
-one side. The same strip held the worst node of the final layout's whole-run figure (0.395%,
-a leaf buffer 0.1 um from the east edge).
+and 2.6 mV, except in the two columns from x = 46 um, at 3.8 mV. The M5 strap pairs repeat every
+5.4 um from x = 1.68 um (``VSS``) and 1.87 um (``VDD``), 1.1 um from the core's west edge (x =
+0.54 um), so the last pair ends at x = 45.19 um and the 3.6 um strip from there to the core's
+east edge (x = 48.76 um) is fed only along the M1 and M2 rails from one side. The same strip
+held the worst node of the final layout's whole-run figure (0.395%, a leaf buffer 0.1 um from
+the east edge). A probe of the floorplan database lists 32 M5 pin shapes east of x = 43.5 um,
+24 of them east of the last pair (x = 45.36 to 48.62 um), so a strap pair in the strip must be placed between
+pins or move some of them, and the tile's pins stand where the top's abstract expects them.
 
 Not done. The final layout (``eco_close``) has not been measured on the window, and the rail
 stage moves only trunk buffers, so the miss is expected there as well. The grid change that the
-cause points to is a strap pair over the east strip, for example by centring the pairs in the
-core. It changes the floorplan and with it every later stage of the tile. The miss stands as
+cause points to is a strap pair over the east strip, or pairs centred in the core (about 2.3 um
+from each edge). It changes the floorplan and with it every later stage of the tile. The miss stands as
 the pending row ``xbar_tile:ir``. The top has not been measured on the window, since no top has
 been laid out on the current RTL. Its drop of run 19-5 (1.76% on ``VSS`` against 2.0%) was taken
 at the whole run's power, and if the top's power rises as the tile's did, its drop would pass

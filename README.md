@@ -40,7 +40,7 @@ The design is **not signed off** at either level.
   0.395% on VDD against the tile's 0.4%. Its final layout has not been through a sign-off run
   on the peak workload, so it is not signed off at this commit. On the route stage of that
   flow (run 23-2, runs/23_peak_power.rst) the window gives 13.1 mW and a static drop of
-  **0.541% on VDD and 0.469% on VSS against 0.4%: missed**. The worst node is a leaf buffer in the 4.3 um strip
+  **0.541% on VDD and 0.469% on VSS against 0.4%: missed**. The worst node is a leaf buffer in the 3.6 um strip
   between the last M5 strap pair and the core's east edge, which no strap feeds, and every
   other node is under 0.37%. The miss stands as the pending row `xbar_tile:ir`. The cure, a
   strap pair over that strip, changes the tile's floorplan and so every later stage. `make tile`
