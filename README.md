@@ -40,18 +40,18 @@ The design is **not signed off** at either level.
   0.395% on VDD against the tile's 0.4%. Its final layout has not been through a sign-off run
   on the peak workload, so it is not signed off at this commit. On the route stage of that
   flow (run 23-2, runs/23_peak_power.rst) the window gives 13.1 mW and a static drop of
-  **0.541% on VDD and 0.469% on VSS against 0.4%: missed**. The worst node is a leaf buffer in the 3.6 um strip
-  between the last M5 strap pair and the core's east edge, which no strap feeds, and every
-  other node is under 0.37%. The miss stands as the pending row `xbar_tile:ir`. The cure, a
+  **0.541% on VDD and 0.469% on VSS against 0.4%: missed**. The worst node is a leaf buffer
+  in the 3.6 um strip between the last M5 strap pair and the core's east edge, which no strap
+  feeds, and every other node is under 0.37%. The miss stands as the pending row `xbar_tile:ir`. The cure, a
   strap pair over that strip, changes the tile's floorplan and so every later stage. `make tile`
   builds the layout again in 9 to 10 hours on 8 threads.
 - The top has not been laid out on the current RTL. Its last whole sign-off run (run 19-5, on
   an earlier tile) passed DRC, LVS, IR drop (at the whole run's power), equivalence and
-  gate-level simulation and stayed
-  open on slack (hold -1.6 ps at FF), clocks (clock-pin slew 60.9 ps at TT), electrical (data
-  slew) and record. On the views of the tile of run 22-3 its global route (run 22-4) read setup -1.7
-  ps at SS and hold -13.9 ps at FF, from input ports into ingress registers on trunk taps that
-  the tree stage's balance, in whole pad stages of about 14 ps, left 20 to 37 ps early at SS.
+  gate-level simulation and stayed open on slack (hold -1.6 ps at FF), clocks (clock-pin slew
+  60.9 ps at TT), electrical (data slew) and record. On the views of the tile of run 22-3 its
+  global route (run 22-4) read setup -1.7 ps at SS and hold -13.9 ps at FF, from input ports
+  into ingress registers on trunk taps that the tree stage's balance left 20 to 37 ps early at
+  SS; that balance has since changed (below).
 - The floorplan check (`scripts/check_floorplan.tcl`) holds the tile's targets on its globally
   placed database in CI and on its placed database in `make signoff`, and the top's on a
   floorplan that CI builds from its own netlist on the tile's early abstract (without the
@@ -82,7 +82,7 @@ Open:
   route-stage views and the current RTL (run 23-5) the taps' spread at SS fell from 71.6 to
   33.7 ps at the tree stage, and global route read hold -5.1 ps at FF at 4 input ports into
   ingress registers and clock-pin slew 68.0 ps at SS. Not yet judged on the final tile's views.
-- The top on the current RTL and the signed-off tile: tree stage, global route, detailed route
+- The top on the current RTL and the tile's final views: tree stage, global route, detailed route
   (4 to 6 hours), post-route stages and sign-off, with power and IR on the peak workload; the
   IR sum of both levels; the pending rows `xbar_top:slack`, `xbar_top:clocks`,
   `xbar_top:electrical` and `xbar_top:record` still hold run 19-5's figures.
