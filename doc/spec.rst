@@ -998,8 +998,9 @@ would cost less in the tile's tree stage, where the balancing still follows.
 The strap pairs start 1.1 um from the core's west edge, so the last pair ends 3.6 um from its
 east edge, and the cells in that strip are fed along the rails from one side only. At the peak
 workload a leaf clock buffer there drops 0.54% on ``VDD`` against the tile's 0.4%, while every
-other node of the tile stays under 0.37% (run 23-2, on the tile's route stage). A strap pair
-over that strip is the cure, and it changes the tile's floorplan.
+other node of the tile stays under 0.37% (run 23-2, on the tile's route stage). One more strap
+pair in the 0.456 um gap between the M5 pins at x = 47.88 and 48.34 um brings both rails to
+0.37% in an estimate on that layout (run 23-6), and it changes the tile's floorplan.
 
 Each SRAM counts at 2 mW, so an SRAM column draws 8 mW in 16.72 um by 168 um, which is
 2.8 W/mm2. That is at least as dense as the tiles, which is why a bump column stands over each

@@ -85,10 +85,40 @@ the east edge). A probe of the floorplan database lists 32 M5 pin shapes east of
 24 of them east of the last pair (x = 45.36 to 48.62 um), so a strap pair in the strip must be placed between
 pins or move some of them, and the tile's pins stand where the top's abstract expects them.
 
+Run 23-6 is a probe of the cure, not a sign-off figure. On copies of the route stage's
+database we deleted the supply wiring, rebuilt the grid with pdngen from the flow's grid
+commands with one change each, and ran OpenROAD's ``analyze_power_grid`` with run 23-2's
+instance powers, feed points and layer resistances. Signal wires were left as they were, so no
+conflict between a new strap and a signal wire was judged.
+
+.. list-table:: Worst static drop at the peak workload's power, probe of the route stage (mV)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Grid
+     - ``VDD``
+     - ``VSS``
+     - M5 pins under a strap
+   * - The flow's grid (control)
+     - 3.79
+     - 3.28
+     - 0 of 323
+   * - Strap pairs centred in the core (first ``VSS`` strap at x = 2.835 um)
+     - 2.68
+     - 2.71
+     - 22 of 323
+   * - The flow's grid and one more pair at x = 47.952 um (``VSS``) and 48.144 um (``VDD``)
+     - 2.55
+     - 2.59
+     - 0 of 323
+
+The control gives sign-off's figures exactly. The extra pair fits the 0.456 um gap between
+the M5 pins at x = 47.88 and 48.336 um, so no pin moves, and it brings both rails to 0.37%
+against 0.4%. Centring the pairs helps less and lands 22 pin shapes under a strap.
+
 Not done. The final layout (``eco_close``) has not been measured on the window, and the rail
-stage moves only trunk buffers, so the miss is expected there as well. The grid change that the
-cause points to is a strap pair over the east strip, or pairs centred in the core (about 2.3 um
-from each edge). It changes the floorplan and with it every later stage of the tile. The miss stands as
+stage moves only trunk buffers, so the miss is expected there as well. The extra strap pair of
+run 23-6 changes the floorplan and with it every later stage of the tile. The miss stands as
 the pending row ``xbar_tile:ir``. The top has not been measured on the window, since no top has
 been laid out on the current RTL. Its drop of run 19-5 (1.76% on ``VSS`` against 2.0%) was taken
 at the whole run's power, and if the top's power rises as the tile's did, its drop would pass

@@ -42,8 +42,10 @@ The design is **not signed off** at either level.
   flow (run 23-2, runs/23_peak_power.rst) the window gives 13.1 mW and a static drop of
   **0.541% on VDD and 0.469% on VSS against 0.4%: missed**. The worst node is a leaf buffer
   in the 3.6 um strip between the last M5 strap pair and the core's east edge, which no strap
-  feeds, and every other node is under 0.37%. The miss stands as the pending row `xbar_tile:ir`. The cure, a
-  strap pair over that strip, changes the tile's floorplan and so every later stage. `make tile`
+  feeds, and every other node is under 0.37%. The miss stands as the pending row `xbar_tile:ir`. A probe of the
+  cure on the route stage (run 23-6, an estimate with OpenROAD's grid analysis) put one more
+  M5 strap pair in the gap between the pins at x = 47.9 to 48.3 um and read 0.364% on VDD and
+  0.370% on VSS; it changes the tile's floorplan and so every later stage. `make tile`
   builds the layout again in 9 to 10 hours on 8 threads.
 - The top has not been laid out on the current RTL. Its last whole sign-off run (run 19-5, on
   an earlier tile) passed DRC, LVS, IR drop (at the whole run's power), equivalence and
@@ -75,7 +77,7 @@ Closed so far:
   self-test.
 
 Open:
-- The tile's IR drop on the peak workload (`xbar_tile:ir`): a strap pair over the east strip,
+- The tile's IR drop on the peak workload (`xbar_tile:ir`): the extra strap pair of run 23-6,
   then the tile's layout, its post-route stages and its sign-off on the window again.
 - The top's trunk taps. The tree stage's balance now holds its target fixed, gives back pads
   on overshoot and moves each tap on its own step: on a scratch build with the tile's
