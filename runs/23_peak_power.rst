@@ -35,8 +35,10 @@ The seven post-route stages followed in the same make (run 23-3). The first two 
 figures of runs 20-5 and 20-6 again: setup -127.1 ps at SS after the post-route change, then
 +6.3 ps at SS and hold +3.1 ps at FF after the threshold-voltage stage, 1 h 24 min after the
 route stage, and the hold stage read run 20-7's hold of +17.3, +11.4 and +6.0 ps at SS, TT and
-FF 32 minutes later. The slew, rail, last and closing stages were still running when this
-record was written, and the rail and last stages alone took 3 h 54 min in runs 21-1 and 21-2.
+FF 32 minutes later, and the slew stage run 20-8's figures (setup +5.3 ps at SS, hold -3.0 ps
+at FF, clock slew 56.2 ps at TT) at 06:38, 4 h 51 min after the make started. The rail, last
+and closing stages were still running when this record was written; the rail and last stages
+alone took 3 h 54 min in runs 21-1 and 21-2.
 
 Run 23-2: power and IR drop over the full-load window
 ------------------------------------------------------

@@ -113,7 +113,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 22-6,8274029,xbar_top,cts,0.0,0.0,10.0,,,,"tree stage on run 22-4's placement with the far-sink step off (a copy of top_cts_post.tcl with a 100 mm reach bound over the script for that run, copy of the build folder): taps at SS 596.1 to 650.4 ps (with the step 596.0 to 654.1), clock slew 61.5 ps at SS (with the step 43.4), hold +11.9/+10.0 ps at SS/FF, mean latency 621.3 ps; the taps' spread does not come from the step (runs/22_tile_close.rst)"
 23-1,5b696c0,xbar_tile,route,-61.9,,-3.2,0,0,,"make tile at 8 threads from an empty build folder (flow and RTL of 0210f7e's tile): synthesis to global route in 31 min, detailed route 0 violations after fourteen passes in 1 h 28 min; on the extraction setup -61.9 ps at SS, hold +0.5/-0.2/-3.2 ps at SS/TT/FF, the figures of run 20-1; the post-route stages running at the record's writing (runs/23_peak_power.rst)"
 23-2,5b696c0,xbar_tile,signoff,,,,,,,"signoff --only power,ir -D variant=base on run 23-1 with power over the workload's full-load window (157,269 to 179,489 ns): power 13.116 mW (clock 5.31, sequential 4.59, combinational 3.22, leakage 0.08); IR 0.541% VDD, 0.469% VSS against 0.4% at clkbuf_leaf_43_clk_regs in the strip east of the last M5 strap pair, every other node under 0.37%; SIGNOFF FAIL on ir (runs/23_peak_power.rst)"
-23-3,5b696c0,xbar_tile,eco_vt,6.3,0.0,3.1,,0,,"post-route and threshold-voltage stages of make tile on run 23-1 (8 threads): eco -127.1 ps setup at SS on its extraction (run 20-5's figure), eco_vt +6.3 ps setup at SS and +3.1 ps hold at FF (run 20-6's), done 1 h 24 min after the route stage; the hold stage 32 min later with run 20-7's hold (+17.3/+11.4/+6.0 ps); the slew, rail, last and closing stages running at the record's writing (runs/23_peak_power.rst)"
+23-3,5b696c0,xbar_tile,eco_vt,6.3,0.0,3.1,,0,,"post-route and threshold-voltage stages of make tile on run 23-1 (8 threads): eco -127.1 ps setup at SS on its extraction (run 20-5's figure), eco_vt +6.3 ps setup at SS and +3.1 ps hold at FF (run 20-6's), done 1 h 24 min after the route stage; the hold stage 32 min later with run 20-7's hold (+17.3/+11.4/+6.0 ps), the slew stage 49 min after that with run 20-8's figures (+5.3 ps setup at SS, -3.0 ps hold at FF, clock slew 56.2 ps at TT); the rail, last and closing stages running at the record's writing (runs/23_peak_power.rst)"
 23-4,5b696c0,xbar_top,cts,,,,,,,"scratch top on views written from run 23-1's route stage (not the signed-off tile) and the RTL of e43c7fc, through placement (43,371 cells, setup 0.0 ps at SS) and three trials of the tree stage's tap balance, none adopted: (a) the flow's two rounds with a flavour trim of the pads: taps 564.9 to 636.5 ps at SS, 361.4 to 416.4 ps at FF, hold +10.0 ps after repair; (b) up to five rounds towards the latest tap on per-tap steps: ran away to 511.4 to 801.6 ps at SS; (c) a fixed target with pads given back: 500.2 to 572.9 ps at SS, the north taps earliest with few pads; one pad swap to SL moved a tap -6.3 ps at SS, to R +1.3 ps (runs/23_peak_power.rst)"
 23-5,7f6bc9d,xbar_top,global_route,0.0,0.0,-5.1,0,,,"scratch top of run 23-4 with the tree stage's new balance (target fixed at the latest tap before the first round, pads given back on overshoot, each tap on its own step, up to six rounds; the same steps in the global-route rebalance): taps at the tree stage 546.5 to 580.2 ps at SS and 347.4 to 381.6 ps at FF (old balance on the same views 564.9 to 636.5 and 361.4 to 416.4); at global route after three rounds 559.4 to 589.3 ps at SS; after repair setup 0.0 ps at SS, hold -5.1 ps at FF (4 endpoints, input ports into ingress registers), clock-pin slew 68.0 ps at SS, 50005 cells, no net across the row; adopted into the flow (runs/23_peak_power.rst)"
 23-6,1a55c0d,xbar_tile,probe,,,,,,,"probe of the grid cure on copies of run 23-1's route stage: supply wiring rebuilt by pdngen from the flow's grid commands with one change, analyze_power_grid with run 23-2's instance powers and feed points (an estimate, not sign-off; signal wires left, conflicts not judged): control 3.79/3.28 mV VDD/VSS (sign-off's figures), pairs centred 2.68/2.71 mV with 22 M5 pin shapes under a strap, one extra pair at x 47.952/48.144 um in the gap between pins 2.55/2.59 mV (0.364%/0.370% against 0.4%) with no pin moved (runs/23_peak_power.rst)"
