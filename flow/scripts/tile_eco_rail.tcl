@@ -1,18 +1,18 @@
 # Post-route rail stage of the tile: clock trunk buffers onto the power
 # straps, then hold to a margin, estimated
 #
-# Not in the chain of make tile: built by make tile-rail, and followed by
-# make tile-last (flow/scripts/tile_eco_final.tcl). On run 21-3 the two took
+# Built by make tile-rail, in the chain of make tile after the grid stage's
+# threshold-voltage pass (variant eco_grid_vt) and followed by the last stage
+# (make tile-last, flow/scripts/tile_eco_final.tcl). On run 21-3 the two took
 # the tile's IR drop to 0.395% and its hold to +1.9 ps at FF, but moving the
 # trunk buffers up to 10.75 um put port registers 57.8 ps from the mean at SS
 # (limit 55.6), and the last stage's hold cells left nine pins over 320 ps
-# (runs/21_tile_final.rst).
+# (runs/21_tile_final.rst); the closing stage follows for those.
 #
-# Reads the tile after its slew stage (TILE_ECO_SOURCE, variant eco_slew) with
-# that layout's extraction at every corner, routes again only the nets of
-# moved and new cells, and writes 6_1_fill.odb and 6_1_fill.sdc into this
-# variant's results, from which the flow's final report continues and the
-# last stage (flow/scripts/tile_eco_final.tcl) repairs hold on its
+# Reads the tile named by TILE_ECO_SOURCE with that layout's extraction at
+# every corner, routes again only the nets of moved and new cells, and writes
+# 6_1_fill.odb and 6_1_fill.sdc into this variant's results, from which the
+# flow's final report continues and the last stage repairs hold on its
 # extraction.
 #
 # Why (run 20-9, the tile's sign-off on the slew stage's layout):
@@ -448,7 +448,62 @@ append_env_var drt_args OR_SEED -or_seed 1
 append_env_var drt_args OR_K -or_k 1
 append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_rail_drc.rpt -verbose 1 {*}$drt_args
+# The router stops after pass 24. On run 24-6 it held one M2 short from its
+# 20th pass to its 53rd, some passes taking over an hour, and had not ended
+# when the session did (runs/24_tile_grid.rst). Signal nets named in a
+# violation left after the router's last pass lose their wires and are routed
+# again, for up to two rounds; what remains then fails the stage below.
+set drc_report $::env(REPORTS_DIR)/6_rail_drc.rpt
+proc rail_violations {drc_report} {
+  if {![file exists $drc_report]} {
+    final_fail "the router wrote no $drc_report"
+  }
+  set stream [open $drc_report]
+  set text [read $stream]
+  close $stream
+  set count [regexp -all {violation type} $text]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return [list $count $names]
+}
+set drt_end_iter 24
+detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iter -verbose 1 {*}$drt_args
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [rail_violations $drc_report] count names
+  if {$count == 0} break
+  set nets {}
+  foreach name $names {
+    # The report escapes brackets; the database may hold the name either way.
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      final_fail "the router's report names net $name, which the design does not hold"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+  puts "tile rail eco: round $round: $count violations, [llength $nets] signal nets to route again: [join $names {, }]"
+  if {[llength $nets] == 0} break
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iter -verbose 1 {*}$drt_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_rail_antennas.log
 
 filler_placement $::env(FILL_CELLS)
@@ -463,13 +518,7 @@ foreach file {5_route.sdc 6_1_fill.sdc} {
 if {![design_is_routed]} {
   final_fail "nets are left unrouted"
 }
-set drc_report $::env(REPORTS_DIR)/6_rail_drc.rpt
-if {![file exists $drc_report]} {
-  final_fail "the router wrote no $drc_report"
-}
-set report [open $drc_report]
-set violations [regexp -all {violation type} [read $report]]
-close $report
+set violations [lindex [rail_violations $drc_report] 0]
 puts "tile rail eco: $violations routing violations"
 if {$violations > 0} {
   final_fail "$violations routing violations remain (see 6_rail_drc.rpt)"
