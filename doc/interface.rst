@@ -645,8 +645,8 @@ The chain runs on ``clk`` from ``xbar_cfg`` into tile 0's ``chain_in``, from eac
   node performs the access and sends a response frame in the request's place, two cycles after
   the request, with header [7] = 1, the same
   write, sequence, tile and register bits, and the register's value after the access as data.
-  For a write that is the value as stored. Counters are sampled in the cycle after the header
-  is on ``chain_in``.
+  For a write that is the value as stored. Counters are sampled in the cycle in which the header
+  is on ``chain_in``, so a read counts the events of earlier cycles.
 * CH-3. The master inverts the sequence bit for each new request. The bit is 0 after a core
   reset.
 * CH-4. The master accepts only a response whose sequence, tile and register bits match its
@@ -745,7 +745,7 @@ Configuration and chain
      - A grant registered before the write is completed. No grant follows the write while the
        enable is 0.
    * - Read of CELLS or OVERDUE and a count in the same cycle
-     - Order free. The value is sampled in the cycle that CH-2 gives.
+     - The count of the header's cycle is not included.
    * - A chain response with a stale sequence bit
      - Dropped by the master. The outstanding request waits for its own response.
 
