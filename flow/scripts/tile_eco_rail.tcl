@@ -450,9 +450,15 @@ append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # The router stops after pass 24. On run 24-6 it held one M2 short from its
 # 20th pass to its 53rd, some passes taking over an hour, and had not ended
-# when the session did (runs/24_tile_grid.rst). Signal nets named in a
-# violation left after the router's last pass lose their wires and are routed
-# again, for up to two rounds; what remains then fails the stage below.
+# when the session did (runs/24_tile_grid.rst). After the router's last pass,
+# the signal nets named in a violation that is left lose their wires and are
+# routed again, for up to two rounds, together with every signal net that has
+# a pin within 0.5 um (first round) or 1.5 um (second round) of the
+# violation's box: on run 25-2 the short between _05473_ and net2726 came back
+# when only its own two nets were routed again, twice, since the pins of both
+# nets share one row and the wires of their neighbours held the tracks
+# round them (runs/25_tile_rebuild.rst). What remains then fails the stage
+# below.
 set drc_report $::env(REPORTS_DIR)/6_rail_drc.rpt
 proc rail_violations {drc_report} {
   if {![file exists $drc_report]} {
@@ -463,7 +469,12 @@ proc rail_violations {drc_report} {
   close $stream
   set count [regexp -all {violation type} $text]
   set names {}
+  set boxes {}
   foreach line [split $text "\n"] {
+    if {[regexp {^\s*bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+      continue
+    }
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     foreach source [regexp -all -inline {\S+} $sources] {
       if {![regexp {^net:(.+)$} $source -> name]} continue
@@ -472,12 +483,42 @@ proc rail_violations {drc_report} {
       }
     }
   }
-  return [list $count $names]
+  if {[llength $boxes] != $count} {
+    final_fail "$drc_report holds $count violations and [llength $boxes] boxes"
+  }
+  return [list $count $names $boxes]
+}
+# Signal nets with a pin that overlaps one of the boxes (um) grown by reach um
+proc rail_nets_near {boxes reach} {
+  global block dbu
+  set found {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set wx0 [expr {round(($x0 - $reach) * $dbu)}]
+    set wy0 [expr {round(($y0 - $reach) * $dbu)}]
+    set wx1 [expr {round(($x1 + $reach) * $dbu)}]
+    set wy1 [expr {round(($y1 + $reach) * $dbu)}]
+    foreach inst [$block getInsts] {
+      set ibox [$inst getBBox]
+      if {[$ibox xMax] < $wx0 || [$ibox xMin] > $wx1 || [$ibox yMax] < $wy0 || [$ibox yMin] > $wy1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set pbox [$iterm getBBox]
+        if {[$pbox xMax] < $wx0 || [$pbox xMin] > $wx1 || [$pbox yMax] < $wy0 || [$pbox yMin] > $wy1} continue
+        if {$net ni $found} {
+          lappend found $net
+        }
+      }
+    }
+  }
+  return $found
 }
 set drt_end_iter 24
 detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iter -verbose 1 {*}$drt_args
+set round_reach {1 0.5 2 1.5}
 for {set round 1} {$round <= 2} {incr round} {
-  lassign [rail_violations $drc_report] count names
+  lassign [rail_violations $drc_report] count names boxes
   if {$count == 0} break
   set nets {}
   foreach name $names {
@@ -492,7 +533,15 @@ for {set round 1} {$round <= 2} {incr round} {
     if {[$net getSigType] in {POWER GROUND}} continue
     lappend nets $net
   }
-  puts "tile rail eco: round $round: $count violations, [llength $nets] signal nets to route again: [join $names {, }]"
+  set reach [dict get $round_reach $round]
+  set near 0
+  foreach net [rail_nets_near $boxes $reach] {
+    if {$net ni $nets} {
+      lappend nets $net
+      incr near
+    }
+  }
+  puts "tile rail eco: round $round: $count violations, [llength $nets] signal nets to route again: [join $names {, }] and $near with a pin within $reach um"
   if {[llength $nets] == 0} break
   global_route -start_incremental
   foreach net $nets {
