@@ -123,3 +123,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 24-4,d579b81,xbar_top,route,,,,,,,"scratch top's detailed route on the RTL of e43c7fc and route-stage tile views, 6 threads beside the tile's chain: 17,207 violations at 90% of the first pass after 56 min, stopped (runs/24_top_scratch.rst)"
 24-5,fe0b4bb,xbar_top,global_route,0.0,0.0,6.0,0,,,"scratch top from placement with the placement repair's cells joining the configuration region's group (123 cells): at global route after repair setup 0.0 ps at SS, hold +6.0 ps at FF (run 23-5: -5.1), 2 pins over 320 ps (run 23-5: 70, mostly u_cfg scan enables), clock-pin slew 66.0 ps at SS; the scratch copy's top_clock_balance.tcl was brought to the committed one in the same step (runs/24_top_scratch.rst)"
 24-6,c1d3d2f,xbar_tile,eco_rail,,,,,,,"rail stage on run 24-2: 10 strap pairs, 28 trunk buffers moved, 194 nets routed again; one routing violation from the 20th pass to the 53rd, still running at the session's end, not located (runs/24_tile_grid.rst)"
+25-1,4a6bddd,xbar_tile,eco_grid_vt,13.0,,-3.2,,0,,"make tile at 8 threads from an empty build folder on a new machine: every stage from synthesis to eco_grid_vt read its earlier run's figures (route -61.9 ps setup at SS and 0 violations after fourteen passes as run 23-1; eco_slew +5.3/-3.0 ps as run 20-8; eco_grid -2.2 ps and eco_grid_vt +13.0 ps at SS as runs 24-1 and 24-2) with the same stamp hashes; 3 h 34 min from the make's start to eco_grid_vt, detailed route 52 min (runs/25_tile_rebuild.rst)"
+25-2,4a6bddd,xbar_tile,eco_rail,,,,,1,,"rail stage on run 25-1: 28 trunk buffers moved, 194 nets routed again; 9156 violations after the first pass, 1 after the 22nd, one M2 short between _05473_ and net2726 at (41.78, 106.79) after pass 24 and after each of the two rounds that routed those two nets again; the stage failed after 1 h 46 min; the rounds now free the nets with a pin near the violation too (1d3676d) (runs/25_tile_rebuild.rst)"
+25-3,4a6bddd,xbar_top,route,,,,0,1,,"scratch top on views from run 25-1's route stage, 7 threads: floorplan to global route 45 min (setup 0.0 ps at SS and FF, hold +6.0 ps at FF after repair), detailed route 2 h 43 min, 27069 violations after the first pass, 1 from the ninth to the 64th: M3 spacing 16 nm below u_tile0's south edge on g_shaper[1].u_shaper.row_side[21]; timing of the routed database not read (runs/25_tile_rebuild.rst)"
+25-4,4a6bddd,xbar_top,signoff,,,,,,,"signoff --only power,ir on run 25-3 (scratch configuration, tile power 13.12 mW given by power.macro_mw): power 180.21 mW over the full-load window; IR VSS 2.283% against 2% at (7.48, 55.62), VDD 1.50%; every node over 2% on the VSS rail at y 55.62 um over the west SRAMs, which the SRAM grid's 2 um halo left with one via stack per column; the next worst node 1.92% (runs/25_tile_rebuild.rst)"
+25-5,4a6bddd,xbar_top,floorplan,,,,,,,"make ci-top-floorplan in the scratch copy with the SRAM grid's halo at 1.95 um south and north: the VSS rail at y 55.62 um holds 13 and 10 via stacks over the west and east SRAM columns (1 and 1 with 2 um); drop not measured (runs/25_tile_rebuild.rst)"

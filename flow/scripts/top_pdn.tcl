@@ -102,6 +102,15 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs
 # The SRAM supply pins are M4 stripes across the whole macro, so the M5 straps
-# of the core grid cross each SRAM and drop onto them.
-define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2 2 2 2}
+# of the core grid cross each SRAM and drop onto them. The core grid keeps out
+# of a halo round each SRAM: 2 um to the west and east, 1.95 um to the south
+# and north (left, bottom, right, top). The flow cuts the rows 2 um round the
+# SRAMs (MACRO_ROWS_HALO_Y), so with 2 um here the first row above SRAMs 0
+# and 4 lies with its bottom rail (y = 55.62 um, 18 nm wide) 4 nm into the
+# halo, and pdngen left that rail one via down from the straps over the
+# SRAM's 16.7 um width: on the scratch top of run 25-4 the rail's far end
+# read 16.0 mV on VSS (2.28% against 2%), every other row under 13.5 mV
+# (runs/25_tile_rebuild.rst). With 1.95 um the rail gets 13 vias in the west
+# column and 10 in the east.
+define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2 1.95 2 1.95}
 add_pdn_connect -grid srams -layers {M4 M5}

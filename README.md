@@ -47,10 +47,14 @@ The design is **not signed off** at either level.
   170 nets that came within a layer's spacing of it (0 violations), and runs the
   threshold-voltage pass again on its extraction (variant `eco_grid_vt`: setup at SS -2.2 ps
   after the grid stage, +13.0 ps after six swaps; runs 24-1 and 24-2, runs/24_tile_grid.rst).
-  The rail, last and closing stages follow on that layout. On this layout the rail stage's
-  incremental route held one violation from its 20th pass to its 53rd (still running at the
-  session's end, not finished), so the tile's final layout with the new pair has not been
-  built or signed off at this commit.
+  The rail, last and closing stages follow on that layout. The tile was built again from an
+  empty build folder on a new machine (run 25-1, runs/25_tile_rebuild.rst), and every stage
+  through `eco_grid_vt` read its earlier run's figures. On that layout the rail stage's
+  incremental route left one M2 short between `_05473_` and `net2726`, which came back when
+  those two nets alone were routed again (run 25-2); its rounds now also free the signal nets
+  with a pin within 0.5 um and then 1.5 um of a violation left. The rail stage with that
+  change, the last and closing stages, and so the tile's final layout with the new pair, had
+  not finished at this commit, and the tile is not signed off on the peak workload.
 - The top has not been laid out on the current RTL. Its last whole sign-off run (run 19-5, on
   an earlier tile) passed DRC, LVS, IR drop (at the whole run's power), equivalence and
   gate-level simulation and stayed open on slack (hold -1.6 ps at FF), clocks (clock-pin slew
@@ -65,9 +69,12 @@ The design is **not signed off** at either level.
   cell keep-out round the macros and the signal layers as not judged, and on the placed tile
   the signal layers, which the flow's `MAX_ROUTING_LAYER` holds. The top's step in
   `make signoff` has not run yet, since no routed top exists on the current RTL.
-- `make signoff` from a clean checkout builds the tile (about 10 hours) and the top (about 8
-  hours, 4 to 6 of them in detailed routing) in sequence, more than one working session holds,
-  so that run and the release need a build that continues across sessions.
+- `make signoff` from a clean checkout builds the tile and then the top, more than one working
+  session holds, so that run and the release need a build that continues across sessions. On
+  the current machine the tile took 3 h 34 min from synthesis to `eco_grid_vt` at 8 threads
+  (run 25-1; its rail, last and closing stages took about 5 hours on the earlier machine), and
+  a scratch top took 45 minutes from floorplan to global route and 2 h 43 min of detailed
+  routing at 7 threads (run 25-3; 4 to 6 hours on the earlier machine).
 
 Closed so far:
 - RTL of both levels, specification, interface and review table, reference model, testbench
@@ -92,10 +99,18 @@ Open:
   region to its group, as the tree and global-route stages already did: on the scratch build
   (run 24-5) the pins over 320 ps at global route fell from 70 (scan enables of `u_cfg`
   registers, driven from the region's edge) to 2, and hold at FF read +6.0 ps.
-- The top's IR drop on the peak workload has not been measured: sign-off measures it only on a
-  routed top (run 24-3). Raising only the tiles' power to their window's figure and scaling run
-  19-5's 1.76% gives 2.47% against the top's 2.0%, an assumption; the M8 and M9 mesh carries
-  no signal, so wider straps could go in after routing.
+- The top's IR drop on the peak workload, measured on a scratch top routed on the tile's
+  route-stage views with the tile's window power given by hand (run 25-4): 2.283% on `VSS`
+  against the top's 2.0% (**missed** on that layout), 1.50% on `VDD`. Every node over 2% lay on
+  one rail, the bottom rail of the first row above the south SRAMs (y = 55.62 um), which the
+  SRAM grid's 2 um halo clipped by 4 nm, so pdngen gave it one via stack over each SRAM's
+  width; the next worst node read 1.92%. The halo is now 1.95 um to the south and north, which
+  gives that rail 13 and 10 via stacks (run 25-5, floorplan only); the drop with the change has
+  not been measured, since that takes a routed top. The M8 and M9 mesh carries no signal, so
+  wider straps could still go in after routing.
+- The scratch top's detailed route (run 25-3) ended with one M3 spacing violation 16 nm below
+  `u_tile0`'s south edge, on a net that ends at a tile pin on that edge; run 21-4 on an
+  earlier tile's views ended with none. Not yet seen on the tile's final views.
 - The top on the current RTL and the tile's final views: tree stage, global route, detailed route
   (4 to 6 hours), post-route stages and sign-off, with power and IR on the peak workload; the
   IR sum of both levels; the pending rows `xbar_top:slack`, `xbar_top:clocks`,
@@ -163,7 +178,7 @@ again on that RTL rather than patched by an ECO, since no routed top was frozen.
 | Top port skew | at most 55.6 ps | passes at SS, TT and FF (run 16-7: 66.1, 96.6 and 115.0 ps) | 9171dd3, run 19-5 |
 | Top clock slew at TT | at most 60 ps | 60.9 ps at 8 of 9,549 clock pins (missed; run 16-7: 87.4 ps) | 9171dd3, run 19-5 |
 | Top data slew, Liberty limit | at most 0.32 ns | 69 pins over at SS, 51 at TT, 57 at FF, worst 0.626 ns (missed; run 16-7: 547 at SS); the tiles' pins were not limited: with 320 ps on every pin, 2,354 over, worst 1.74 ns (run 20-3) | 9171dd3, run 19-5; 54e74d0, run 20-3 (probe of run 19-4) |
-| Top DRC, LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | DRC, LVS, gate-level simulation pass; IR 1.76% (VSS), 1.33% (VDD) at the whole run's power, not the peak | 9171dd3, run 19-5 |
+| Top DRC, LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | DRC, LVS, gate-level simulation pass; IR 1.76% (VSS), 1.33% (VDD) at the whole run's power, not the peak; on the peak workload, on a scratch top with route-stage tile views and the SRAM halo before its change: 2.283% (VSS, **missed**), 1.50% (VDD), 180.2 mW | 9171dd3, run 19-5; 4a6bddd, scratch runs 25-3 and 25-4 |
 | Flat timing, whole hierarchy | WNS not negative | setup -295.0 ps at SS through the tile's row-pin hold cells, hold -10.2 ps at FF in `func` and -10.8 ps in `shift`, all from `eg_ready` into the tiles' egress registers (missed; run 16-8: setup -267.2 ps, hold -130.5 ps) | 6e46c59, `scripts/flat_check.sh flat_timing` on run 19-5 with the tile's run 16-6 |
 | Port skew across the levels | at most 55.6 ps | 60.6 ps at SS (9 of 8,074 registers over, missed), 42.4 ps at FF (run 16-8: 129.5 and 116.8 ps) | same, `scripts/flat_check.sh port_skew` |
 | IR drop, tile and top added | at most 3% at 1.25 x peak | 0.780% (0.624% at the power of the whole workload run, not the peak, u_tile0 VSS); not measured on the peak workload | same, `scripts/ir_sum.py` |
