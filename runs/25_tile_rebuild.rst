@@ -146,3 +146,20 @@ gave the ``VSS`` rail at y = 55.62 um 13 via stacks in the west column and 10 in
 1 before); the rail above it kept its 18 and 15. The drop with the change was not measured:
 that takes a routed top. The top has not been built in the main build folder since the change,
 so no layout there needs it again.
+
+Run 25-6: the new halo on the scratch top's routed database
+-----------------------------------------------------------
+
+A probe, not a layout: run 25-3's routed database with its supply wiring removed and built
+again by ``pdngen`` from the scratch copy's ``flow/scripts/top_pdn.tcl`` with the new halo
+(signal wires kept, and not checked against the new vias), then the same ``signoff run
+--only power,ir`` as run 25-4::
+
+    PASS  ir           2 of 2 items passed
+    figures: power_mw=180.21
+
+``VSS`` read 13.41 mV (1.915%) at (36.9, 33.5), the patch south-west of ``u_tile0`` that run
+25-4 had as its second worst, and ``VDD`` 10.50 mV (1.50%) as before; the rail at y = 55.62 um
+now peaks at 5.6 mV (16.0 mV before). The margin against 2.0% is 0.085%, on the tile's
+route-stage views and its route-stage window power; the tile's final layout and its own
+power run decide the top's figure.

@@ -128,3 +128,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 25-3,4a6bddd,xbar_top,route,,,,0,1,,"scratch top on views from run 25-1's route stage, 7 threads: floorplan to global route 45 min (setup 0.0 ps at SS and FF, hold +6.0 ps at FF after repair), detailed route 2 h 43 min, 27069 violations after the first pass, 1 from the ninth to the 64th: M3 spacing 16 nm below u_tile0's south edge on g_shaper[1].u_shaper.row_side[21]; timing of the routed database not read (runs/25_tile_rebuild.rst)"
 25-4,4a6bddd,xbar_top,signoff,,,,,,,"signoff --only power,ir on run 25-3 (scratch configuration, tile power 13.12 mW given by power.macro_mw): power 180.21 mW over the full-load window; IR VSS 2.283% against 2% at (7.48, 55.62), VDD 1.50%; every node over 2% on the VSS rail at y 55.62 um over the west SRAMs, which the SRAM grid's 2 um halo left with one via stack per column; the next worst node 1.92% (runs/25_tile_rebuild.rst)"
 25-5,4a6bddd,xbar_top,floorplan,,,,,,,"make ci-top-floorplan in the scratch copy with the SRAM grid's halo at 1.95 um south and north: the VSS rail at y 55.62 um holds 13 and 10 via stacks over the west and east SRAM columns (1 and 1 with 2 um); drop not measured (runs/25_tile_rebuild.rst)"
+25-6,e4b3d0b,xbar_top,signoff,,,,,,,"probe: run 25-3's routed database with the supply wiring rebuilt by pdngen with the SRAM halo at 1.95 um south and north, signoff --only power,ir as run 25-4: IR VSS 1.915% (13.41 mV at (36.9, 33.5), south-west of u_tile0), VDD 1.50%, both within 2.0%; the rail at y 55.62 um 5.6 mV (16.0 before); signal wires not checked against the new vias (runs/25_tile_rebuild.rst)"

@@ -105,9 +105,11 @@ Open:
   one rail, the bottom rail of the first row above the south SRAMs (y = 55.62 um), which the
   SRAM grid's 2 um halo clipped by 4 nm, so pdngen gave it one via stack over each SRAM's
   width; the next worst node read 1.92%. The halo is now 1.95 um to the south and north, which
-  gives that rail 13 and 10 via stacks (run 25-5, floorplan only); the drop with the change has
-  not been measured, since that takes a routed top. The M8 and M9 mesh carries no signal, so
-  wider straps could still go in after routing.
+  gives that rail 13 and 10 via stacks (run 25-5). With the supply wiring of the scratch top's
+  routed database rebuilt that way (a probe, run 25-6) the drop read 1.915% on `VSS` (at a
+  patch south-west of `u_tile0`) and 1.50% on `VDD`, within 2.0% by 0.085%; the top's own
+  figure waits for its layout on the tile's final views. The M8 and M9 mesh carries no signal,
+  so wider straps could still go in after routing.
 - The scratch top's detailed route (run 25-3) ended with one M3 spacing violation 16 nm below
   `u_tile0`'s south edge, on a net that ends at a tile pin on that edge; run 21-4 on an
   earlier tile's views ended with none. Not yet seen on the tile's final views.
@@ -178,7 +180,7 @@ again on that RTL rather than patched by an ECO, since no routed top was frozen.
 | Top port skew | at most 55.6 ps | passes at SS, TT and FF (run 16-7: 66.1, 96.6 and 115.0 ps) | 9171dd3, run 19-5 |
 | Top clock slew at TT | at most 60 ps | 60.9 ps at 8 of 9,549 clock pins (missed; run 16-7: 87.4 ps) | 9171dd3, run 19-5 |
 | Top data slew, Liberty limit | at most 0.32 ns | 69 pins over at SS, 51 at TT, 57 at FF, worst 0.626 ns (missed; run 16-7: 547 at SS); the tiles' pins were not limited: with 320 ps on every pin, 2,354 over, worst 1.74 ns (run 20-3) | 9171dd3, run 19-5; 54e74d0, run 20-3 (probe of run 19-4) |
-| Top DRC, LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | DRC, LVS, gate-level simulation pass; IR 1.76% (VSS), 1.33% (VDD) at the whole run's power, not the peak; on the peak workload, on a scratch top with route-stage tile views and the SRAM halo before its change: 2.283% (VSS, **missed**), 1.50% (VDD), 180.2 mW | 9171dd3, run 19-5; 4a6bddd, scratch runs 25-3 and 25-4 |
+| Top DRC, LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | DRC, LVS, gate-level simulation pass; IR 1.76% (VSS), 1.33% (VDD) at the whole run's power, not the peak; on the peak workload, on a scratch top with route-stage tile views and the SRAM halo before its change: 2.283% (VSS, **missed**), 1.50% (VDD), 180.2 mW; with the halo's change rebuilt into that database: 1.915% (VSS), 1.50% (VDD) | 9171dd3, run 19-5; 4a6bddd, scratch runs 25-3 and 25-4; e4b3d0b, probe run 25-6 |
 | Flat timing, whole hierarchy | WNS not negative | setup -295.0 ps at SS through the tile's row-pin hold cells, hold -10.2 ps at FF in `func` and -10.8 ps in `shift`, all from `eg_ready` into the tiles' egress registers (missed; run 16-8: setup -267.2 ps, hold -130.5 ps) | 6e46c59, `scripts/flat_check.sh flat_timing` on run 19-5 with the tile's run 16-6 |
 | Port skew across the levels | at most 55.6 ps | 60.6 ps at SS (9 of 8,074 registers over, missed), 42.4 ps at FF (run 16-8: 129.5 and 116.8 ps) | same, `scripts/flat_check.sh port_skew` |
 | IR drop, tile and top added | at most 3% at 1.25 x peak | 0.780% (0.624% at the power of the whole workload run, not the peak, u_tile0 VSS); not measured on the peak workload | same, `scripts/ir_sum.py` |
