@@ -163,3 +163,14 @@ again by ``pdngen`` from the scratch copy's ``flow/scripts/top_pdn.tcl`` with th
 now peaks at 5.6 mV (16.0 mV before). The margin against 2.0% is 0.085%, on the tile's
 route-stage views and its route-stage window power; the tile's final layout and its own
 power run decide the top's figure.
+
+Run 25-7: routing the violation's nets again on the scratch top, stopped
+--------------------------------------------------------------------------
+
+A post-route hook for the top's detailed route, written like the tile rail stage's rounds (the
+nets named in a violation left, and the signal nets with a pin within 0.5 um of its box, lose
+their wires and are routed again), was tried by hand on run 25-3's routed database: it freed 10
+nets round the M3 violation, and the router's first pass stopped at 20% on ``[ERROR DRT-1231]
+Pin g_shaper\[4\].u_shaper.cfg_rdata\[6\]$_DFFE_PP_/SE does not have access point``, a pin far
+from the freed nets, the error that stopped the top's slew stage on run 20-4. The hook is not
+in the flow.

@@ -129,3 +129,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 25-4,4a6bddd,xbar_top,signoff,,,,,,,"signoff --only power,ir on run 25-3 (scratch configuration, tile power 13.12 mW given by power.macro_mw): power 180.21 mW over the full-load window; IR VSS 2.283% against 2% at (7.48, 55.62), VDD 1.50%; every node over 2% on the VSS rail at y 55.62 um over the west SRAMs, which the SRAM grid's 2 um halo left with one via stack per column; the next worst node 1.92% (runs/25_tile_rebuild.rst)"
 25-5,4a6bddd,xbar_top,floorplan,,,,,,,"make ci-top-floorplan in the scratch copy with the SRAM grid's halo at 1.95 um south and north: the VSS rail at y 55.62 um holds 13 and 10 via stacks over the west and east SRAM columns (1 and 1 with 2 um); drop not measured (runs/25_tile_rebuild.rst)"
 25-6,e4b3d0b,xbar_top,signoff,,,,,,,"probe: run 25-3's routed database with the supply wiring rebuilt by pdngen with the SRAM halo at 1.95 um south and north, signoff --only power,ir as run 25-4: IR VSS 1.915% (13.41 mV at (36.9, 33.5), south-west of u_tile0), VDD 1.50%, both within 2.0%; the rail at y 55.62 um 5.6 mV (16.0 before); signal wires not checked against the new vias (runs/25_tile_rebuild.rst)"
+25-7,164ffe6,xbar_top,probe,,,,,,,"a hook that routes again the nets of a violation left after the top's detailed route (the named net and signal nets with a pin within 0.5 um), tried on run 25-3's database: 10 nets freed, the router stopped at 20% of its first pass on DRT-1231 (no access point) at g_shaper[4].u_shaper.cfg_rdata[6] SE, as on run 20-4; not put in the flow (runs/25_tile_rebuild.rst)"
