@@ -79,7 +79,11 @@ likely, not shown.
 
 The stage now also frees, in each round, every signal net (clock nets left out) with a pin
 within 0.5 um of the violation's box in the first round (27 nets here) and within 1.5 um in
-the second (162 nets), commit 1d3676d. The rail stage started again on that script at 22:05.
+the second (162 nets), commit 1d3676d. The rail stage started again on that script at 22:05
+(run 25-2b): its router reached the same single short after pass 22, and its first round freed
+27 nets (``_05473_``, ``net2726`` and 25 with a pin within 0.5 um); that round's passes read
+834, 254 and 204 violations when this record was last written, with the session near its end,
+so whether the round clears the short is not known.
 
 Run 25-3: the top's detailed route on scratch
 ---------------------------------------------
