@@ -130,3 +130,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 25-5,4a6bddd,xbar_top,floorplan,,,,,,,"make ci-top-floorplan in the scratch copy with the SRAM grid's halo at 1.95 um south and north: the VSS rail at y 55.62 um holds 13 and 10 via stacks over the west and east SRAM columns (1 and 1 with 2 um); drop not measured (runs/25_tile_rebuild.rst)"
 25-6,e4b3d0b,xbar_top,signoff,,,,,,,"probe: run 25-3's routed database with the supply wiring rebuilt by pdngen with the SRAM halo at 1.95 um south and north, signoff --only power,ir as run 25-4: IR VSS 1.915% (13.41 mV at (36.9, 33.5), south-west of u_tile0), VDD 1.50%, both within 2.0%; the rail at y 55.62 um 5.6 mV (16.0 before); signal wires not checked against the new vias (runs/25_tile_rebuild.rst)"
 25-7,164ffe6,xbar_top,probe,,,,,,,"a hook that routes again the nets of a violation left after the top's detailed route (the named net and signal nets with a pin within 0.5 um), tried on run 25-3's database: 10 nets freed, the router stopped at 20% of its first pass on DRT-1231 (no access point) at g_shaper[4].u_shaper.cfg_rdata[6] SE, as on run 20-4; not put in the flow (runs/25_tile_rebuild.rst)"
+26-1,1d3676d,xbar_tile,eco_rail,,,,,1,,"rail stage of 1d3676d on run 25-1 (make tile, 8 threads, 00:10 to 02:44): the M2 short between _05473_ and net2726 over pin A2 of _25719_ after pass 24 and after both rounds (27 nets within 0.5 um, 162 within 1.5 um); the stage failed; round 1 now moves the cells under a violation (05a14cc) (runs/26_tile_final.rst)"
+26-2,4a6bddd,xbar_top,route,-72.0,-3119.7,1.4,,1,,"route gate on run 25-3's scratch top (route-stage tile views): setup -72.0 ps at SS (109 endpoints, 81 from u_cfg registers into the shapers), hold +6.4/+1.4 ps at SS/FF, clock-pin slew 85.7 ps at SS; worst path +5.3 ps on the global-route estimate, its data path 64.9 ps slower extracted; make write_net_rc: extracted wire capacitance of signal nets of 50 um or more 1.102 times the estimate, M6 x1.309, M7 x1.347; fit written by scripts/fit_layer_rc.py (runs/26_tile_final.rst)"
+26-3,4a6bddd,xbar_top,eco_slew,,,,,1597,,"top_eco_slew.tcl on run 25-3's scratch top, 6 threads: 135 cells added, 768 nets routed again, 1,597 violations from the 56th pass to the 64th (810 shorts, in the south row-bus band), stage failed (runs/26_tile_final.rst)"
+26-4,4a6bddd,xbar_top,global_route,0.0,0.0,4.1,0,,,"scratch: run 25-3's tree stage through global route again with the fitted layer capacitance (every signal net) and SETUP_SLACK_MARGIN 40: before repair -119.0 ps at SS; slew repair 1,444 buffers on 948 nets (834 on 616 in run 25-3), timing repair 78 resized and 4 buffers; after repair 14 endpoints under 40 ps at SS on the fitted values (scan lockup latches at 0.0), hold +27.3/+4.1 ps at SS/FF; 51,295 cells (runs/26_tile_final.rst)"
+26-5,05a14cc,xbar_tile,probe,,,,,0,,"probe of the rail stage's new first round on a copy of run 26-1's failed database: _25719_ moved 5.56 um, 27 nets routed again, 3,153 violations after the first pass, 0 after the 16th, 53 min on 4 threads (runs/26_tile_final.rst)"
