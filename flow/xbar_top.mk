@@ -7,6 +7,8 @@ TOP_REPORTS := $(TOP_BUILD)/reports/asap7/xbar_top/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/xbar_top/base
 TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
 TOP_CONFIG := $(TOP_ROOT)/flow/xbar_top/config.mk
+# Wire parasitics of the stages before detailed routing (config.mk says why)
+TOP_LAYER_RC := $(TOP_ROOT)/flow/xbar_top/layer_rc.tcl
 TOP_CORES := 10
 FLOW_HOME ?= /opt/orfs/flow
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -129,7 +131,7 @@ xbar_top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_TILE_VIEWS): $(TOP_RESULTS)/2_floorplan.odb ;
 
 # Placement, scan chains and the scan enable tree
-TOP_PLACE_INPUTS := $(TOP_RESULTS)/2_floorplan.odb $(TOP_TILE_VIEWS) $(TOP_CONFIG) $(TOP_SCRIPTS)/top_global_place_post.tcl \
+TOP_PLACE_INPUTS := $(TOP_RESULTS)/2_floorplan.odb $(TOP_TILE_VIEWS) $(TOP_CONFIG) $(TOP_LAYER_RC) $(TOP_SCRIPTS)/top_global_place_post.tcl \
   $(TOP_SCRIPTS)/top_scan_stitch.tcl $(TOP_SCRIPTS)/top_crossings.tcl $(TOP_SCRIPTS)/top_resize_pre.tcl $(TOP_SCRIPTS)/tile_scan_enable.tcl \
   $(TOP_SCRIPTS)/common_global_connect.tcl $(TOP_SCRIPTS)/top_resize_post.tcl $(TOP_SCRIPTS)/top_legalize.tcl
 $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS),$(TOP_DONT_USE)))
@@ -157,7 +159,7 @@ xbar_top-place: $(TOP_BUILD)/place_report.txt
 
 # Clock trunks, leaf trees and repair at both corners
 TOP_CLOCK_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_legalize.tcl top_clock_taps.tcl common_global_connect.tcl)
-TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.odb $(TOP_TILE_VIEWS) $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/top_cts_pre.tcl \
+TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.odb $(TOP_TILE_VIEWS) $(TOP_CONFIG) $(TOP_LAYER_RC) $(TOP_SDC) $(TOP_SCRIPTS)/top_cts_pre.tcl \
   $(TOP_SCRIPTS)/top_clock_trunk.tcl $(TOP_SCRIPTS)/top_cts_post.tcl $(TOP_SCRIPTS)/top_clock_balance.tcl \
   $(TOP_SCRIPTS)/top_cts_hold.tcl $(TOP_CLOCK_SCRIPTS)
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS),$(TOP_DONT_USE)))
@@ -172,7 +174,7 @@ xbar_top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Global route and the trunks' balance on its parasitics, then the repair on a
 # full route of its own; it stops on any overflow
-TOP_GRT_INPUTS := $(TOP_RESULTS)/4_cts.odb $(TOP_TILE_VIEWS) $(TOP_CONFIG) $(TOP_SDC) \
+TOP_GRT_INPUTS := $(TOP_RESULTS)/4_cts.odb $(TOP_TILE_VIEWS) $(TOP_CONFIG) $(TOP_LAYER_RC) $(TOP_SDC) \
   $(TOP_SCRIPTS)/top_global_route_pre.tcl $(TOP_SCRIPTS)/top_clock_grt.tcl $(TOP_SCRIPTS)/top_grt_repair.tcl \
   $(TOP_CLOCK_SCRIPTS)
 $(eval $(call top_stamp,global_route,$(TOP_GRT_INPUTS),$(TOP_DONT_USE)))

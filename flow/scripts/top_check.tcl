@@ -44,8 +44,12 @@ set instances [$block getInsts]
 gate instances [expr {[llength $instances] > 0}] "$database holds no instance"
 set dbu [$block getDbUnitsPerMicron]
 
-# Parasitics of the stage
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Parasitics of the stage, with the wire parasitics that the stage's repair used
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set built [expr {$stage ne "place"}]
 switch $stage {
   place {

@@ -59,7 +59,12 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
-repair_timing_helper
+# Setup is repaired to 40 ps. With the fitted wire capacitance
+# (flow/xbar_top/layer_rc.tcl) the worst path of run 26-2 still read 61 ps
+# better at global route than extracted, on a net whose extracted capacitance
+# was 44% over the estimate; with this margin the repair of run 26-4 resized
+# 78 cells and added 4 buffers.
+repair_timing_helper -setup_margin 40
 global_route -start_incremental
 detailed_placement -max_displacement {60 100}
 global_connect
