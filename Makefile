@@ -97,7 +97,7 @@ TILE_HOLD_HASH := $(call content_hash,flow/scripts/tile_eco_hold.tcl,$(TILE_VT_H
 TILE_SLEW_HASH := $(call content_hash,flow/scripts/tile_eco_slew.tcl,$(TILE_HOLD_HASH))
 TILE_GRID_HASH := $(call content_hash,flow/scripts/tile_eco_grid.tcl flow/scripts/tile_pdn.tcl,$(TILE_SLEW_HASH))
 TILE_GRID_VT_HASH := $(call content_hash,flow/scripts/tile_eco_vt.tcl,$(TILE_GRID_HASH))
-TILE_RAIL_HASH := $(call content_hash,flow/scripts/tile_eco_rail.tcl,$(TILE_GRID_VT_HASH))
+TILE_RAIL_HASH := $(call content_hash,flow/scripts/tile_eco_rail.tcl flow/scripts/tile_eco_rail_move.tcl,$(TILE_GRID_VT_HASH))
 TILE_LAST_HASH := $(call content_hash,flow/scripts/tile_eco_final.tcl flow/scripts/tile_eco_hold.tcl,$(TILE_RAIL_HASH))
 TILE_CLOSE_HASH := $(call content_hash,flow/scripts/tile_eco_close.tcl,$(TILE_LAST_HASH))
 TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_CLOSE_HASH))
@@ -289,13 +289,18 @@ $(TILE_GRID_VT): | $(TILE_GRID)
 	touch $@
 
 # Trunk clock buffers onto the power straps (flow/scripts/tile_eco_rail.tcl
-# says what and why), then the final report and GDS in the variant eco_rail
+# says what and why), the repair of the violations that its route leaves in a
+# session of its own (flow/scripts/tile_eco_rail_move.tcl), then the final
+# report and GDS in the variant eco_rail
 $(TILE_RAIL): | $(TILE_GRID_VT)
 	rm -f $(TILE_STAMPS)/rail-*
 	rm -rf $(TILE_RAIL_RESULTS) $(TILE_RAIL_REPORTS)
 	$(TILE_ORFS) FLOW_VARIANT=eco_rail run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_rail.tcl \
 	  RUN_LOG_NAME_STEM=6_0_rail CORNERS='WC TC BC' TILE_ECO_SOURCE=$(TILE_GRID_VT_RESULTS) \
 	  TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc
+	test -s $(TILE_RAIL_RESULTS)/6_1_fill.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco_rail run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco_rail_move.tcl \
+	  RUN_LOG_NAME_STEM=6_0_rail_move
 	test -s $(TILE_RAIL_RESULTS)/6_1_fill.odb
 	$(TILE_ORFS) FLOW_VARIANT=eco_rail do-6_final.sdc do-6_report do-gds
 	test -s $(TILE_RAIL_RESULTS)/6_final.gds
