@@ -34,7 +34,7 @@ again. The 1.5 um round stays as round 2 (commit 05a14cc). A first version of th
 the blockage put the cell back where it was (moved 0.00 um).
 
 Run 26-5: the move on run 26-1's database (probe)
---------------------------------------------------
+-------------------------------------------------
 
 The move, run by hand on a copy of run 26-1's failed database (the same code in a script of
 its own, 4 threads, beside two other runs), moved ``_25719_`` 5.56 um to the nearest free place
@@ -143,7 +143,7 @@ cannot carry this many cells on the routed top; the pins over the limit have to 
 before detailed routing.
 
 Run 26-4: the top's global route with the fitted capacitance and a setup margin, on scratch
-------------------------------------------------------------------------------------------
+-------------------------------------------------------------------------------------------
 
 Run 25-3's tree-stage database through the top's global-route stage again (variant ``rc``, 2
 threads), with ``LAYER_PARASITICS_FILE`` set to the fit over every signal net (run 26-2) and
@@ -155,3 +155,55 @@ the worst at 0.0 ps (scan lockup latches, whose slack a latch's borrowing holds 
 read +27.3 ps at SS and +4.1 ps at FF. The scratch copy's global-route gate, which times on
 the platform's values, passed (setup 0.0 ps at SS and +7.3 ps at FF, hold +18.6/+2.7 ps,
 clock-pin slew 66.0 ps at SS; 51,295 cells against run 25-3's 50,570 at the same stage).
+
+Run 26-6: the rail stage with the move, in the route's own session
+------------------------------------------------------------------
+
+``make tile`` on 05a14cc (02:49 to 05:26): the route left the same short after pass 24; round 1
+moved ``_25719_`` 5.56 um (to x = 46.494 um, row y = 106.38 um, as the written database shows)
+and routed 27 nets again, and the router went from 1,731 violations to 1 after its 13th pass
+and held it to the 24th. The one left was the same short at the same place, over the old
+place of the moved cell's pin ``A2``, where no pin of ``net2726`` remained. Round 2 (159 nets
+within 1.5 um) ended with that short and a new one between ``_05098_`` and ``_06715_`` at
+(42.547, 106.524) on M2, and the stage failed. The probe of run 26-5 had made the same move in
+a fresh session and cleared the short; here the router had already routed the design in the
+same session. That the router kept the cell's old pin from its earlier call is the reading
+that fits both runs; it was not shown in the router's own state.
+
+The rounds now run in a session of their own (``flow/scripts/tile_eco_rail_move.tcl``, commit
+e699bbb) on the database that the rail script writes, and the stage started again on that
+commit at 05:27 (run 26-8).
+
+Run 26-7: the scratch top routed with the fitted capacitance and the setup margin
+---------------------------------------------------------------------------------
+
+Run 26-4's global route through detailed routing, extraction and the route gate (variant
+``rc``, 7 threads, 02:50 to 05:02): detailed routing took 2 h 07 min, with 28,445, 4,886,
+3,838, 299, 20, 2, 1, 1 and 0 violations after its nine passes (run 25-3 on the platform's
+values: 2 h 43 min, one violation left after 64 passes). The gate on the extraction::
+
+    setup_wns_ps_WC 0.0
+    hold_wns_ps_WC 2.2
+    hold_wns_ps_BC -11.0
+    hold_tns_ps_BC -73.1
+    clock_slew_ps_WC 85.6
+
+Setup at SS is met (run 26-2 on the same tree stage: -72.0 ps); its worst paths read 0.0 ps,
+through scan lockup latches. Hold at FF misses by 11.0 ps (run 26-2: +1.4 ps), on short paths
+from ``g_shaper[7]`` row registers through one inverter into ``u_tile5``'s row pins: launch
+clock 329.1 ps, the tile's clock pin 182.2 ps plus its view's 201.1 ps of hold. The gate also
+listed two pins over the 320 ps slew limit (``input294/A`` 372 ps, ``_37556_/A`` 334 ps). The
+fitted capacitance is a fit to long signal nets, and the clock trunks run on a non-default rule
+whose extracted capacitance on M5 was 0.82 of the platform's (run 26-2), so the global-route
+balance of the taps now reads the trunks' wires as heavier than they are; whether that moved
+``u_tile5``'s tap: on the extraction its clock pin arrives at 283.1 ps at SS against 263.7 ps
+on run 25-3, and the taps' mean latencies at SS spread over 528.0 to 580.1 ps. How the balance
+came to that was not traced. This scratch top uses the tile's route-stage views, whose hold arcs
+at the row pins are not the final tile's.
+
+Run 26-8: the rail stage with its rounds in a session of their own
+------------------------------------------------------------------
+
+``make tile`` on e699bbb, started at 05:27 (8 threads). At the time of this record it was in
+the rail script's detailed route; its result, and the last and closing stages after it, are
+not recorded here.

@@ -135,3 +135,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 26-3,4a6bddd,xbar_top,eco_slew,,,,,1597,,"top_eco_slew.tcl on run 25-3's scratch top, 6 threads: 135 cells added, 768 nets routed again, 1,597 violations from the 56th pass to the 64th (810 shorts, in the south row-bus band), stage failed (runs/26_tile_final.rst)"
 26-4,4a6bddd,xbar_top,global_route,0.0,0.0,4.1,0,,,"scratch: run 25-3's tree stage through global route again with the fitted layer capacitance (every signal net) and SETUP_SLACK_MARGIN 40: before repair -119.0 ps at SS; slew repair 1,444 buffers on 948 nets (834 on 616 in run 25-3), timing repair 78 resized and 4 buffers; after repair 14 endpoints under 40 ps at SS on the fitted values (scan lockup latches at 0.0), hold +27.3/+4.1 ps at SS/FF; 51,295 cells (runs/26_tile_final.rst)"
 26-5,05a14cc,xbar_tile,probe,,,,,0,,"probe of the rail stage's new first round on a copy of run 26-1's failed database: _25719_ moved 5.56 um, 27 nets routed again, 3,153 violations after the first pass, 0 after the 16th, 53 min on 4 threads (runs/26_tile_final.rst)"
+26-6,05a14cc,xbar_tile,eco_rail,,,,,2,,"make tile, rail stage with the cell move as round 1 in the route's own session: _25719_ moved 5.56 um, 27 nets routed again, the same short at the old pin's place after 24 passes; round 2 (159 nets) left it and one more (_05098_/_06715_); stage failed; the rounds now run in a session of their own (e699bbb) (runs/26_tile_final.rst)"
+26-7,4a6bddd,xbar_top,route,0.0,0.0,-11.0,0,0,,"scratch: run 26-4's global route (fitted layer capacitance, 40 ps setup margin) through detailed route (2 h 07 min on 7 threads, 0 violations after nine passes) and extraction: setup met at SS (worst 0.0 ps, latches; run 26-2 -72.0), hold +2.2 ps at SS and -11.0 ps at FF (TNS -73.1, g_shaper[7] row registers into u_tile5, whose clock pin arrives 283.1 ps at SS against 263.7 on run 25-3), clock-pin slew 85.6 ps at SS, 2 pins over 320 ps (runs/26_tile_final.rst)"

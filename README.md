@@ -50,11 +50,15 @@ The design is **not signed off** at either level.
   The rail, last and closing stages follow on that layout. The tile was built again from an
   empty build folder on a new machine (run 25-1, runs/25_tile_rebuild.rst), and every stage
   through `eco_grid_vt` read its earlier run's figures. On that layout the rail stage's
-  incremental route left one M2 short between `_05473_` and `net2726`, which came back when
-  those two nets alone were routed again (run 25-2); its rounds now also free the signal nets
-  with a pin within 0.5 um and then 1.5 um of a violation left. The rail stage with that
-  change, the last and closing stages, and so the tile's final layout with the new pair, had
-  not finished at this commit, and the tile is not signed off on the peak workload.
+  incremental route leaves one M2 short between `_05473_` and `net2726`, over pin `A2` of
+  `_25719_`, which came back whenever only nets were routed again, with their neighbours
+  within 0.5 um and 1.5 um (runs 25-2 and 26-1), and again when `_25719_` was moved in the
+  route's own session (run 26-6). Moving the cell in a fresh session on that database cleared it
+  (run 26-5). The rail stage now runs its repair rounds, the cell move first, in a session of
+  their own (`flow/scripts/tile_eco_rail_move.tcl`). That stage, then the last and closing
+  stages, had not finished at this commit (run 26-8 was in the rail stage's route), so the
+  tile's final layout with the new strap pair does not exist yet, and the tile is not signed
+  off on the peak workload.
 - The top has not been laid out on the current RTL. Its last whole sign-off run (run 19-5, on
   an earlier tile) passed DRC, LVS, IR drop (at the whole run's power), equivalence and
   gate-level simulation and stayed open on slack (hold -1.6 ps at FF), clocks (clock-pin slew
@@ -121,9 +125,26 @@ Open:
   `port_skew`, run 19-5's layout).
 - The post-route slew and hold stage with cells, the top's first post-route stage, has not
   finished an incremental route on a routed top: the router stopped on pins with no access
-  point (DRT-1231, run 20-4) and after 11,080 violations in its first pass (run 21-5).
-- The fall from the top's global-route estimate to its extraction, about 10 ps of hold at FF
-  and 20 ps of setup at SS (runs 20-10 and 21-4), is not explained.
+  point (DRT-1231, run 20-4) and after 11,080 violations in its first pass (run 21-5), and on
+  the scratch top of run 25-3 it added 135 cells, routed 768 nets again and ended with 1,597
+  violations after 64 passes, nearly all in the south band of row buses where the new buffers
+  went (run 26-3). Pins over the slew limit have to be repaired before detailed routing.
+- The fall from the top's global-route estimate to its extraction: on the scratch top of run
+  25-3 setup at SS read 0.0 ps at global route and -72.0 ps extracted (109 endpoints, 81 of them
+  from configuration registers into the shapers; run 26-2). On the worst path the data path
+  lost 64.9 ps on long wires and the clock 11.5 ps of skew. The extracted wire capacitance of
+  signal nets of 50 um or more was 1.102 times the estimate (M6 1.31, M7 1.35), and one 77 um
+  net on M5 1.44. The top's stages before detailed routing now estimate with a fit to that
+  extraction (`flow/xbar_top/layer_rc.tcl`, written by `scripts/fit_layer_rc.py`), and the
+  global-route repair keeps 40 ps of setup: on run 25-3's tree stage that repair resized 78
+  cells and added 4 buffers and left no path under 40 ps at SS but latches, and the slew repair
+  added 1,444 buffers where it had added 834 (run 26-4). Routed and extracted (scratch run
+  26-7), setup at SS was met (worst 0.0 ps, through scan lockup latches) and detailed routing
+  ended with no violation in 2 h 07 min, but hold at FF read -11.0 ps (+1.4 ps on run 26-2), on
+  short paths from `g_shaper[7]`'s row registers into `u_tile5`, whose clock pin arrived 19 ps
+  later at SS than on run 25-3. The fit is to signal nets; the clock trunks, on a non-default
+  rule, extracted lighter than the platform's values, and how the tap balance came to that
+  latency was not traced. Both runs use the tile's route-stage views.
 - The other open cases of the clock structure's review (C3 to C9, C11): among them the taps on
   the routed extraction (C6).
 
@@ -176,7 +197,7 @@ again on that RTL rather than patched by an ECO, since no routed top was frozen.
 | Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS, none inverting) | d0f9900, `scripts/scan_shift.sh xbar_tile` on `eco_close` (the layout of runs 22-3 and 22-5); 05ebdb5, run 16-8 on `eco_slew` |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
 | Top global route | no overflow | 0 (and 0 with the clock trunks) | a5133ff, run 16-3; 2aa9815, run 18-5 |
-| Top setup and hold, routed | WNS not negative | setup met at SS, TT and FF in both modes; hold -1.6 ps at FF (3 endpoints in `func`, 4 in `shift`, missed); route stage before the threshold-voltage repair: setup -42.1 ps at SS, hold -9.1 ps at FF (run 19-1); run 16-7 on the stock tree: setup -191.1 ps, hold -130.5 ps | 9171dd3, run 19-5 (`signoff run`) on run 19-4 |
+| Top setup and hold, routed | WNS not negative | setup met at SS, TT and FF in both modes; hold -1.6 ps at FF (3 endpoints in `func`, 4 in `shift`, missed); route stage before the threshold-voltage repair: setup -42.1 ps at SS, hold -9.1 ps at FF (run 19-1); run 16-7 on the stock tree: setup -191.1 ps, hold -130.5 ps; a scratch top on the current RTL and the tile's route-stage views, route stage: setup -72.0 ps at SS, hold +1.4 ps at FF (flow gate) | 9171dd3, run 19-5 (`signoff run`) on run 19-4; 4a6bddd, scratch run 26-2 on run 25-3 |
 | Top port skew | at most 55.6 ps | passes at SS, TT and FF (run 16-7: 66.1, 96.6 and 115.0 ps) | 9171dd3, run 19-5 |
 | Top clock slew at TT | at most 60 ps | 60.9 ps at 8 of 9,549 clock pins (missed; run 16-7: 87.4 ps) | 9171dd3, run 19-5 |
 | Top data slew, Liberty limit | at most 0.32 ns | 69 pins over at SS, 51 at TT, 57 at FF, worst 0.626 ns (missed; run 16-7: 547 at SS); the tiles' pins were not limited: with 320 ps on every pin, 2,354 over, worst 1.74 ns (run 20-3) | 9171dd3, run 19-5; 54e74d0, run 20-3 (probe of run 19-4) |
@@ -203,7 +224,9 @@ listed in [runs/runs.csv](runs/runs.csv), with records in `runs/*.rst`.
 
 The project needs, on the machine: `signoff` (the sign-off command, /opt/signoff), OpenROAD
 and OpenROAD-flow-scripts (`FLOW_HOME`, default /opt/orfs/flow) with the ASAP7 platform,
-Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3. Nothing else is fetched.
+Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3, with numpy for
+`scripts/fit_layer_rc.py` (which writes `flow/xbar_top/layer_rc.tcl` from a routed top's net RC
+table; no build step runs it). Nothing else is fetched.
 
 | command | what it does |
 |---|---|
@@ -271,7 +294,7 @@ their sign-off runs 16-6 and 16-7 (34 views, 819 MB, 85 s):
 | `constraints/` | SDC by level and mode (`func`, `shift`), in ps and fF |
 | `flow/` | ORFS configurations and the project's Tcl hooks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | CI, the floorplan check and the project's own sign-off scripts (scan shift, four-state reset, flat timing, port skew, SLVT share, utilization, IR sum) and the flat reports by interface, of the tile's hold budgets and of clock arrivals |
+| `scripts/` | CI, the floorplan check and the project's own sign-off scripts (scan shift, four-state reset, flat timing, port skew, SLVT share, utilization, IR sum), the flat reports by interface, of the tile's hold budgets and of clock arrivals, and the generator of the top's wire capacitance per layer (`fit_layer_rc.py`) |
 | `runs/` | the table of runs, run records and layout pictures |
 | `doc/` | specification, interface, design review and integration notes |
 | `tests/cases/` | inputs that the project's own checks are seen to fail on |
