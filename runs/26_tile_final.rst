@@ -204,6 +204,30 @@ at the row pins are not the final tile's.
 Run 26-8: the rail stage with its rounds in a session of their own
 ------------------------------------------------------------------
 
-``make tile`` on e699bbb, started at 05:27 (8 threads). At the time of this record it was in
-the rail script's detailed route; its result, and the last and closing stages after it, are
-not recorded here.
+``make tile`` on e699bbb, started at 05:27 (8 threads), finished at 08:34 with the abstract.
+From the build log (kept outside the repository):
+
+- rail stage: the trunk moved onto the strap pairs (28 buffers, 45 cells legalized, the
+  farthest 7.07 um), 194 nets routed again; the route went from 9,156 violations to 1 in 24
+  passes, the same M2 short as in runs 26-1 and 26-6. ``flow/scripts/tile_eco_rail_move.tcl``,
+  in a session of its own, moved ``_25719_`` 5.56 um, routed 27 nets again and reached 0
+  violations in 10 passes. Extracted: setup +7.6 ps at SS, hold -1.2 ps at TT and -8.8 ps at
+  FF. The rail stamp was written at 07:12.
+- last stage (hold on the rail stage's extraction): 131 new or resized cells, 262 nets routed
+  again, 0 violations; setup +7.7 ps at SS, hold +7.1 ps at TT and +3.8 ps at FF.
+- closing stage: 12 cells on another threshold voltage and 2 nets split; port skew 56.5 ps to
+  51.1 ps at SS against the flow's target of 53.5 ps; 0 violations, 0 antenna violations; the
+  flow's final report on the extraction: setup +7.5 ps at SS, +144.7 ps at TT, +200.6 ps at
+  FF; hold +8.2 ps at SS, +7.3 ps at TT, +3.6 ps at FF. Five pins stay over 300 ps of slew
+  in the stage's own reading (worst ``_25719_/B1`` 331.5 ps, the split nets timed on their old
+  wires).
+
+Run 26-9: the move script on run 26-6's failed database (probe)
+-----------------------------------------------------------------
+
+``flow/scripts/tile_eco_rail_move.tcl`` on a copy of run 26-6's failed database (4 threads).
+Round 1 moved ``_25589_`` 1.35 um for the second short; the first short, at the old pin of
+``_25719_`` (already moved in that database), had no cell to move. Its first pass stopped at
+70% with DRT-1231 (pin ``SE`` of ``g_input[7].u_xpq.g_slot[1].g_beat[0].data[62]$_DFF_P_``
+has no access point), and the script failed. Run 26-8 did not meet this, since its route
+left only the one short; a round that meets DRT-1231 is not handled by the script.

@@ -137,3 +137,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 26-5,05a14cc,xbar_tile,probe,,,,,0,,"probe of the rail stage's new first round on a copy of run 26-1's failed database: _25719_ moved 5.56 um, 27 nets routed again, 3,153 violations after the first pass, 0 after the 16th, 53 min on 4 threads (runs/26_tile_final.rst)"
 26-6,05a14cc,xbar_tile,eco_rail,,,,,2,,"make tile, rail stage with the cell move as round 1 in the route's own session: _25719_ moved 5.56 um, 27 nets routed again, the same short at the old pin's place after 24 passes; round 2 (159 nets) left it and one more (_05098_/_06715_); stage failed; the rounds now run in a session of their own (e699bbb) (runs/26_tile_final.rst)"
 26-7,4a6bddd,xbar_top,route,0.0,0.0,-11.0,0,0,,"scratch: run 26-4's global route (fitted layer capacitance, 40 ps setup margin) through detailed route (2 h 07 min on 7 threads, 0 violations after nine passes) and extraction: setup met at SS (worst 0.0 ps, latches; run 26-2 -72.0), hold +2.2 ps at SS and -11.0 ps at FF (TNS -73.1, g_shaper[7] row registers into u_tile5, whose clock pin arrives 283.1 ps at SS against 263.7 on run 25-3), clock-pin slew 85.6 ps at SS, 2 pins over 320 ps (runs/26_tile_final.rst)"
+26-8,e699bbb,xbar_tile,eco_close,7.5,0.0,3.6,,0,,"make tile: rail stage 1 short after 24 passes, cleared by the move script in its own session (_25719_ 5.56 um, 27 nets, 10 passes); last stage 131 hold cells, 262 nets; closing stage 12 threshold-voltage swaps, 2 nets split, port skew 51.1 ps at SS; flow's final report setup +7.5 ps at SS, hold +3.6 ps at FF, 0 violations (runs/26_tile_final.rst)"
+26-9,e699bbb,xbar_tile,probe,,,,,,,"probe of flow/scripts/tile_eco_rail_move.tcl on a copy of run 26-6's failed database, 4 threads: _25589_ moved 1.35 um, the short at _25719_'s old pin had no mover; DRT-1231 (a flop's SE without access point) at 70% of the first pass, script failed (runs/26_tile_final.rst)"
+27-1,e699bbb,xbar_tile,signoff,7.1,,6.0,,,6314.9,"signoff run on run 26-8's eco_close, 4 cores, 27 min: SIGNOFF FAIL (25 passed): electrical (eco_close_split_0/A 386.4 ps at SS against 320) and ir (drop 0.342%/0.349% against 0.4% passed; the stale pending row failed it); power 13.36 mW on the peak window; port skew 51.3 ps at SS (runs/27_tile_close.rst)"
+27-2,e699bbb,xbar_tile,probe,,,,,,,"probe on run 26-8's extraction: the split copy's input 386.4 ps with its driver _23267_ OR3x4 on R, 362.0 ps on L, 348.5 ps on SL (runs/27_tile_close.rst)"

@@ -4,9 +4,10 @@
 # that variant's extraction) and changes threshold-voltage flavours, which
 # share footprint and pins, so that nothing is placed or routed again; only a
 # buffer that is already on the fastest flavour and still drives a pin over
-# the slew target gets a copy for the farther half of its loads, legalized and
-# routed with the nets it changes. The flow's final report then extracts and
-# times the result.
+# the slew target gets a copy behind it for the farther half of its loads,
+# legalized and routed with the nets it changes; the stage then extracts the
+# result and runs its slew pass once more. The flow's final report then
+# extracts and times the result.
 #
 # Reason (runs/22_tile_close.rst): on the last stage's layout (run 21-2) the
 # tile's sign-off failed on two items that no earlier stage judges:
@@ -272,8 +273,13 @@ vt_slew_pass
 # 25 x 47 um read 299.6 ps before routing and 324 ps on the extraction after,
 # and loaded its own input net. The net is split instead: the farther half of
 # its loads, by distance from the buffer, move to a copy of the buffer placed
-# at their centre and driven from the buffer's input net. The copy is
-# legalized, and the input net, the net and the copy's net are routed again.
+# midway between the buffer and their centre and driven from the buffer's
+# output, so that the buffer's input net keeps its wires. The copy is
+# legalized, and the net and the copy's net are routed again.
+# Reason (runs/27_tile_close.rst): driven from the buffer's input net, the
+# copy of place2639 (run 26-8) put 50.3 fF on that net, an OR3x4 on R, and
+# read 386.4 ps at its own input at SS in sign-off; the OR3x4's fastest
+# flavour still left 348.5 ps, since the wire to the copy is the load.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set split {}
@@ -298,7 +304,6 @@ if {[llength $split]} {
     set inst [sta::sta_to_db_inst [get_cells $name]]
     set output [$inst findITerm Y]
     set net [$output getNet]
-    set input_net [[$inst findITerm A] getNet]
     set box [$inst getBBox]
     set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -322,21 +327,21 @@ if {[llength $split]} {
       set sum_x [expr {$sum_x + [lindex $item 2]}]
       set sum_y [expr {$sum_y + [lindex $item 3]}]
     }
-    set x [expr {$sum_x / [llength $far]}]
-    set y [expr {$sum_y / [llength $far]}]
+    set x [expr {($sum_x / [llength $far] + $dx) / 2.0}]
+    set y [expr {($sum_y / [llength $far] + $dy) / 2.0}]
     set copy [odb::dbInst_create $block [$inst getMaster] eco_close_split_$resized]
     $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $copy setPlacementStatus PLACED
     set copy_net [odb::dbNet_create $block eco_close_split_net_$resized]
-    [$copy findITerm A] connect $input_net
+    [$copy findITerm A] connect $net
     [$copy findITerm Y] connect $copy_net
     foreach item $far {
       set iterm [lindex $item 1]
       $iterm disconnect
       $iterm connect $copy_net
     }
-    lappend split_nets $net $input_net $copy_net
-    puts [format "tile close: %-34s %s: %d of %d loads, up to %.1f um away, moved to a copy at (%.1f, %.1f)" \
+    lappend split_nets $net $copy_net
+    puts [format "tile close: %-34s %s: %d of %d loads, up to %.1f um away, moved to a copy behind it at (%.1f, %.1f)" \
       $name [[$inst getMaster] getName] [llength $far] [llength $loads] [lindex $loads 0 0] $x $y]
     incr resized
   }
@@ -412,6 +417,16 @@ if {$resized > 0} {
   if {$violations > 0} {
     close_fail "$violations routing violations remain (see 6_close_drc.rpt)"
   }
+
+  # The split nets timed on their own wires: this session's extraction, read
+  # at every corner, and the slew pass once more on it
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_close.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_close.spef
+  }
+  vt_slew_pass
 } elseif {[llength $resize]} {
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
@@ -421,7 +436,7 @@ if {$resized > 0} {
 puts "tile close: $swaps cells on another threshold voltage, $resized nets split"
 close_report "after"
 set left [slow_pins]
-puts "tile close: [dict size $left] pins over $slew_target ps (split nets timed on their old wires)"
+puts "tile close: [dict size $left] pins over $slew_target ps[expr {$resized > 0 ? { (extracted after the split)} : {}}]"
 dict for {name slew} $left { puts [format "tile close:   %-60s %.1f ps" $name $slew] }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
