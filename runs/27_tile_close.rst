@@ -38,8 +38,34 @@ is the wire to the copy, and no flavour of the driver mends it. The second split
 (``place2585``, copy ``eco_close_split_1``) read 285.4 ps at its input.
 
 The closing stage (``flow/scripts/tile_eco_close.tcl``) now drives the copy from the buffer's
-output and places it midway between the buffer and the far loads' centre, so the input net keeps
-its wires; after its route it extracts the layout in its own session and runs its slew pass
-once more on that extraction, so that the pins it reports afterwards are timed on the split
-nets' own wires. ``make tile`` ran the closing stage again from run 26-8's last stage (run
-27-3).
+output and places it midway between the buffer and the far loads' centre, so that the input net
+keeps its wires.
+
+Run 27-3: the closing stage with the copy behind the buffer
+-----------------------------------------------------------
+
+``make tile`` on 3b7f3a2 ran the closing stage again from run 26-8's last stage and wrote the
+views (8 threads, 31 min). The stage's swaps were run 26-8's; the copies stood at (37.6, 126.5)
+and (28.7, 127.6), 4 nets were routed again, 0 violations. This version of the stage then
+extracted the layout in its own session, read that SPEF at every corner and ran its slew pass
+again: it printed 19 pins over 300 ps, among them ``place2639``'s loads at 356.2 ps, the value
+before the split. A SPEF read over nets that already had parasitics did not replace them, so
+those figures were stale. The flow's final report, extracted in a session of its own, gives the
+real ones: on it (OpenROAD, SS Liberty, ``func`` constraints) ``eco_close_split_0/A`` read
+149.2 ps, the loads of ``place2639`` at most 155.5 ps and those of its copy 59.0 ps,
+``eco_close_split_1/A`` 99.5 ps, ``place2585``'s loads at most 108.6 ps and its copy's
+147.2 ps, and no pin was over the Liberty limit.
+
+The in-session extraction was taken out of the stage again, and its report says once more that
+the split nets are timed on their old wires. Against run 26-8's views, the three Liberty views
+differ by at most 2.15 ps at SS, 1.28 ps at TT and 0.91 ps at FF, all at the clock-to-output
+arc of ``chain_out_data[4]``; the LEF abstract is the same. The top's run 27-5 had copied
+run 26-8's views at its floorplan stage, before these.
+
+Run 27-4: the closing stage as committed
+----------------------------------------
+
+``make tile`` with the stage as committed (the in-session extraction taken out) ran the closing
+stage again from run 26-8's last stage (8 threads, 35 min): the same swaps and splits, 4 nets
+routed again, 0 violations; the flow's final report read setup +7.6 ps at SS and hold +8.0 ps at
+SS. The three Liberty views and the LEF abstract are byte for byte those of run 27-3.

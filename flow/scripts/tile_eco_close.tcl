@@ -5,9 +5,10 @@
 # share footprint and pins, so that nothing is placed or routed again; only a
 # buffer that is already on the fastest flavour and still drives a pin over
 # the slew target gets a copy behind it for the farther half of its loads,
-# legalized and routed with the nets it changes; the stage then extracts the
-# result and runs its slew pass once more. The flow's final report then
-# extracts and times the result.
+# legalized and routed with the nets it changes. The flow's final report then
+# extracts and times the result: in this session the split nets keep the
+# parasitics read at its start (a SPEF read again over them did not replace
+# them, run 27-3).
 #
 # Reason (runs/22_tile_close.rst): on the last stage's layout (run 21-2) the
 # tile's sign-off failed on two items that no earlier stage judges:
@@ -417,16 +418,6 @@ if {$resized > 0} {
   if {$violations > 0} {
     close_fail "$violations routing violations remain (see 6_close_drc.rpt)"
   }
-
-  # The split nets timed on their own wires: this session's extraction, read
-  # at every corner, and the slew pass once more on it
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_close.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_close.spef
-  }
-  vt_slew_pass
 } elseif {[llength $resize]} {
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
@@ -436,7 +427,7 @@ if {$resized > 0} {
 puts "tile close: $swaps cells on another threshold voltage, $resized nets split"
 close_report "after"
 set left [slow_pins]
-puts "tile close: [dict size $left] pins over $slew_target ps[expr {$resized > 0 ? { (extracted after the split)} : {}}]"
+puts "tile close: [dict size $left] pins over $slew_target ps (split nets timed on their old wires)"
 dict for {name slew} $left { puts [format "tile close:   %-60s %.1f ps" $name $slew] }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
