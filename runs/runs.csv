@@ -142,4 +142,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 27-1,e699bbb,xbar_tile,signoff,7.1,,6.0,,,6314.9,"signoff run on run 26-8's eco_close, 4 cores, 27 min: SIGNOFF FAIL (25 passed): electrical (eco_close_split_0/A 386.4 ps at SS against 320) and ir (drop 0.342%/0.349% against 0.4% passed; the stale pending row failed it); power 13.36 mW on the peak window; port skew 51.3 ps at SS (runs/27_tile_close.rst)"
 27-2,e699bbb,xbar_tile,probe,,,,,,,"probe on run 26-8's extraction: the split copy's input 386.4 ps with its driver _23267_ OR3x4 on R, 362.0 ps on L, 348.5 ps on SL (runs/27_tile_close.rst)"
 27-3,3b7f3a2,xbar_tile,eco_close,7.6,0.0,3.8,,0,,"make tile, closing stage with the copy behind the buffer, midway to its far loads: 4 nets routed again, 0 violations; the stage's in-session extraction read stale parasitics for the split nets (19 pins over 300 ps printed); on the final report's extraction the split nets' pins at most 155.5 ps at SS and no pin over the Liberty limit; views differ from run 26-8's by at most 2.15 ps (runs/27_tile_close.rst)"
-27-4,3b7f3a2+,xbar_tile,eco_close,7.6,0.0,3.8,,0,,"make tile with the in-session extraction taken out of the closing stage: same swaps and splits, 0 violations, setup +7.6 ps at SS, hold +3.8 ps at FF (flow's report); views identical to run 27-3's (runs/27_tile_close.rst)"
+27-4,10bf3ae,xbar_tile,eco_close,7.6,0.0,3.8,,0,,"make tile with the in-session extraction taken out of the closing stage: same swaps and splits, 0 violations, setup +7.6 ps at SS, hold +3.8 ps at FF (flow's report); views identical to run 27-3's (runs/27_tile_close.rst)"
