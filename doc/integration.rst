@@ -9,12 +9,12 @@ the block's pins, and the supply through bumps over the block's own area. The fu
 ports is specified in Acrylic-XBAR interface, and the derivations behind the budgets in
 Acrylic-XBAR specification.
 
-The block is **not signed off**. The tile's last sign-off run passed (run 22-3), but it took
-power and IR drop over the whole workload run, and sign-off now takes them over the peak
-workload, where the tile has not been measured yet. The top has not been laid out on the RTL of
-this release, and its last whole sign-off run (run 19-5) missed hold, clock slew and data slew.
-The section on open items lists every miss. Figures from older layouts below describe those
-layouts and will change.
+The block is **not signed off**. The tile is signed off on its final layout, with power and IR
+drop over the peak workload (run 27-6). The top has been routed on the RTL of this release
+(run 27-5), and sign-off's power, IR drop and clock checks pass on its route stage, but it
+misses setup by 14.5 ps at SS and hold by 10.7 ps at FF there (run 27-8), and its post-route
+stages and whole sign-off run have not finished. The section on open items lists every miss.
+Figures from older layouts below describe those layouts and will change.
 
 Every figure names the run that produced it (``runs/runs.csv``). Figures without a run are
 targets or planned values from the constraints and the specification.
@@ -484,12 +484,13 @@ Current per bump
 ----------------
 
 The static current of a rail is the power over the supply voltage, and it scales linearly to
-1.25 times the peak workload's power. The figures below are not yet those of the peak workload.
-The top's sign-off run 16-7 took power over the whole workload run, 114.3 mW at TT, and that run
+1.25 times the peak workload's power. On the peak workload's full-load window the top's
+route stage draws 181.9 mW at TT (run 27-8): 259.9 mA a rail at 0.7 V, 324.8 mA at 1.25
+times, which is 13.0 mA a bump on average over the 25 bumps of each rail. The share of each
+bump has not been taken from that run's analysis yet. The table below is from the top's
+sign-off run 16-7, which took power over the whole workload run, 114.3 mW at TT; that run
 holds a 150 us pause with every generator off and about 70 us of light traffic besides its
-full-load window, whose toggle counts on the tile's data nets are about seven times the run's
-average. Sign-off now takes power and IR drop over the window alone, and no layout of this
-design has been through that run yet, so every current and drop in this section understates the
+full-load window, so the table understates the
 peak. At run 16-7's power and 0.7 V each rail carries 163.3 mA, and 204.1 mA at 1.25 times,
 which is 8.2 mA a bump on average over the 25 bumps of each rail. The share of each bump comes from the IR analysis of run 16-7, which
 records the current in every element of the grid. The current that leaves each pad's M9
@@ -534,10 +535,10 @@ IR drop between the levels
 
 The limit is 3% static drop per rail at 1.25 times the peak power, which is 2.4% at the
 peak workload's own power. The levels' drops add inside a tile, so the budget is split. The
-figures below were measured at the power of the whole workload run, as in the section above, so
-they understate the drop at the peak workload:
+figures below were measured over the peak workload's full-load window; the top's is on its route
+stage, whose post-route stages add a few dozen cells at most:
 
-.. list-table:: IR drop at the power of the whole workload run, per rail
+.. list-table:: IR drop on the peak workload, per rail
    :header-rows: 1
    :widths: 30 12 34 24
 
@@ -547,18 +548,20 @@ they understate the drop at the peak workload:
      - Run
    * - ``xbar_tile``, M6 pins to cells
      - 0.4%
-     - 0.377% ``VSS``, 0.339% ``VDD``
-     - 16-6
+     - 0.349% ``VSS``, 0.342% ``VDD`` (13.36 mW)
+     - 27-6
    * - ``xbar_top``, pads to cells and tile pins
      - 2.0%
-     - 1.656% ``VDD``, 1.567% ``VSS``
-     - 16-7
+     - 1.862% ``VDD``, 1.741% ``VSS`` (181.9 mW)
+     - 27-8
    * - Sum at each tile
      - 2.4% (3% at 1.25 x)
-     - 0.624% (0.780% at 1.25 x), ``u_tile0`` ``VSS``
-     - 16-8
+     - 0.750% (0.937% at 1.25 x), ``u_tile0`` ``VSS``
+     - 27-6 and 27-8
 
-The top's worst drop (11.6 mV) is in the west shaper strip, not at a tile. The analysis holds
+The top's worst drop (13.0 mV on ``VDD``) is at a clock buffer of the east trunk tap near
+(452.5, 141.2) um, and on ``VSS`` (12.2 mV) near (36.9, 32.4) um in the south-west corner, not
+at a tile. The analysis holds
 every pad at the ideal supply, so the drop in the bumps, the package and the board is not in
 these figures, and the chip must budget it outside the block's 3%.
 
@@ -613,22 +616,14 @@ The design is not signed off. These rows stand in ``signoff/pending`` with their
    * - Row
      - Miss
      - Run
-   * - ``xbar_tile:ir``
-     - Static drop on the peak workload 0.541% on ``VDD`` and 0.469% on ``VSS`` against 0.4%,
-       at a leaf clock buffer in the strip between the last M5 strap pair and the tile's east
-       edge, measured on the tile's route stage. Its final layout has not been measured on the
-       peak workload.
-     - 23-2
    * - ``xbar_top:slack``
-     - Hold -1.6 ps at FF at three endpoints in ``func`` and four in ``shift``.
-     - 19-5
-   * - ``xbar_top:clocks``
-     - Clock-pin slew 60.9 ps at TT at 8 of 9,549 pins against 60 ps.
-     - 19-5
+     - On the top's route stage: setup -14.5 ps at SS (11 endpoints, from ``u_tile2``'s credit
+       pin into a shaper), hold -10.7 ps at FF (14 endpoints, ``g_shaper[7]``'s row registers
+       into ``u_tile5``) and -3.1 ps at SS (one input port), both modes.
+     - 27-8
    * - ``xbar_top:electrical``
-     - Data slew over 0.32 ns at 69 pins at SS (worst 0.626 ns) on nets that crossed the tile
-       row unbuffered; with the limit now set on every pin, 2,354 pins of that layout.
-     - 19-5, 20-3
+     - On the top's route stage: one data pin at 0.331 ns at SS against 0.32 ns.
+     - 27-8
    * - ``xbar_top:record``
      - No passing run of the top has recorded its figures yet.
      -
@@ -640,9 +635,9 @@ The design is not signed off. These rows stand in ``signoff/pending`` with their
      - Registers between the levels 60.6 ps from the mean at SS against 55.6 ps.
      - 19-5
 
-The top's rows describe a layout on an earlier tile and an earlier RTL. The top has not been
-laid out on the RTL of this release, and its power and IR drop have not been measured on the
-peak workload.
+The top's timing rows describe its route stage, before the post-route stages that repair
+timing and slew; those stages and the top's whole sign-off run have not finished. The
+``flat_timing`` and ``port_skew`` rows still describe run 19-5's layout.
 
 Other limitations that integration should know:
 

@@ -143,3 +143,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 27-2,e699bbb,xbar_tile,probe,,,,,,,"probe on run 26-8's extraction: the split copy's input 386.4 ps with its driver _23267_ OR3x4 on R, 362.0 ps on L, 348.5 ps on SL (runs/27_tile_close.rst)"
 27-3,3b7f3a2,xbar_tile,eco_close,7.6,0.0,3.8,,0,,"make tile, closing stage with the copy behind the buffer, midway to its far loads: 4 nets routed again, 0 violations; the stage's in-session extraction read stale parasitics for the split nets (19 pins over 300 ps printed); on the final report's extraction the split nets' pins at most 155.5 ps at SS and no pin over the Liberty limit; views differ from run 26-8's by at most 2.15 ps (runs/27_tile_close.rst)"
 27-4,10bf3ae,xbar_tile,eco_close,7.6,0.0,3.8,,0,,"make tile with the in-session extraction taken out of the closing stage: same swaps and splits, 0 violations, setup +7.6 ps at SS, hold +3.8 ps at FF (flow's report); views identical to run 27-3's (runs/27_tile_close.rst)"
+27-5,38bc9ac,xbar_top,route,-14.4,,-10.7,0,0,,"make xbar_top-route on run 26-8's tile views, 10 threads: global route 0 overflow, setup 0.0 ps at SS, hold +5.6 ps at FF (fitted capacitance), 50,469 cells; detailed route 1 h 41 min, 0 violations after 8 passes; extracted setup -14.4 ps at SS, hold -10.7 ps at FF, 79 pins over 300 ps (runs/27_tile_close.rst)"
+27-6,10bf3ae,xbar_tile,signoff,8.1,,3.5,,0,6314.9,"signoff run --record on run 27-4's eco_close, 4 cores: SIGNOFF PASS, 27 passed; IR 0.342%/0.349% on the peak window, power 13.36 mW, port skew 51.0 ps, data slew worst 0.310 ns, clock slew 55.5 ps (runs/27_tile_close.rst)"
+27-7,38bc9ac,xbar_top,eco_slew,,,,,1326,,"top_eco_slew.tcl on run 27-5 with the 300 ps target: 79 pins buffered (nets of 52 to 109 loads shared out), 21 hold cells, 542 nets routed again, 1,326 violations after 64 passes in the row-bus bands, stage failed (runs/27_tile_close.rst)"
+27-8,38bc9ac,xbar_top,signoff,-14.5,,-10.7,,,,"signoff --only power,ir,slack,electrical,clocks on run 27-5's route stage with the final tile views: IR 1.862% VDD/1.741% VSS on the peak window (pass), power 181.9 mW, clock slew 44.6 ps, port skew 35.1 ps (pass); setup -14.5 ps at SS (11 endpoints), hold -10.7 ps at FF (14), 1 data pin at 0.331 ns; ir_sum 0.937% at 1.25 x (runs/27_tile_close.rst)"

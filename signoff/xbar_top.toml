@@ -5,14 +5,17 @@ related_clocks = [["clk", "cfg_clk"]]
 
 # The tile's final post-route variant (Makefile, TILE_FINAL_VARIANT), whose
 # GDS the top's layout merges; a top built on another one is judged with
-# -D tile_variant=NAME
+# -D tile_variant=NAME. The top's final variant (flow/xbar_top.mk,
+# TOP_FINAL_VARIANT); an earlier stage's layout (base, the route stage) is
+# measured with -D top_variant=NAME and --only, since it has no GDS
 [vars]
 tile_variant = "eco_close"
+top_variant = "eco"
 
 [files]
 synth = "build/xbar_top/results/asap7/xbar_top/base/1_2_yosys.v"
-odb = "build/xbar_top/results/asap7/xbar_top/eco/6_final.odb"
-gds = "build/xbar_top/results/asap7/xbar_top/eco/6_final.gds"
+odb = "build/xbar_top/results/asap7/xbar_top/$top_variant/6_final.odb"
+gds = "build/xbar_top/results/asap7/xbar_top/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -69,10 +69,16 @@ foreach corner {WC TC BC} {
 }
 
 # Limits. The clock limit holds at TT (sign-off's corner for it) and is
-# checked at every corner here; data pins are repaired from 20 ps inside the
-# Liberty limit of 320 ps.
+# checked at every corner here; data pins are repaired from 5 ps inside the
+# Liberty limit of 320 ps. Reason (runs/27_tile_close.rst, runs 27-7 and
+# 27-8): from 20 ps inside, on the routed top of run 27-5 the stage buffered
+# 79 pins over 300 ps, sharing out nets of 52 to 109 loads into the row-bus
+# bands, and its incremental route ended with 1,326 violations there, while
+# sign-off on that layout found one pin over 320 ps (331.4 ps at SS). The
+# stage reads the routed top's own extraction, so its figures are sign-off's
+# but for the new nets.
 set clock_limit 58.0
-set data_limit 300.0
+set data_limit 315.0
 # Hold is repaired to 2 ps at every corner. A cell goes only where the worst
 # setup path through the endpoint keeps 40 ps at SS after it, and the repair
 # adds at most one cell per 200 (run 17-10: hundreds of hold cells on the

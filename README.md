@@ -17,9 +17,10 @@ from the block is in [doc/integration.rst](doc/integration.rst).
 <img src="runs/xbar_tile_route.png" alt="routed xbar_tile" height="260">
 <img src="runs/xbar_top_route.png" alt="routed xbar_top" height="260">
 
-The routed tile after its seven post-route stages (left, 49.3 x 183.1 um, run 22-2, the layout signed off in run 22-3) and the routed
-top (right, 477.5 x 247.3 um: the eight tiles in one row, the SRAM columns at both ends, the
-row buses in the bands above and below, the clock trunks' nets highlighted in green, run 19-4).
+The routed tile after its post-route stages (left, 49.3 x 183.1 um, run 27-4, the layout signed
+off in run 27-6) and the top at its route stage (right, 477.5 x 247.3 um: the eight tiles in one
+row, the SRAM columns at both ends, the row buses in the bands above and below, the clock trunks'
+nets highlighted in green, run 27-5; its post-route stages have not finished).
 
 ## Status
 
@@ -35,37 +36,32 @@ The design is **not signed off** at either level.
 - Sign-off now takes power and IR drop over the full-load window of the workload run, the peak
   workload of the requirements (`power.from_ns` and `power.to_ns` in both configurations). Until
   now they were taken over the whole run, which also holds a 150 us pause and light traffic.
-- The tile. Its last whole sign-off run, `SIGNOFF PASS xbar_tile: 27 passed` (run 22-3, flow
-  of 0210f7e), took power over the whole run: 7.27 mW, IR drop 0.395% on VDD against the
-  tile's 0.4%. On the route stage of that flow the full-load window gives 13.1 mW and a static
-  drop of **0.541% on VDD and 0.469% on VSS against 0.4%: missed** (run 23-2,
-  runs/23_peak_power.rst), at a leaf buffer in the 3.6 um strip between the floorplan's last M5
-  strap pair and the core's east edge; every other node was under 0.37%. The miss stands as the
-  pending row `xbar_tile:ir`. `make tile` now adds one more M5 strap pair in that strip after
-  the slew stage (the grid stage, `flow/scripts/tile_eco_grid.tcl`, variant `eco_grid`: VSS at
-  x = 47.952 um, VDD at 48.144 um, in the gap between two pins, no pin moved), routes again the
-  170 nets that came within a layer's spacing of it (0 violations), and runs the
-  threshold-voltage pass again on its extraction (variant `eco_grid_vt`: setup at SS -2.2 ps
-  after the grid stage, +13.0 ps after six swaps; runs 24-1 and 24-2, runs/24_tile_grid.rst).
-  The rail, last and closing stages follow on that layout. The tile was built again from an
-  empty build folder on a new machine (run 25-1, runs/25_tile_rebuild.rst), and every stage
-  through `eco_grid_vt` read its earlier run's figures. On that layout the rail stage's
-  incremental route leaves one M2 short between `_05473_` and `net2726`, over pin `A2` of
-  `_25719_`, which came back whenever only nets were routed again, with their neighbours
-  within 0.5 um and 1.5 um (runs 25-2 and 26-1), and again when `_25719_` was moved in the
-  route's own session (run 26-6). Moving the cell in a fresh session on that database cleared it
-  (run 26-5). The rail stage now runs its repair rounds, the cell move first, in a session of
-  their own (`flow/scripts/tile_eco_rail_move.tcl`). That stage, then the last and closing
-  stages, had not finished at this commit (run 26-8 was in the rail stage's route), so the
-  tile's final layout with the new strap pair does not exist yet, and the tile is not signed
-  off on the peak workload.
-- The top has not been laid out on the current RTL. Its last whole sign-off run (run 19-5, on
-  an earlier tile) passed DRC, LVS, IR drop (at the whole run's power), equivalence and
-  gate-level simulation and stayed open on slack (hold -1.6 ps at FF), clocks (clock-pin slew
-  60.9 ps at TT), electrical (data slew) and record. On the views of the tile of run 22-3 its
-  global route (run 22-4) read setup -1.7 ps at SS and hold -13.9 ps at FF, from input ports
-  into ingress registers on trunk taps that the tree stage's balance left 20 to 37 ps early at
-  SS; that balance has since changed (below).
+- The tile is **signed off**: `SIGNOFF PASS xbar_tile: 27 passed` on its final layout (run 27-6,
+  flow of 10bf3ae, runs/27_tile_close.rst), with power and IR drop over the peak workload's
+  full-load window: 13.36 mW, IR drop 0.342% on VDD and 0.349% on VSS against 0.4%, setup
+  +8.1 ps at SS, hold +3.5 ps at FF, port skew 51.0 ps against 55.6 ps, no data pin over
+  0.32 ns (worst 0.310 ns), clock-pin slew 55.5 ps at TT. The layout has the M5 strap pair that
+  the grid stage adds at the core's east edge (`flow/scripts/tile_eco_grid.tcl`, runs 24-1 and
+  24-2), which took the drop from 0.541% (run 23-2) under the limit. On the way, the rail
+  stage's short was cleared by its move in a session of its own (run 26-8), and the closing
+  stage's net split now puts the copy behind the buffer: driven from the buffer's input net it
+  read 386.4 ps at its own input, the one miss of the first run on this layout (runs 27-1 to
+  27-4).
+- The top has been routed on the current RTL (run 27-5, 0 violations after eight passes of
+  detailed routing, 1 h 41 min on 10 threads), on the views of the tile of run 26-8; the final
+  tile's views differ from those by at most 2.15 ps, at one clock-to-output arc (run 27-3), and
+  sign-off reads the final ones. Sign-off's power, IR, timing and clock checks on its route
+  stage (run 27-8): power 181.9 mW over the peak window, IR drop 1.862% on VDD and 1.741% on
+  VSS against 2.0% (passed), clock-pin slew 44.6 ps at TT and port skew 35.1 ps at SS
+  (passed); **open**: setup -14.5 ps at SS (11 endpoints, from `u_tile2/credit_out[3]` into a
+  shaper), hold -10.7 ps at FF (14 endpoints, `g_shaper[7]`'s row registers into `u_tile5`)
+  and -3.1 ps at SS (one input port), and one data pin at 0.331 ns. The IR drops of both levels
+  add to 0.937% at 1.25 times the peak power against 3% (`scripts/ir_sum.py` on runs 27-6 and
+  27-8). The post-route slew stage, which is to repair those, buffered 79 pins over its 300 ps
+  target and its incremental route ended with 1,326 violations (run 27-7); its target is now
+  315 ps, since sign-off found one pin over 320 ps on that layout. The top's later stages (slew,
+  threshold voltage, GDS, final report) and its whole sign-off run have not been run to the end
+  on this layout.
 - The floorplan check (`scripts/check_floorplan.tcl`) holds the tile's targets on its globally
   placed database in CI and on its placed database in `make signoff`, and the top's on a
   floorplan that CI builds from its own netlist on the tile's early abstract (without the
@@ -76,11 +72,12 @@ The design is **not signed off** at either level.
 - `make signoff` from a clean checkout builds the tile and then the top, more than one working
   session holds, so that run and the release need a build that continues across sessions. On
   the current machine the tile took 3 h 34 min from synthesis to `eco_grid_vt` at 8 threads
-  (run 25-1; its rail, last and closing stages took about 5 hours on the earlier machine), and
-  a scratch top took 45 minutes from floorplan to global route and 2 h 43 min of detailed
-  routing at 7 threads (run 25-3; 4 to 6 hours on the earlier machine).
+  (run 25-1), and its rail, last and closing stages with the abstract 3 h 07 min (run 26-8);
+  the top took 38 minutes from floorplan to global route and 1 h 41 min of detailed routing at
+  10 threads (run 27-5).
 
 Closed so far:
+- The tile: `SIGNOFF PASS` on its final layout with power and IR on the peak workload (run 27-6).
 - RTL of both levels, specification, interface and review table, reference model, testbench
   and bound assertions. `signoff run --only lock,design,bench,mutants,coverage` passes at both
   levels (top: 16 of 16 bench items, mutants 26 of 30, control 18 of 20, 99.5% of lines and
@@ -92,59 +89,23 @@ Closed so far:
   self-test.
 
 Open:
-- The tile's IR drop on the peak workload (`xbar_tile:ir`): the rail, last and closing stages
-  on the grid stage's layout, then the tile's views and its sign-off on the window.
-- The top's trunk taps. The tree stage's balance now holds its target fixed, gives back pads
-  on overshoot and moves each tap on its own step: on a scratch build with the tile's
-  route-stage views and the current RTL (run 23-5) the taps' spread at SS fell from 71.6 to
-  33.7 ps at the tree stage, and global route read hold -5.1 ps at FF at 4 input ports into
-  ingress registers and clock-pin slew 68.0 ps at SS. Not yet judged on the final tile's views.
-- The top's placement stage now adds the placement repair's cells inside the configuration
-  region to its group, as the tree and global-route stages already did: on the scratch build
-  (run 24-5) the pins over 320 ps at global route fell from 70 (scan enables of `u_cfg`
-  registers, driven from the region's edge) to 2, and hold at FF read +6.0 ps.
-- The top's IR drop on the peak workload, measured on a scratch top routed on the tile's
-  route-stage views with the tile's window power given by hand (run 25-4): 2.283% on `VSS`
-  against the top's 2.0% (**missed** on that layout), 1.50% on `VDD`. Every node over 2% lay on
-  one rail, the bottom rail of the first row above the south SRAMs (y = 55.62 um), which the
-  SRAM grid's 2 um halo clipped by 4 nm, so pdngen gave it one via stack over each SRAM's
-  width; the next worst node read 1.92%. The halo is now 1.95 um to the south and north, which
-  gives that rail 13 and 10 via stacks (run 25-5). With the supply wiring of the scratch top's
-  routed database rebuilt that way (a probe, run 25-6) the drop read 1.915% on `VSS` (at a
-  patch south-west of `u_tile0`) and 1.50% on `VDD`, within 2.0% by 0.085%; the top's own
-  figure waits for its layout on the tile's final views. The M8 and M9 mesh carries no signal,
-  so wider straps could still go in after routing.
-- The scratch top's detailed route (run 25-3) ended with one M3 spacing violation 16 nm below
-  `u_tile0`'s south edge, on a net that ends at a tile pin on that edge; run 21-4 on an
-  earlier tile's views ended with none. Not yet seen on the tile's final views.
-- The top on the current RTL and the tile's final views: tree stage, global route, detailed route
-  (4 to 6 hours), post-route stages and sign-off, with power and IR on the peak workload; the
-  IR sum of both levels; the pending rows `xbar_top:slack`, `xbar_top:clocks`,
-  `xbar_top:electrical` and `xbar_top:record` still hold run 19-5's figures.
+- The top's post-route stages on run 27-5's layout: the slew and hold stage with cells (run
+  27-7 did not converge; its data target is now 315 ps), the threshold-voltage stage, the GDS
+  and final report, then its whole sign-off run. The pending rows `xbar_top:slack` and
+  `xbar_top:electrical` hold run 27-8's figures on the route stage, and `xbar_top:record` waits
+  for a passing run.
+- The hold fall at FF into `u_tile5` (-10.7 ps on run 27-5, -11.0 ps on the scratch top of run
+  26-7) came with the fitted wire capacitance of the stages before detailed routing
+  (`flow/xbar_top/layer_rc.tcl`, from a fit to signal nets); the clock trunks, on a non-default
+  rule, extracted lighter than the platform's values (M5 0.82 of it, run 26-2), so the
+  global-route balance of the trunk taps may read them as too heavy. Not traced.
+- The top's post-route slew stage places its buffers in the row-bus bands, whose incremental
+  routes have not converged (runs 20-4, 21-5, 26-3, 27-7). Pins near the limit should be
+  repaired before detailed routing.
 - Flat timing of the whole hierarchy and port skew across the levels (`flat_timing`,
-  `port_skew`, run 19-5's layout).
-- The post-route slew and hold stage with cells, the top's first post-route stage, has not
-  finished an incremental route on a routed top: the router stopped on pins with no access
-  point (DRT-1231, run 20-4) and after 11,080 violations in its first pass (run 21-5), and on
-  the scratch top of run 25-3 it added 135 cells, routed 768 nets again and ended with 1,597
-  violations after 64 passes, nearly all in the south band of row buses where the new buffers
-  went (run 26-3). Pins over the slew limit have to be repaired before detailed routing.
-- The fall from the top's global-route estimate to its extraction: on the scratch top of run
-  25-3 setup at SS read 0.0 ps at global route and -72.0 ps extracted (109 endpoints, 81 of them
-  from configuration registers into the shapers; run 26-2). On the worst path the data path
-  lost 64.9 ps on long wires and the clock 11.5 ps of skew. The extracted wire capacitance of
-  signal nets of 50 um or more was 1.102 times the estimate (M6 1.31, M7 1.35), and one 77 um
-  net on M5 1.44. The top's stages before detailed routing now estimate with a fit to that
-  extraction (`flow/xbar_top/layer_rc.tcl`, written by `scripts/fit_layer_rc.py`), and the
-  global-route repair keeps 40 ps of setup: on run 25-3's tree stage that repair resized 78
-  cells and added 4 buffers and left no path under 40 ps at SS but latches, and the slew repair
-  added 1,444 buffers where it had added 834 (run 26-4). Routed and extracted (scratch run
-  26-7), setup at SS was met (worst 0.0 ps, through scan lockup latches) and detailed routing
-  ended with no violation in 2 h 07 min, but hold at FF read -11.0 ps (+1.4 ps on run 26-2), on
-  short paths from `g_shaper[7]`'s row registers into `u_tile5`, whose clock pin arrived 19 ps
-  later at SS than on run 25-3. The fit is to signal nets; the clock trunks, on a non-default
-  rule, extracted lighter than the platform's values, and how the tap balance came to that
-  latency was not traced. Both runs use the tile's route-stage views.
+  `port_skew`): last run on run 19-5's layout; not run on run 27-5's.
+- The routed top is built on run 26-8's tile views, so `make xbar_top-route` rebuilds it from its
+  floorplan on the final views; the next top should be built on them.
 - The other open cases of the clock structure's review (C3 to C9, C11): among them the taps on
   the routed extraction (C6).
 
@@ -183,34 +144,34 @@ again on that RTL rather than patched by an ECO, since no routed top was frozen.
 | Setup at SS, top placed | WNS no worse than -55 ps | +140.4 ps (`clk`), +467.7 ps (`cfg_clk`) | 269b6cb, run 05 |
 | SLVT share | at most 25% of cells | tile 13.8%, top 6.0% (placed) | runs 03 and 04 |
 | Routing layers | tile M1 to M6, top signals to M7 | set in the flows; the floorplan check holds the flows' top layer, and the signal layers on a routed database | 1ad163c; d0b7f08 |
-| Tile setup at SS, routed | WNS not negative | +3.7 ps (sign-off, `eco_close`); +8.5 ps on the tile of run 15-6; -92.8 ps before the post-route change (run 08) | 0210f7e's flow, run 22-3 (`signoff run`, again as run 22-5); 550e0fc, run 15-6 |
-| Tile hold, routed, both modes | WNS not negative | +5.8 ps at FF, output hold +2.0 ps at FF (sign-off, `eco_close`); the tile of run 20-8: -3.0 ps at FF at one endpoint | 0210f7e, run 22-3; 5aeaaf4, run 20-9 |
-| Tile clock slew at TT | at most 60 ps | 56.6 ps, 0 of 8,875 pins over | 0210f7e, run 22-3 |
-| Tile data slew, Liberty limit | at most 0.32 ns | no pin over, worst 0.305 ns at SS (run 22-1 before the net splits: 2 pins over, 0.331 ns) | 0210f7e, run 22-3 |
-| Tile port skew at SS | at most 55.6 ps | 52.4 ps (run 21-3 before the closing stage: 57.8 ps) | 0210f7e, run 22-3 |
-| Tile DRC, LVS | clean | 0 DRC, LVS pass | 0210f7e, run 22-3 |
-| Tile IR drop, peak workload | at most 0.4% per rail | 0.541% (VDD), 0.469% (VSS) on the route stage (**missed**; the final layout not measured on the window); over the whole workload run, not the peak: 0.395% (VDD), 0.349% (VSS) on `eco_close` | 5b696c0, run 23-2; 0210f7e, run 22-3 |
-| Tile power, peak workload | measured | 13.1 mW over the full-load window on the route stage; 7.27 mW over the whole run on `eco_close` | 5b696c0, run 23-2; 0210f7e, run 22-3 |
-| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists, 20 runs) | 0210f7e, run 22-3 |
-| Tile sign-off | SIGNOFF PASS | not signed off on the peak workload (IR missed at the route stage, run 23-2); with power over the whole run: SIGNOFF PASS, 27 checks passed, figures in `runs/signoff.csv`; earlier: the tile of run 15-6 passed (run 15-6, and in `make signoff`, run 16-6); the tile built on its budgets failed ir and slack (run 20-9), with the rail and last stages clocks and electrical (run 21-3), with the closing stage's first version electrical alone (run 22-1) | 0210f7e, run 22-3 on the layout of run 22-2, adopted as `eco_close`, and run 22-5 on it |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed (DRC, LVS, IR, port skew among them); open slack (hold -1.6 ps at FF), clocks (slew 60.9 ps at TT), electrical (69 data slew pins), record; run 16-7 on the stock tree: SIGNOFF FAIL, 25 passed | 9171dd3, run 19-5 on run 19-4; 05ebdb5, run 16-7 |
-| Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS, none inverting) | d0f9900, `scripts/scan_shift.sh xbar_tile` on `eco_close` (the layout of runs 22-3 and 22-5); 05ebdb5, run 16-8 on `eco_slew` |
+| Tile setup at SS, routed | WNS not negative | +8.1 ps (sign-off, `eco_close`); +7.1 ps on run 26-8's layout (run 27-1); -92.8 ps before the post-route change (run 08) | 10bf3ae, run 27-6 on run 27-4; e699bbb, run 27-1 |
+| Tile hold, routed, both modes | WNS not negative | +6.0 ps at FF, output hold +3.5 ps at FF (sign-off, `eco_close`); the tile of run 20-8: -3.0 ps at FF at one endpoint | 10bf3ae, run 27-6; 5aeaaf4, run 20-9 |
+| Tile clock slew at TT | at most 60 ps | 55.5 ps, 0 of 8,875 pins over | 10bf3ae, run 27-6 |
+| Tile data slew, Liberty limit | at most 0.32 ns | no pin over, worst 0.310 ns at SS (run 27-1, with the split's copy on the buffer's input net: 1 pin over, 0.386 ns) | 10bf3ae, run 27-6; e699bbb, run 27-1 |
+| Tile port skew at SS | at most 55.6 ps | 51.0 ps (56.5 ps before the closing stage, run 26-8) | 10bf3ae, run 27-6 |
+| Tile DRC, LVS | clean | 0 DRC (258 rules), LVS pass | 10bf3ae, run 27-6 |
+| Tile IR drop, peak workload | at most 0.4% per rail | 0.342% (VDD), 0.349% (VSS) on `eco_close`; 0.541% (VDD) on the route stage before the grid stage's strap pair (run 23-2) | 10bf3ae, run 27-6; 5b696c0, run 23-2 |
+| Tile power, peak workload | measured | 13.36 mW at TT over the full-load window (clock 5.49 mW, leakage 0.08 mW) | 10bf3ae, run 27-6 |
+| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | 10bf3ae, run 27-6 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, power and IR on the peak workload, figures in `runs/signoff.csv`; on run 26-8's layout: SIGNOFF FAIL on one data slew pin and a stale pending row (run 27-1) | 10bf3ae, run 27-6 on run 27-4; e699bbb, run 27-1 |
+| Top sign-off | SIGNOFF PASS | not run whole on the current RTL; on run 27-5's route stage, `--only power,ir,slack,electrical,clocks`: power, IR and clocks pass, slack and electrical open (run 27-8); run 19-5 on an earlier RTL and tile: SIGNOFF OPEN, 26 passed | 38bc9ac's top flow, run 27-8 on run 27-5; 9171dd3, run 19-5 |
+| Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS, none inverting) | `scripts/scan_shift.sh xbar_tile` on run 27-4's `eco_close`, at 10bf3ae's flow |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
 | Top global route | no overflow | 0 (and 0 with the clock trunks) | a5133ff, run 16-3; 2aa9815, run 18-5 |
-| Top setup and hold, routed | WNS not negative | setup met at SS, TT and FF in both modes; hold -1.6 ps at FF (3 endpoints in `func`, 4 in `shift`, missed); route stage before the threshold-voltage repair: setup -42.1 ps at SS, hold -9.1 ps at FF (run 19-1); run 16-7 on the stock tree: setup -191.1 ps, hold -130.5 ps; a scratch top on the current RTL and the tile's route-stage views, route stage: setup -72.0 ps at SS, hold +1.4 ps at FF (flow gate) | 9171dd3, run 19-5 (`signoff run`) on run 19-4; 4a6bddd, scratch run 26-2 on run 25-3 |
-| Top port skew | at most 55.6 ps | passes at SS, TT and FF (run 16-7: 66.1, 96.6 and 115.0 ps) | 9171dd3, run 19-5 |
-| Top clock slew at TT | at most 60 ps | 60.9 ps at 8 of 9,549 clock pins (missed; run 16-7: 87.4 ps) | 9171dd3, run 19-5 |
-| Top data slew, Liberty limit | at most 0.32 ns | 69 pins over at SS, 51 at TT, 57 at FF, worst 0.626 ns (missed; run 16-7: 547 at SS); the tiles' pins were not limited: with 320 ps on every pin, 2,354 over, worst 1.74 ns (run 20-3) | 9171dd3, run 19-5; 54e74d0, run 20-3 (probe of run 19-4) |
-| Top DRC, LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | DRC, LVS, gate-level simulation pass; IR 1.76% (VSS), 1.33% (VDD) at the whole run's power, not the peak; on the peak workload, on a scratch top with route-stage tile views and the SRAM halo before its change: 2.283% (VSS, **missed**), 1.50% (VDD), 180.2 mW; with the halo's change rebuilt into that database: 1.915% (VSS), 1.50% (VDD) | 9171dd3, run 19-5; 4a6bddd, scratch runs 25-3 and 25-4; e4b3d0b, probe run 25-6 |
+| Top setup and hold, routed | WNS not negative | route stage: setup -14.5 ps at SS (11 endpoints), hold -10.7 ps at FF (14 endpoints into `u_tile5`) and -3.1 ps at SS (missed; the post-route stages that repair them have not finished); run 19-5 after the post-route stages on an earlier RTL: hold -1.6 ps at FF | run 27-8 on run 27-5; 9171dd3, run 19-5 |
+| Top port skew | at most 55.6 ps | 35.1 ps at SS, 21.5 ps at TT, 13.1 ps at FF (route stage) | run 27-8 on run 27-5 |
+| Top clock slew at TT | at most 60 ps | 44.6 ps, 0 of 9,549 clock pins over (route stage; run 19-5: 60.9 ps) | run 27-8 on run 27-5 |
+| Top data slew, Liberty limit | at most 0.32 ns | 1 pin over at SS, 0.331 ns at `_37223_/A` (route stage, missed; run 19-5: 69 pins, worst 0.626 ns) | run 27-8 on run 27-5 |
+| Top DRC, LVS, IR drop, gate-level simulation | pass; IR at most 2.0% | IR on the peak workload 1.862% (VDD), 1.741% (VSS), 181.9 mW (route stage); DRC, LVS and gate-level simulation not run on the current RTL's layout (passed on run 19-5's) | run 27-8 on run 27-5; 9171dd3, run 19-5 |
 | Flat timing, whole hierarchy | WNS not negative | setup -295.0 ps at SS through the tile's row-pin hold cells, hold -10.2 ps at FF in `func` and -10.8 ps in `shift`, all from `eg_ready` into the tiles' egress registers (missed; run 16-8: setup -267.2 ps, hold -130.5 ps) | 6e46c59, `scripts/flat_check.sh flat_timing` on run 19-5 with the tile's run 16-6 |
 | Port skew across the levels | at most 55.6 ps | 60.6 ps at SS (9 of 8,074 registers over, missed), 42.4 ps at FF (run 16-8: 129.5 and 116.8 ps) | same, `scripts/flat_check.sh port_skew` |
-| IR drop, tile and top added | at most 3% at 1.25 x peak | 0.780% (0.624% at the power of the whole workload run, not the peak, u_tile0 VSS); not measured on the peak workload | same, `scripts/ir_sum.py` |
+| IR drop, tile and top added | at most 3% at 1.25 x peak | 0.937% at 1.25 x (0.750% at the peak, `u_tile0` VSS: tile 0.349% + top 0.401%), IR SUM PASS | `scripts/ir_sum.py` on runs 27-6 and 27-8 |
 | Top scan chains | every flop on a chain | 8 chains of 10,065 to 10,066 flops through the tiles, 80,527 in all, 16 lockup latches at the tiles' scan ports, shift passes | 6e46c59, `scripts/scan_shift.sh xbar_top` on run 19-4 |
 | SLVT share, routed | at most 25% | tile 4.8%, top 6.9%, whole 5.2% | 05ebdb5, `scripts/slvt_share.py` in run 16-8 |
 | Top after the tree, placement parasitics | as the tile | setup 0.0 ps at SS, hold +10.0 ps at FF, mean latency 644.8 ps (`clk`) and 651.1 ps (`cfg_clk`) at SS, clock slew 54.2 ps at SS, trunk on double spacing; 596.2 ps and 61.2 ps with the double-width trunk (run 16-2 with the stock tree: -11.1 ps, -6.6 ps, 892.3 ps) | 3fea5ee, run 17-14; 8dfff8d, run 17-7 |
 | Top at global route | setup and hold not negative | on the tile built on its budgets, with the crossing step and the limit at the tile pins: setup 0.0 ps at SS and FF, hold +0.4 ps at FF, no overflow, no net across the row, 1 pin over 320 ps; on the signed-off tile's views: hold -5.7 ps at FF (scratch run 20-2); run 18-6: hold -0.8 ps at FF | 5aeaaf4, run 20-10; 54e74d0, scratch run 20-2; scratch run 18-6 with the repair script of e220438 |
 | Top port registers at global route | within 55.6 ps of the mean | 52.7 ps at SS, 44.8 ps at TT, 40.6 ps at FF (run 18-5: 51.3, 43.5 and 39.3 ps; run 16-3: 66.9 and 76.0 ps) | run 18-6; 2aa9815, run 18-5 |
-| Top detailed route with the clock trunks | no violation | 0 after eight passes (29,216 after the first), 3 h 57 min on 12 threads; on the tile built on its budgets with the crossing step: 0 after ten passes, 6 h 16 min on 10 threads beside other runs, setup -22.5 ps at SS and hold -9.9 ps at FF before the post-route stages; run 18-5 on the full route after the repair: 82 after five passes, unfinished | 50cf531, run 19-1; 5f89f33, run 21-4; 2aa9815, run 18-5 |
+| Top detailed route with the clock trunks | no violation | 0 after eight passes (25,884 after the first), 1 h 41 min on 10 threads; the post-route slew stage's incremental route: 1,326 left after 64 passes (run 27-7) | 38bc9ac, run 27-5 |
 | Flat hold between the levels at FF, global route | not negative | +29 to +78 ps on every interface but egress, -8.3 ps there (first pass, routed: -38.0 ps on egress) | ef2dfc7, run 17-13 (estimated parasitics) |
 | Port skew across the levels, global route | at most 55.6 ps | 50.9 ps at SS, tile means -20.1 to +3.1 ps from the top's (first pass, routed: 129.5 ps) | ef2dfc7, run 17-13 (estimated parasitics) |
 | Clock trunks: taps at global route | one latency for every tap | 597.5 to 623.2 ps at SS, 366.3 to 394.6 ps at FF over 41 taps; `cfg_clk` mean within 3.5 ps of `clk`'s | 9e8a535, run 17-11 |
