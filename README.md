@@ -84,7 +84,7 @@ Closed so far:
   99.3% of branches covered; tile: 15 of 15, mutants 30 of 30).
 - The scan chains of both levels (the tile's 8,875 flops, the top's eight chains of 80,527 flops
   through the tiles with 16 lockup latches), shifted through in `scripts/scan_shift.sh` (the top
-  on run 19-4's layout, the tile on `eco_close`).
+  on run 19-4's layout, not yet on run 27-5's; the tile on run 27-4's `eco_close`).
 - The four-state reset simulation (`scripts/four_state_reset.sh`, Icarus), in CI with its
   self-test.
 
