@@ -134,3 +134,17 @@ Run 27-8: sign-off's power, IR, timing and clocks on run 27-5's route stage
 From run 27-7 against run 27-8: of the 79 pins that the slew stage buffered from 300 ps, sign-off
 put one over 320 ps. The stage's data target is now 315 ps (5 ps inside the limit, since the
 stage reads the routed top's own extraction), so that it touches only pins near the limit.
+
+Run 27-9: the top's slew stage with the 315 ps target (probe)
+-------------------------------------------------------------
+
+``flow/scripts/top_eco_slew.tcl`` of 6a322ff on run 27-5's route stage, run by hand with the
+Makefile's command for the stage (10 threads; no stamp is written outside ``make``). At 315 ps
+the stage read 12 pins over its target on the routed extraction (sign-off: one over 320 ps); it
+still shared out ``net14004`` (109 loads) to 8 buffers and added 3 more buffers on three small
+nets, then 21 hold cells and 2 delayed endpoints, as in run 27-7: 38 new or resized cells, 273
+nets routed again (209 of them nets of abutting cells). The incremental route read 3,235
+violations after its first pass, 703 after the fourth, and 683 or 684 from the fifth to the
+34th, when it was stopped (19:47 to 21:24). The stage does not converge on this layout with
+these cells either; neither the number of slew pins nor the number of nets decides it, and the
+violations were not located, since the router writes its report only at its end.

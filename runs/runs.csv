@@ -147,3 +147,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 27-6,10bf3ae,xbar_tile,signoff,8.1,,3.5,,0,6314.9,"signoff run --record on run 27-4's eco_close, 4 cores: SIGNOFF PASS, 27 passed; IR 0.342%/0.349% on the peak window, power 13.36 mW, port skew 51.0 ps, data slew worst 0.310 ns, clock slew 55.5 ps (runs/27_tile_close.rst)"
 27-7,38bc9ac,xbar_top,eco_slew,,,,,1326,,"top_eco_slew.tcl on run 27-5 with the 300 ps target: 79 pins buffered (nets of 52 to 109 loads shared out), 21 hold cells, 542 nets routed again, 1,326 violations after 64 passes in the row-bus bands, stage failed (runs/27_tile_close.rst)"
 27-8,38bc9ac,xbar_top,signoff,-14.5,,-10.7,,,,"signoff --only power,ir,slack,electrical,clocks on run 27-5's route stage with the final tile views: IR 1.862% VDD/1.741% VSS on the peak window (pass), power 181.9 mW, clock slew 44.6 ps, port skew 35.1 ps (pass); setup -14.5 ps at SS (11 endpoints), hold -10.7 ps at FF (14), 1 data pin at 0.331 ns; ir_sum 0.937% at 1.25 x (runs/27_tile_close.rst)"
+27-9,6a322ff,xbar_top,eco_slew,,,,,683,,"probe: top_eco_slew.tcl with the 315 ps target on run 27-5, 10 threads: 12 pins over 315 ps, net14004 shared to 8 buffers, 21 hold cells, 38 cells, 273 nets routed again; 3,235 violations after the first pass, 683 from the 5th to the 34th, stopped (runs/27_tile_close.rst)"

@@ -59,7 +59,8 @@ The design is **not signed off** at either level.
   add to 0.937% at 1.25 times the peak power against 3% (`scripts/ir_sum.py` on runs 27-6 and
   27-8). The post-route slew stage, which is to repair those, buffered 79 pins over its 300 ps
   target and its incremental route ended with 1,326 violations (run 27-7); its target is now
-  315 ps, since sign-off found one pin over 320 ps on that layout. The top's later stages (slew,
+  315 ps, since sign-off found one pin over 320 ps on that layout, and with it the route still
+  stayed at 683 violations (run 27-9). The top's later stages (slew,
   threshold voltage, GDS, final report) and its whole sign-off run have not been run to the end
   on this layout.
 - The floorplan check (`scripts/check_floorplan.tcl`) holds the tile's targets on its globally
@@ -90,7 +91,9 @@ Closed so far:
 
 Open:
 - The top's post-route stages on run 27-5's layout: the slew and hold stage with cells (run
-  27-7 did not converge; its data target is now 315 ps), the threshold-voltage stage, the GDS
+  27-7 did not converge; with its data target now at 315 ps it added 38 cells in place of 74
+  and still stayed at 683 violations from the fifth pass to the 34th, run 27-9), the
+  threshold-voltage stage, the GDS
   and final report, then its whole sign-off run. The pending rows `xbar_top:slack` and
   `xbar_top:electrical` hold run 27-8's figures on the route stage, and `xbar_top:record` waits
   for a passing run.
