@@ -1266,6 +1266,9 @@ module xbar_top_tb;
     wait_drain();
   endtask
 
+  // Cells an output must have sent before its CELLS reads a nonzero byte 2
+  localparam longint CELLS_BYTE2_TARGET = 65536;
+
   task automatic check_cell_counters();
     for (int tile = 0; tile < PORTS; tile++)
       tile_read(tile, TILE_REG_CELLS, 32'(sent_since_reset[tile]));
@@ -1345,6 +1348,16 @@ module xbar_top_tb;
       generator_start(port, DEST_FIXED, (3 * port + 1) % PORTS, 0, 255);
     wait_cycles(200);
     measure_streams(2500, "permutation", 8'hff);
+
+    // Input 3 streams to output 0 until that output has sent 2^16 cells since the reset, so
+    // that tile 0's CELLS reads a nonzero byte 2 (chain data byte 2, the third data cycle of
+    // the response frame) and all 32 bits are compared below
+    generator_start(3, DEST_FIXED, 0, 0, 255);
+    while (sent_since_reset[0] < CELLS_BYTE2_TARGET)
+      wait_cycles(100);
+    generators_off();
+    wait_drain();
+    $display("FIGURE counter_cells_tile0 %0d", sent_since_reset[0]);
     check_cell_counters();
   endtask
 
@@ -2364,6 +2377,7 @@ module xbar_top_tb;
       void'($urandom(seed));
     case (test_name)
       "workload": watchdog_cycles = 330000;
+      "single_stream": watchdog_cycles = 300000;
       "resets": watchdog_cycles = 120000;
       "reset_init": watchdog_cycles = 150000;
       default: watchdog_cycles = 60000;
