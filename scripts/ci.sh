@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Continuous integration: function checks of both levels, the tile through
 # global placement, early sign-off of both levels, the floorplan targets of the
-# placed tile and of the top's floorplan, and the four-state reset simulation.
+# placed tile and of the top's floorplan, the four-state reset simulation and
+# the top's planted faults.
 # Each step runs in the background with a fixed thread count; the script ends
 # with one line of passed and failed steps and fails if any step failed.
 set -uo pipefail
@@ -129,8 +130,13 @@ step tile_function signoff_step tile_function signoff/xbar_tile.toml --only lock
 layout_group &
 wait
 
-# The self-test shares the four-state build folder, so it follows the real run
-step four_state_fails bash scripts/four_state_reset.sh --self-test
+# The self-test shares the four-state build folder, so it follows the real run.
+# The planted faults of the top's configuration ([[fault]]) run last, since
+# the faults check copies the project with its build folder, which the other
+# steps are writing until here.
+step four_state_fails bash scripts/four_state_reset.sh --self-test &
+step faults signoff_step faults signoff/xbar_top.toml --only faults -j 4 &
+wait
 
 cat "$ci_dir/results"
 passed=$(grep -c '^PASS' "$ci_dir/results")
@@ -140,4 +146,4 @@ for log in "$ci_dir"/*.log; do
   grep -E "^(PASS|FAIL|OPEN|NOT JUDGED|SIGNOFF|FLOORPLAN)" "$log" | tail -40
 done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]

@@ -76,6 +76,11 @@ what = "unread_input"
 names = ["axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "no register has a writable bit in bytes 2 and 3: CTRL's fields lie in byte 0, RATE writes [15:0] and ignores WSTRB[3:2], and tile registers ignore WSTRB (doc/interface.rst, register map)"
 
+# Faults planted in a copy of the project, each caught by the named run
+[[fault]]
+patch = "tests/cases/cfg_rx_byte2_dropped.patch"
+fails = "bench:run/test=single_stream"
+
 # Power and IR drop on the peak workload: the full-load window of test=workload
 [power]
 mode = "func"
