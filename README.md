@@ -81,8 +81,20 @@ Closed so far:
 - The tile: `SIGNOFF PASS` on its final layout with power and IR on the peak workload (run 27-6).
 - RTL of both levels, specification, interface and review table, reference model, testbench
   and bound assertions. `signoff run --only lock,design,bench,mutants,coverage` passes at both
-  levels (top: 16 of 16 bench items, mutants 26 of 30, control 18 of 20, 99.5% of lines and
-  99.3% of branches covered; tile: 15 of 15, mutants 30 of 30).
+  levels (top: 16 of 16 bench items, mutants 26 of 30, control 19 of 20, 99.5% of lines and
+  99.3% of branches covered; tile: 15 of 15, mutants 30 of 30, control 19 of 20; runs 28-3 and
+  28-4). The survivors of those draws have no test yet: at the top, bit 28 of a tile's OVERDUE
+  counter stuck at 0, one bit of a tile's chain output inverted in its reset value, a crosspoint
+  queue's `pin_valid` stuck at 1, a lost reset in the logic of a tile egress's `cell_sent`, and
+  (control) a shaper's `request_served` held at 0; in the tile, bit 24 of OVERDUE stuck at 0
+  (control).
+- `test=single_stream` streams one input to output 0 until tile 0 has sent 2^16 cells, and
+  reads every tile's CELLS, so a chain response's data byte 2 is compared at the top's ports;
+  sign-off's faults check plants a response register in `xbar_cfg` that never loads that byte
+  (`tests/cases/cfg_rx_byte2_dropped.patch`), and the run fails on it (runs 28-2 and 28-5). Only
+  bit 16 of that byte is ever set in a run, and bits [31:24] of a tile register are set only
+  after 2^24 cells counted (about 74.6 ms at line rate), which no run reaches: a fault that
+  holds bits [23:17] or [31:24] of a chain response at 0 shows at no output of these runs.
 - The scan chains of both levels (the tile's 8,875 flops, the top's eight chains of 80,527 flops
   through the tiles with 16 lockup latches), shifted through in `scripts/scan_shift.sh` (the top
   on run 19-4's layout, not yet on run 27-5's; the tile on run 27-4's `eco_close`).
@@ -136,8 +148,8 @@ again on that RTL rather than patched by an ECO, since no routed top was frozen.
 | Egress throughput, workload | 100% of line rate | 100% | 269b6cb, same run (`bench_egress_rate_pct`) |
 | One input to one output (R1) | 100% | 100% (single stream and permutation) | 269b6cb, same run |
 | Tile latency, first beat (R15) | at most 9 cycles | 7 at all four phases (13 from ingress) | 269b6cb, same run |
-| Mutants caught, all modules | at least 85% | top 86.7% (26 of 30), tile 100% | e43c7fc, `signoff --only mutants,coverage` at both levels |
-| Mutants caught, control logic | at least 70% | top 90%, tile 95% | e43c7fc, same runs |
+| Mutants caught, all modules | at least 85% | top 86.7% (26 of 30), tile 100% | 9dafffd, runs 28-3 and 28-4 (`signoff --only lock,design,bench,mutants,coverage` at both levels) |
+| Mutants caught, control logic | at least 70% | top 95%, tile 95% | 9dafffd, same runs |
 | Tile cells | about 25,000 | 22,558 at synthesis, 23,472 placed | runs 02 and 03 |
 | Top's own cells | about 39,400 (ceiling 79,000; the plan's 17,000 corrected at trial synthesis) | 39,389 at synthesis, 54,232 routed | 05b0eca, run 10-3; a5133ff, run 16-4 |
 | Outlines (goals) | tile at most 9,030 um2, top at most 121,000 um2 | tile 9,025.2 um2, top 118,101.7 um2 | 1ad163c, run 03; f49cb75, run 04 |
@@ -155,7 +167,7 @@ again on that RTL rather than patched by an ECO, since no routed top was frozen.
 | Tile DRC, LVS | clean | 0 DRC (258 rules), LVS pass | 10bf3ae, run 27-6 |
 | Tile IR drop, peak workload | at most 0.4% per rail | 0.342% (VDD), 0.349% (VSS) on `eco_close`; 0.541% (VDD) on the route stage before the grid stage's strap pair (run 23-2) | 10bf3ae, run 27-6; 5b696c0, run 23-2 |
 | Tile power, peak workload | measured | 13.36 mW at TT over the full-load window (clock 5.49 mW, leakage 0.08 mW) | 10bf3ae, run 27-6 |
-| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) | 10bf3ae, run 27-6 |
+| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) on the bench of 10bf3ae; `test=single_stream` is 266,829 cycles long since 9dafffd and has not run at gate level | 10bf3ae, run 27-6 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, power and IR on the peak workload, figures in `runs/signoff.csv`; on run 26-8's layout: SIGNOFF FAIL on one data slew pin and a stale pending row (run 27-1) | 10bf3ae, run 27-6 on run 27-4; e699bbb, run 27-1 |
 | Top sign-off | SIGNOFF PASS | not run whole on the current RTL; on run 27-5's route stage, `--only power,ir,slack,electrical,clocks`: power, IR and clocks pass, slack and electrical open (run 27-8); run 19-5 on an earlier RTL and tile: SIGNOFF OPEN, 26 passed | 38bc9ac's top flow, run 27-8 on run 27-5; 9171dd3, run 19-5 |
 | Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS, none inverting) | `scripts/scan_shift.sh xbar_tile` on run 27-4's `eco_close`, at 10bf3ae's flow |
@@ -178,7 +190,7 @@ again on that RTL rather than patched by an ECO, since no routed top was frozen.
 | Flat hold between the levels at FF, global route | not negative | +29 to +78 ps on every interface but egress, -8.3 ps there (first pass, routed: -38.0 ps on egress) | ef2dfc7, run 17-13 (estimated parasitics) |
 | Port skew across the levels, global route | at most 55.6 ps | 50.9 ps at SS, tile means -20.1 to +3.1 ps from the top's (first pass, routed: 129.5 ps) | ef2dfc7, run 17-13 (estimated parasitics) |
 | Clock trunks: taps at global route | one latency for every tap | 597.5 to 623.2 ps at SS, 366.3 to 394.6 ps at FF over 41 taps; `cfg_clk` mean within 3.5 ps of `clk`'s | 9e8a535, run 17-11 |
-| Coverage | 90% of lines and branches | top 99.5% lines, 99.3% branches; tile 99.6% lines, 100% branches | e43c7fc, same runs |
+| Coverage | 90% of lines and branches | top 99.5% lines, 99.3% branches; tile 99.6% lines, 100% branches | 9dafffd, runs 28-3 and 28-4 |
 
 Placement figures come from placement parasitics and ideal clocks, and every figure that rests
 on the SRAM's typical-only timing view or on the tile's abstract is an estimate. The runs are
@@ -194,7 +206,7 @@ table; no build step runs it). Nothing else is fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global placement with its stage gates, the top's synthesis, `signoff run --early` on the placed tile and on the top's netlist, the top's floorplan stage on the tile's early abstract without the tile's Liberty (`make ci-top-floorplan`, in `build/ci_top`), the floorplan check on the globally placed tile and on that top floorplan with a deliberate failure of each, the four-state reset simulation and its self-test, and a parse of every document (13 steps, all of which must pass) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global placement with its stage gates, the top's synthesis, `signoff run --early` on the placed tile and on the top's netlist, the top's floorplan stage on the tile's early abstract without the tile's Liberty (`make ci-top-floorplan`, in `build/ci_top`), the floorplan check on the globally placed tile and on that top floorplan with a deliberate failure of each, the four-state reset simulation and its self-test, a parse of every document, and last the top's planted faults (`signoff run --only faults`, `[[fault]]` in `signoff/xbar_top.toml`) (14 steps, all of which must pass) |
 | `make signoff` | both levels to GDS, a whole `signoff run` of each (the tile first, since the top's run reads its verdict), then the project's own checks (SLVT share, utilization, floorplan targets of the placed tile and of the routed top, flat timing, port skew, IR sum, four-state reset, scan shift) and the reports of flat timing by interface and of the tile's hold budgets; after the builds, up to five steps run side by side where their inputs allow (`SIGNOFF_JOBS` threads for each level's run, half as many for each flat check) |
 | `scripts/flat_check.sh interfaces` | flat timing at SS and FF in both modes by interface between the top and the tiles (row buses, credits, egress, register chain, time base and reset, scan, and the paths inside each level), each interface's register clock arrivals, and the transfers between `clk` and `cfg_clk`; a report in `build/flat/interfaces/<mode>/<corner>/interfaces.txt`, failing only when it cannot make its tables |
 | `scripts/flat_check.sh budgets` | the arrivals at the tile's pins at SS and FF in both modes, by interface and direction, against the mean clock arrival at the registers that receive them, and the minimum input or output delay that the tile's constraints could carry from them (doc/spec.rst, "Minimum delays at the tile boundary"); a table in `build/flat/budgets/budgets.txt`, failing only when it cannot make it |
@@ -261,4 +273,4 @@ their sign-off runs 16-6 and 16-7 (34 views, 819 MB, 85 s):
 | `scripts/` | CI, the floorplan check and the project's own sign-off scripts (scan shift, four-state reset, flat timing, port skew, SLVT share, utilization, IR sum), the flat reports by interface, of the tile's hold budgets and of clock arrivals, and the generator of the top's wire capacitance per layer (`fit_layer_rc.py`) |
 | `runs/` | the table of runs, run records and layout pictures |
 | `doc/` | specification, interface, design review and integration notes |
-| `tests/cases/` | inputs that the project's own checks are seen to fail on |
+| `tests/cases/` | inputs that the project's own checks are seen to fail on, and the patches that sign-off's faults check plants |
