@@ -87,6 +87,15 @@ Run 28-5: the planted fault
 
 CI runs it as its last step, since the check copies the project with its build folder.
 
+Run 28-6: the tile's bench figures renewed
+------------------------------------------
+
+``signoff run signoff/xbar_tile.toml --only bench --record -j 8`` on an otherwise idle
+machine: 15 of 15 items passed, and the record gained ``bench_counter_cells_tile0`` (65,559);
+every other bench figure kept its value. Here the runs took 43 s in all, and sign-off printed
+its note on the 40 s budget: the sum of the runs' times moves with the load and the number of
+runs side by side (36 s in run 28-1 at 6 cores, 39.5 s in run 28-3).
+
 Not run
 -------
 

@@ -3,6 +3,7 @@ xbar_tile,bench_chain_read_cycles,32
 xbar_tile,bench_contention_order_checks,513
 xbar_tile,bench_contention_overdue_checks,420
 xbar_tile,bench_contention_tie_checks,27
+xbar_tile,bench_counter_cells_tile0,65559
 xbar_tile,bench_cycles,228107
 xbar_tile,bench_egress_rate_pct,100
 xbar_tile,bench_eligibility_prompt_checks,960

@@ -94,7 +94,9 @@ Closed so far:
   (`tests/cases/cfg_rx_byte2_dropped.patch`), and the run fails on it (runs 28-2 and 28-5). Only
   bit 16 of that byte is ever set in a run, and bits [31:24] of a tile register are set only
   after 2^24 cells counted (about 74.6 ms at line rate), which no run reaches: a fault that
-  holds bits [23:17] or [31:24] of a chain response at 0 shows at no output of these runs.
+  holds bits [23:17] or [31:24] of a chain response at 0 shows at no output of these runs. The
+  run takes 266,829 cycles, and the twelve runs took 36 to 43 s together (runs 28-1 and 28-6),
+  about the 40 s over which sign-off notes that gatesim and mutants slow down.
 - The scan chains of both levels (the tile's 8,875 flops, the top's eight chains of 80,527 flops
   through the tiles with 16 lockup latches), shifted through in `scripts/scan_shift.sh` (the top
   on run 19-4's layout, not yet on run 27-5's; the tile on run 27-4's `eco_close`).
