@@ -204,37 +204,20 @@ $(TOP_RESULTS)/6_final.spef: $(TOP_BUILD)/stamps/route.sha
 	$(call top_gate,$@,route)
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.spef ;
 
-# Slew and hold repair with cells on the routed top (flow/scripts/top_eco_slew.tcl
-# says what and why), then the flow's own final report in the variant
-# eco_slew, whose extraction the next stage reads
-TOP_SLEW := $(TOP_BUILD)/results/asap7/xbar_top/eco_slew
-TOP_SLEW_REPORTS := $(TOP_BUILD)/reports/asap7/xbar_top/eco_slew
-$(eval $(call top_stamp,eco_slew,$(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb $(TOP_SDC) \
-  $(TOP_SCRIPTS)/top_eco_slew.tcl,))
-
-$(TOP_SLEW)/6_final.spef: $(TOP_BUILD)/stamps/eco_slew.sha
-	rm -rf $(TOP_SLEW) $(TOP_SLEW_REPORTS)
-	$(TOP_ORFS) FLOW_VARIANT=eco_slew run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_slew.tcl RUN_LOG_NAME_STEM=6_0_slew \
-	  CORNERS='WC TC BC' TOP_ECO_SOURCE=$(TOP_RESULTS)
-	$(call top_gate,$(TOP_SLEW)/6_1_fill.odb,eco_slew)
-	$(TOP_ORFS) FLOW_VARIANT=eco_slew do-6_final.sdc do-6_report
-	$(call top_gate,$(TOP_SLEW)/6_final.odb,eco_slew)
-	$(call top_gate,$@,eco_slew)
-$(TOP_SLEW)/6_final.odb: $(TOP_SLEW)/6_final.spef ;
-
-# Threshold-voltage repair on the repaired top (flow/scripts/top_eco_vt.tcl
-# says what and why), then the flow's own final report in the variant eco,
-# which every later step reads
+# Threshold-voltage repair of hold, setup and slew on the routed top
+# (flow/scripts/top_eco_vt.tcl says what and why), then the flow's own final
+# report in the variant eco, which every later step reads. It adds no cell,
+# so nothing is placed or routed again.
 TOP_FINAL_VARIANT := eco
 TOP_FINAL := $(TOP_BUILD)/results/asap7/xbar_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_REPORTS := $(TOP_BUILD)/reports/asap7/xbar_top/$(TOP_FINAL_VARIANT)
-$(eval $(call top_stamp,eco,$(TOP_SLEW)/6_final.spef $(TOP_SLEW)/6_final.odb $(TOP_SDC) \
+$(eval $(call top_stamp,eco,$(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb $(TOP_SDC) \
   $(TOP_SCRIPTS)/top_eco_vt.tcl,))
 
 $(TOP_FINAL)/6_final.spef: $(TOP_BUILD)/stamps/eco.sha
 	rm -rf $(TOP_FINAL) $(TOP_FINAL_REPORTS)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_vt \
-	  CORNERS='WC TC BC' TOP_ECO_SOURCE=$(TOP_SLEW)
+	  CORNERS='WC TC BC' TOP_ECO_SOURCE=$(TOP_RESULTS)
 	$(call top_gate,$(TOP_FINAL)/6_1_fill.odb,eco)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_final.sdc do-6_report
 	$(call top_gate,$(TOP_FINAL)/6_final.odb,eco)

@@ -19,7 +19,18 @@
 # -31.16 ps, with 144 hold buffers out, 378 endpoint cells in and 27 endpoints
 # left (scratch run 15-7c, runs/15_top_signoff.rst).
 
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# The global-route repair (top_grt_repair.tcl) sources this too, with its own
+# margin and the routes' parasitics in hold_margin_at and hold_parasitics.
+if {![info exists hold_margin_at]} {
+  set hold_margin_at $::env(HOLD_SLACK_MARGIN)
+}
+if {![info exists hold_parasitics]} {
+  set hold_parasitics -placement
+}
+if {![info exists hold_prefix]} {
+  set hold_prefix hold_end
+}
+set hold_margin $hold_margin_at
 set hold_rounds 6
 # Setup slack (ps) at the slow corner that each delay cell needs at its endpoint
 set hold_cells {
@@ -36,7 +47,7 @@ proc hold_summary {label} {
     $label [llength [get_cells *]] $setup $hold]
 }
 
-estimate_parasitics -placement
+estimate_parasitics $hold_parasitics
 hold_summary "after the hold repair"
 
 # 1. The repair's hold buffers on setup paths that miss
@@ -75,7 +86,7 @@ foreach name [dict keys $victims] {
   delete_net $out_net
   incr removed
 }
-estimate_parasitics -placement
+estimate_parasitics $hold_parasitics
 hold_summary "$removed hold buffers off setup paths that miss"
 
 # 2. A delay cell ahead of each endpoint under the margin
@@ -123,12 +134,12 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     }
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name hold_end_${serial}_ -net_name hold_endnet_${serial}_
+      -buffer_name ${hold_prefix}_${serial}_ -net_name ${hold_prefix}net_${serial}_
     dict incr used $cell
     incr serial
     incr delayed
   }
-  estimate_parasitics -placement
+  estimate_parasitics $hold_parasitics
   hold_summary "round $round: [llength $short] endpoints under $hold_margin ps, $delayed delayed"
   if {!$delayed} {
     break

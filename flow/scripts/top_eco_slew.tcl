@@ -1,7 +1,13 @@
 # Post-route slew and hold repair of the top
 #
-# The first post-route stage of the top (variant eco_slew); the
-# threshold-voltage stage (flow/scripts/top_eco_vt.tcl) reads its extraction.
+# Not in the flow: the make of commit 6394574 (flow/xbar_top.mk) runs it as
+# the top's first post-route stage (variant eco_slew), whose extraction the
+# threshold-voltage stage (flow/scripts/top_eco_vt.tcl) then read. Its
+# incremental routes did not converge on the routed tops of runs 20-4, 21-5,
+# 26-3, 27-7 and 27-9, so the flow now makes the top's hold margin before
+# detailed routing (flow/scripts/top_grt_repair.tcl) and repairs slew after it
+# by threshold voltage only.
+#
 # Its trial on the routed top of run 19-4, whose data slew the transition
 # limit at the tile pins had left at 2,354 pins (run 20-4,
 # runs/20_top_crossings.rst), placed and legalized its cells, but the

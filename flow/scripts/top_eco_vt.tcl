@@ -1,17 +1,20 @@
 # Threshold-voltage repair on the routed top
 #
-# Reads the routed top after its slew and hold stage (TOP_ECO_SOURCE, variant
-# eco_slew: 6_final.odb and its extraction),
-# moves data-path cells of the hold paths that miss at any corner to a slower
-# threshold voltage (SL to L, L to R) and then those of the setup paths that
-# miss at SS to a faster one, and writes 6_1_fill.odb and its constraints into
-# this variant's results. The flavours of a cell share footprint and pins, so
-# nothing is placed or routed again and the extraction holds; the flow's own
-# final report then extracts and times the result.
+# Reads the routed top (TOP_ECO_SOURCE, the route stage's 6_final.odb and
+# its extraction), moves data-path cells of the hold paths that miss at any
+# corner to a slower threshold voltage (SL to L, L to R), then those of the
+# setup paths that miss at SS to a faster one, then the drivers of data pins
+# whose slew is over the target to a faster one, and writes 6_1_fill.odb and
+# its constraints into this variant's results. The flavours of a cell share
+# footprint and pins, so nothing is placed or routed again and the
+# extraction holds; the flow's own final report then extracts and times the
+# result.
 #
-# A hold cell needs a placement and a route: on the routed top an incremental
-# detailed route of a hold repair ran longer than the whole route's first
-# pass (run 17-10).
+# A new cell needs a placement and a route: on the routed top, incremental
+# detailed routes of hold and slew cells in the row-bus bands did not
+# converge (runs 17-10, 20-4, 21-5, 26-3, 27-7 and 27-9), so the top's slew
+# and hold margins are made before detailed routing (top_grt_repair.tcl) and
+# this stage adds no cell.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -223,7 +226,78 @@ for {set round 1} {$round <= 3} {incr round} {
   incr quickened $kept
   if {$kept == 0} break
 }
-puts "xbar_top vt: $slowed cells slower, $quickened cells faster"
+# Data slew
+# A driver behind a data pin over the target moves to a faster flavour,
+# whose output slew into the same wire is lower. A swap stays only if the
+# pin's slew falls, the worst setup at SS does not fall, and the hold through
+# the driver at every corner keeps the hold target or does not fall where it
+# was already lower. The target is 5 ps inside the Liberty limit of 320 ps
+# (constraints/xbar_top.func.sdc), for the new report's extraction.
+set slew_target 315.0
+proc vt_slew_pins {limit} {
+  set found {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $limit} {
+      lappend found [get_full_name $pin]
+    }
+  }
+  return $found
+}
+set sped 0
+set slew_pins [vt_slew_pins $slew_target]
+puts [format "xbar_top vt: %d data pins over %.0f ps" [llength $slew_pins] $slew_target]
+foreach name $slew_pins {
+  set pin [get_pins $name]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+  if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "xbar_top vt: $name: its net has [llength $driver] drivers and is left"
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set driver_name [get_full_name $inst]
+  if {[string match clktrunk_* $driver_name]} continue
+  # Up to two steps (R to L to SL) while the pin stays over the target
+  for {set step 0} {$step < 2} {incr step} {
+    set slew_before [get_property $pin slew_max]
+    if {$slew_before <= $slew_target} break
+    set master [get_property $inst ref_name]
+    if {[regexp {^(DHL|DLL|ICG|TIE)} $master]} break
+    set faster [vt_flavour $master faster]
+    if {$faster eq ""} break
+    set setup_before [vt_slack WC max]
+    set hold_before {}
+    foreach corner $::env(CORNERS) {
+      lappend hold_before [vt_through [get_full_name $driver] $corner min]
+    }
+    vt_swap $driver_name $faster
+    set keep [expr {[get_property $pin slew_max] < $slew_before && [vt_slack WC max] >= $setup_before}]
+    foreach corner $::env(CORNERS) before $hold_before {
+      set after [vt_through [get_full_name $driver] $corner min]
+      if {$after < $hold_target && $after < $before} {
+        set keep 0
+      }
+    }
+    if {!$keep} {
+      vt_swap $driver_name $master
+      break
+    }
+    incr sped
+    puts [format "xbar_top vt: %s %s to %s, %s %.1f -> %.1f ps" $driver_name $master $faster $name \
+      $slew_before [get_property $pin slew_max]]
+  }
+}
+set slew_left [vt_slew_pins $slew_target]
+puts [format "xbar_top vt: %d drivers faster for slew, %d data pins still over %.0f ps" $sped \
+  [llength $slew_left] $slew_target]
+foreach name [lrange $slew_left 0 19] {
+  puts [format "xbar_top vt: %s stays at %.1f ps" $name [get_property [get_pins $name] slew_max]]
+}
+
+puts "xbar_top vt: $slowed cells slower, $quickened cells faster, $sped drivers faster for slew"
 vt_report "after"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -79,20 +79,49 @@ set group [odb::dbGroup_create $region config]
 foreach inst $members {
   $group addInst $inst
 }
-lassign $corners region_x0 region_y0 region_x1 region_y1
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} continue
-  if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
-  lassign [$inst getLocation] x y
-  if {$x >= $region_x0 && $x < $region_x1 && $y >= $region_y0 && $y < $region_y1} {
-    $group addInst $inst
-    incr joined
+proc join_config_region {block group corners} {
+  lassign $corners region_x0 region_y0 region_x1 region_y1
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} continue
+    if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $region_x0 && $x < $region_x1 && $y >= $region_y0 && $y < $region_y1} {
+      $group addInst $inst
+      incr joined
+    }
   }
+  utl::info FLW 945 "xbar_top repair: $joined new cells join the configuration region"
 }
-utl::info FLW 945 "xbar_top repair: $joined new cells join the configuration region"
+join_config_region $block $group $corners
 detailed_placement -max_displacement {60 100}
 check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Hold with a margin for the extraction
+# The repair above keeps the flow's hold margin of 10 ps, but the routed
+# extraction reads hold lower than the routes' estimate: run 27-5 went from
+# +5.6 ps at FF here to -10.7 ps extracted (14 endpoints, g_shaper[7]'s row
+# registers into u_tile5), and run 26-7 from +4.1 to -11.0 ps on the same
+# paths. A hold cell added after detailed routing needs an incremental route
+# through the row-bus bands, which did not converge (runs 27-7 and 27-9), so
+# the margin is made here: the tree stage's endpoint repair
+# (top_cts_hold.tcl) runs again on the routes' parasitics with a margin of
+# TOP_GRT_HOLD_MARGIN ps at every corner, and its cells are legalized and
+# routed like the repair's.
+set hold_margin_at $::env(TOP_GRT_HOLD_MARGIN)
+set hold_parasitics -global_routing
+set hold_prefix hold_grt
+source [file join [file dirname [info script]] top_cts_hold.tcl]
+global_route -start_incremental
+join_config_region $block $group $corners
+detailed_placement -max_displacement {60 100}
+check_placement -verbose
+global_connect
 global_route -end_incremental
 
 estimate_parasitics -global_routing

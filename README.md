@@ -214,12 +214,17 @@ table; no build step runs it). Nothing else is fetched.
 | `scripts/flat_check.sh budgets` | the arrivals at the tile's pins at SS and FF in both modes, by interface and direction, against the mean clock arrival at the registers that receive them, and the minimum input or output delay that the tile's constraints could carry from them (doc/spec.rst, "Minimum delays at the tile boundary"); a table in `build/flat/budgets/budgets.txt`, failing only when it cannot make it |
 | `scripts/flat_check.sh arrivals PIN...` | the clock arrival at SS and FF in `func` at the pins that the patterns (or `@file` lists of them) name, such as `'u_tile*/clk'` and clock buffer outputs, on the routed extraction of both levels, into `build/flat/arrivals/arrivals.txt` |
 | `make tile` | the tile from RTL to GDS, its nine post-route stages (`tile-eco`, `tile-vt`, `tile-hold`, `tile-slew`, `tile-grid`, `tile-grid-vt`, `tile-rail`, `tile-last`, `tile-close`), its abstract and its timing views at three corners from the last (variant `eco_close`) |
-| `make xbar_top-route` | the top through the tree, routing and extraction, its post-route slew and hold stage with cells (variant `eco_slew`, `flow/scripts/top_eco_slew.tcl`), its threshold-voltage repair (variant `eco`, `flow/scripts/top_eco_vt.tcl`) and GDS, with the tile's views |
+| `make xbar_top-route` | the top through the tree, global route with its repair and hold margin (`flow/scripts/top_grt_repair.tcl`), detailed routing and extraction, its threshold-voltage repair of hold, setup and data slew (variant `eco`, `flow/scripts/top_eco_vt.tcl`, which adds no cell), GDS and final report, with the tile's views |
 | `make xbar_top-place` | the top through placement, with the tile's views |
 | `make all` | both levels |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (`HANDOFF_DIR`), after both levels' builds; `make handoff-self-test` shows it failing on a missing or empty view |
 
 Every flow stage gates its own result and reruns only when the content of its inputs changes.
+Two post-route scripts of the top with cells stay in the tree outside the flow and CI:
+`flow/scripts/top_eco_slew.tcl`, which the flow of commit 6394574 runs as the variant
+`eco_slew` (its incremental routes did not converge, runs 27-7 and 27-9), and
+`flow/scripts/top_eco_hold.tcl`, never in the flow, last changed at e8c1ed0 and run once by
+hand at f76467d (run 17-10).
 Builds go under `build/`, which is never committed.
 
 ## Hand-off views
