@@ -1,0 +1,54 @@
+Both levels built again on a new machine, and the top's flow for its final layout
+=================================================================================
+
+The build folder of this machine held no layout, so the tile was built again from its RTL with
+the flow as committed, and the top's flow was changed for the layout on which it is to be
+signed off. The tile's flow and RTL have not changed since run 27-4, so every stage stamp of
+``make tile`` is the one that run 27-4's build wrote (synthesis ``synth-bd8a2fe3eec7c8ff`` to
+abstract ``abstract-cde9c8f66d296d0d``).
+
+Run 29-1: the tile from RTL, 8 threads
+--------------------------------------
+
+``make tile`` at 6394574 from an empty build folder, started at 01:02. Stamps written (UTC,
+from the stamp files): synthesis 01:03, floorplan 01:05, global placement 01:07, placement
+01:10, tree 01:13, global route 01:22, detailed route 02:13, ``eco`` 02:48, ``eco_vt`` 02:54,
+``eco_hold`` 03:11, ``eco_slew`` 03:39, ``eco_grid`` 03:57, ``eco_grid_vt`` 04:02 (3 h 00 min from
+the start, against 3 h 34 min in run 25-1), ``eco_rail`` 05:42.
+
+The rail stage's route went from its first pass to 2 violations, and its move session
+(``flow/scripts/tile_eco_rail_move.tcl``) ended at 0 violations. Its gate
+(``check_route.summary`` of ``eco_rail``) read the figures of run 26-8's rail stage: setup
++7.6 ps at SS, hold +7.9 ps at SS, -1.2 ps at TT and -8.8 ps at FF, clock-pin slew 55.5 ps at
+TT, 30,002 cells, 0 DRC markers.
+
+Run 29-2: gate-level simulation of the tile's synthesised netlist
+-----------------------------------------------------------------
+
+``signoff run signoff/xbar_tile.toml --only gatesim -j 4`` while run 29-1 was at its tree stage,
+so only the synthesised netlist existed: all 12 runs passed on it from three random starts and
+from all ones, ``test=single_stream`` (266,829 cycles) among them; 205 s in all. The item for
+the final netlist failed, since no routed tile existed then. This is no sign-off of gatesim.
+
+The top's synthesis
+-------------------
+
+``make xbar_top-synth`` at 6394574 beside run 29-1: 39,554 cells, as on the RTL of e43c7fc.
+
+The top's flow for its final layout (8e46ede)
+---------------------------------------------
+
+The post-route slew stage with cells (``flow/scripts/top_eco_slew.tcl``) is out of the flow,
+since its incremental routes did not converge on any routed top (runs 20-4, 21-5, 26-3, 27-7,
+27-9). On run 27-5, global route read hold +5.6 ps at FF and the extraction -10.7 ps, and setup
+0.0 and -14.4 ps at SS. So:
+
+- the global-route repair (``flow/scripts/top_grt_repair.tcl``) now runs the tree stage's
+  endpoint hold repair (``flow/scripts/top_cts_hold.tcl``) again on the routes' parasitics with
+  a margin of 20 ps (``TOP_GRT_HOLD_MARGIN``), before detailed routing;
+- the threshold-voltage stage (variant ``eco``) reads the route stage directly and, after its
+  hold and setup rounds, moves the driver of each data pin over 315 ps to a faster flavour, up
+  to two steps, keeping a swap only where the pin's slew falls, setup at SS does not fall and
+  hold keeps its target. It adds no cell, so nothing is placed or routed again.
+
+Neither change had run on a layout when it was committed.

@@ -57,12 +57,16 @@ The design is **not signed off** at either level.
   shaper), hold -10.7 ps at FF (14 endpoints, `g_shaper[7]`'s row registers into `u_tile5`)
   and -3.1 ps at SS (one input port), and one data pin at 0.331 ns. The IR drops of both levels
   add to 0.937% at 1.25 times the peak power against 3% (`scripts/ir_sum.py` on runs 27-6 and
-  27-8). The post-route slew stage, which is to repair those, buffered 79 pins over its 300 ps
-  target and its incremental route ended with 1,326 violations (run 27-7); its target is now
-  315 ps, since sign-off found one pin over 320 ps on that layout, and with it the route still
-  stayed at 683 violations (run 27-9). The top's later stages (slew,
-  threshold voltage, GDS, final report) and its whole sign-off run have not been run to the end
+  27-8). The post-route slew stage with cells, which was to repair those, did not converge on
+  it (runs 27-7 and 27-9), and the top's later stages and its whole sign-off run were not run
   on this layout.
+- The top's last finished layout is that of run 19-4 (flow of 9171dd3, sign-off run 19-5:
+  SIGNOFF OPEN), on the RTL before e43c7fc, so it carries both faults that e43c7fc mends. The
+  new top is to be laid out on the flow of 8e46ede, which makes the hold margin at global route
+  (20 ps on the routes' parasitics) and repairs setup, hold and data slew after routing by
+  threshold voltage alone, with no new cell to route (runs/29_rebuild.rst). That flow has not
+  yet run on a layout: the tile was built again on this machine first (run 29-1), and the new
+  top had not started its floorplan when this was written.
 - The floorplan check (`scripts/check_floorplan.tcl`) holds the tile's targets on its globally
   placed database in CI and on its placed database in `make signoff`, and the top's on a
   floorplan that CI builds from its own netlist on the tile's early abstract (without the
@@ -73,7 +77,8 @@ The design is **not signed off** at either level.
 - `make signoff` from a clean checkout builds the tile and then the top, more than one working
   session holds, so that run and the release need a build that continues across sessions. On
   the current machine the tile took 3 h 34 min from synthesis to `eco_grid_vt` at 8 threads
-  (run 25-1), and its rail, last and closing stages with the abstract 3 h 07 min (run 26-8);
+  (run 25-1; 3 h 00 min on the machine of run 29-1), and its rail, last and closing stages
+  with the abstract 3 h 07 min (run 26-8);
   the top took 38 minutes from floorplan to global route and 1 h 41 min of detailed routing at
   10 threads (run 27-5).
 
@@ -104,21 +109,18 @@ Closed so far:
   self-test.
 
 Open:
-- The top's post-route stages on run 27-5's layout: the slew and hold stage with cells (run
-  27-7 did not converge; with its data target now at 315 ps it added 38 cells in place of 74
-  and still stayed at 683 violations from the fifth pass to the 34th, run 27-9), the
-  threshold-voltage stage, the GDS
-  and final report, then its whole sign-off run. The pending rows `xbar_top:slack` and
-  `xbar_top:electrical` hold run 27-8's figures on the route stage, and `xbar_top:record` waits
-  for a passing run.
+- The top's layout on the current RTL and the final tile views, through the threshold-voltage
+  stage, the GDS and final report, then its whole sign-off run (equivalence, gate-level
+  simulation of every run including `test=single_stream`, DRC, LVS, the floorplan check on the
+  routed top, flat timing, port skew, IR drop and the per-bump currents), and the tile's whole
+  sign-off run again on its final layout with `test=single_stream` at its present length. The
+  pending rows `xbar_top:slack` and `xbar_top:electrical` hold run 27-8's figures on run 27-5's
+  route stage, and `xbar_top:record` waits for a passing run.
 - The hold fall at FF into `u_tile5` (-10.7 ps on run 27-5, -11.0 ps on the scratch top of run
   26-7) came with the fitted wire capacitance of the stages before detailed routing
   (`flow/xbar_top/layer_rc.tcl`, from a fit to signal nets); the clock trunks, on a non-default
   rule, extracted lighter than the platform's values (M5 0.82 of it, run 26-2), so the
   global-route balance of the trunk taps may read them as too heavy. Not traced.
-- The top's post-route slew stage places its buffers in the row-bus bands, whose incremental
-  routes have not converged (runs 20-4, 21-5, 26-3, 27-7). Pins near the limit should be
-  repaired before detailed routing.
 - Flat timing of the whole hierarchy and port skew across the levels (`flat_timing`,
   `port_skew`): last run on run 19-5's layout; not run on run 27-5's.
 - The routed top is built on run 26-8's tile views, so `make xbar_top-route` rebuilds it from its
