@@ -14,7 +14,13 @@ Run 29-1: the tile from RTL, 8 threads
 from the stamp files): synthesis 01:03, floorplan 01:05, global placement 01:07, placement
 01:10, tree 01:13, global route 01:22, detailed route 02:13, ``eco`` 02:48, ``eco_vt`` 02:54,
 ``eco_hold`` 03:11, ``eco_slew`` 03:39, ``eco_grid`` 03:57, ``eco_grid_vt`` 04:02 (3 h 00 min from
-the start, against 3 h 34 min in run 25-1), ``eco_rail`` 05:42.
+the start, against 3 h 34 min in run 25-1), ``eco_rail`` 05:42, ``eco_final`` 06:27,
+``eco_close`` 06:52 and the abstract with its three timing views 06:53: 5 h 51 min in all.
+The closing stage's gate read run 27-4's figures: setup +7.6 ps at SS, +144.8 ps at TT and
++200.7 ps at FF, hold +8.0 ps at SS, +7.1 ps at TT and +3.8 ps at FF, clock-pin slew 55.5 ps at
+TT, 30,135 cells, 0 DRC markers. The tile's whole sign-off run on this layout (``signoff run
+signoff/xbar_tile.toml -j 4``) and the top's ``make xbar_top-route`` on the flow of 8e46ede were
+started at 06:55; neither had finished when this was written.
 
 The rail stage's route went from its first pass to 2 violations, and its move session
 (``flow/scripts/tile_eco_rail_move.tcl``) ended at 0 violations. Its gate
