@@ -18,15 +18,28 @@ the start, against 3 h 34 min in run 25-1), ``eco_rail`` 05:42, ``eco_final`` 06
 ``eco_close`` 06:52 and the abstract with its three timing views 06:53: 5 h 51 min in all.
 The closing stage's gate read run 27-4's figures: setup +7.6 ps at SS, +144.8 ps at TT and
 +200.7 ps at FF, hold +8.0 ps at SS, +7.1 ps at TT and +3.8 ps at FF, clock-pin slew 55.5 ps at
-TT, 30,135 cells, 0 DRC markers. The tile's whole sign-off run on this layout (``signoff run
-signoff/xbar_tile.toml -j 4``) and the top's ``make xbar_top-route`` on the flow of 8e46ede were
-started at 06:55; neither had finished when this was written.
+TT, 30,135 cells, 0 DRC markers. The tile's whole sign-off run on this layout (run 29-3) and the top's ``make
+xbar_top-route`` on the flow of 8e46ede were started at 06:55.
 
 The rail stage's route went from its first pass to 2 violations, and its move session
 (``flow/scripts/tile_eco_rail_move.tcl``) ended at 0 violations. Its gate
 (``check_route.summary`` of ``eco_rail``) read the figures of run 26-8's rail stage: setup
 +7.6 ps at SS, hold +7.9 ps at SS, -1.2 ps at TT and -8.8 ps at FF, clock-pin slew 55.5 ps at
 TT, 30,002 cells, 0 DRC markers.
+
+Run 29-3: the tile's whole sign-off run on run 29-1
+---------------------------------------------------
+
+``signoff run signoff/xbar_tile.toml -j 4 --out`` (a folder outside the checkout; without
+``--record``) on run 29-1's ``eco_close``, beside the top's build, 34 min: **SIGNOFF PASS
+xbar_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults**.
+Gate-level simulation passed 24 of 24 items: every run of the bench of 9dafffd, with
+``test=single_stream`` at 266,829 cycles, on the synthesised and the final netlist, from three
+random starts and from all ones. The figures are run 27-6's: setup +8.1 ps at SS, hold +3.5 ps
+at FF, port skew 51.0 ps at SS, clock-pin slew 55.5 ps at TT, power 13.36 mW, IR drop 0.349%
+(worst rail), 0 DRC violations; the record check passed 48 of 48 items against
+``runs/signoff.csv``. Sign-off noted ``the runs took 41 s in all; over 40 s makes gatesim and
+mutants slow``.
 
 Run 29-2: gate-level simulation of the tile's synthesised netlist
 -----------------------------------------------------------------

@@ -36,8 +36,10 @@ The design is **not signed off** at either level.
 - Sign-off now takes power and IR drop over the full-load window of the workload run, the peak
   workload of the requirements (`power.from_ns` and `power.to_ns` in both configurations). Until
   now they were taken over the whole run, which also holds a 150 us pause and light traffic.
-- The tile is **signed off**: `SIGNOFF PASS xbar_tile: 27 passed` on its final layout (run 27-6,
-  flow of 10bf3ae, runs/27_tile_close.rst), with power and IR drop over the peak workload's
+- The tile is **signed off**: `SIGNOFF PASS xbar_tile: 28 passed` on its final layout, built
+  again from RTL with the same stamps (runs 29-1 and 29-3, flow of 6394574, runs/29_rebuild.rst:
+  gate-level simulation of every run, `test=single_stream` at its present length among them,
+  on both netlists), as in run 27-6 (flow of 10bf3ae, runs/27_tile_close.rst), with power and IR drop over the peak workload's
   full-load window: 13.36 mW, IR drop 0.342% on VDD and 0.349% on VSS against 0.4%, setup
   +8.1 ps at SS, hold +3.5 ps at FF, port skew 51.0 ps against 55.6 ps, no data pin over
   0.32 ns (worst 0.310 ns), clock-pin slew 55.5 ps at TT. The layout has the M5 strap pair that
@@ -84,7 +86,8 @@ The design is **not signed off** at either level.
   10 threads (run 27-5).
 
 Closed so far:
-- The tile: `SIGNOFF PASS` on its final layout with power and IR on the peak workload (run 27-6).
+- The tile: `SIGNOFF PASS` on its final layout with power and IR on the peak workload (run 27-6,
+  and again with the present bench in run 29-3).
 - RTL of both levels, specification, interface and review table, reference model, testbench
   and bound assertions. `signoff run --only lock,design,bench,mutants,coverage` passes at both
   levels (top: 16 of 16 bench items, mutants 26 of 30, control 19 of 20, 99.5% of lines and
@@ -164,7 +167,7 @@ again on that RTL rather than patched by an ECO, since no routed top was frozen.
 | Setup at SS, top placed | WNS no worse than -55 ps | +140.4 ps (`clk`), +467.7 ps (`cfg_clk`) | 269b6cb, run 05 |
 | SLVT share | at most 25% of cells | tile 13.8%, top 6.0% (placed) | runs 03 and 04 |
 | Routing layers | tile M1 to M6, top signals to M7 | set in the flows; the floorplan check holds the flows' top layer, and the signal layers on a routed database | 1ad163c; d0b7f08 |
-| Tile setup at SS, routed | WNS not negative | +8.1 ps (sign-off, `eco_close`); +7.1 ps on run 26-8's layout (run 27-1); -92.8 ps before the post-route change (run 08) | 10bf3ae, run 27-6 on run 27-4; e699bbb, run 27-1 |
+| Tile setup at SS, routed | WNS not negative | +8.1 ps (sign-off, `eco_close`); +7.1 ps on run 26-8's layout (run 27-1); -92.8 ps before the post-route change (run 08) | 6394574, run 29-3 on run 29-1; 10bf3ae, run 27-6 on run 27-4; e699bbb, run 27-1 |
 | Tile hold, routed, both modes | WNS not negative | +6.0 ps at FF, output hold +3.5 ps at FF (sign-off, `eco_close`); the tile of run 20-8: -3.0 ps at FF at one endpoint | 10bf3ae, run 27-6; 5aeaaf4, run 20-9 |
 | Tile clock slew at TT | at most 60 ps | 55.5 ps, 0 of 8,875 pins over | 10bf3ae, run 27-6 |
 | Tile data slew, Liberty limit | at most 0.32 ns | no pin over, worst 0.310 ns at SS (run 27-1, with the split's copy on the buffer's input net: 1 pin over, 0.386 ns) | 10bf3ae, run 27-6; e699bbb, run 27-1 |
@@ -172,8 +175,8 @@ again on that RTL rather than patched by an ECO, since no routed top was frozen.
 | Tile DRC, LVS | clean | 0 DRC (258 rules), LVS pass | 10bf3ae, run 27-6 |
 | Tile IR drop, peak workload | at most 0.4% per rail | 0.342% (VDD), 0.349% (VSS) on `eco_close`; 0.541% (VDD) on the route stage before the grid stage's strap pair (run 23-2) | 10bf3ae, run 27-6; 5b696c0, run 23-2 |
 | Tile power, peak workload | measured | 13.36 mW at TT over the full-load window (clock 5.49 mW, leakage 0.08 mW) | 10bf3ae, run 27-6 |
-| Tile gate-level simulation | every bench run passes | pass (synthesized and final netlists) on the bench of 10bf3ae; `test=single_stream` is 266,829 cycles long since 9dafffd and has not run at gate level | 10bf3ae, run 27-6 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, power and IR on the peak workload, figures in `runs/signoff.csv`; on run 26-8's layout: SIGNOFF FAIL on one data slew pin and a stale pending row (run 27-1) | 10bf3ae, run 27-6 on run 27-4; e699bbb, run 27-1 |
+| Tile gate-level simulation | every bench run passes | pass, 24 of 24 items: all 12 runs on the synthesized and final netlists from three random starts and all ones, `test=single_stream` (266,829 cycles) among them | 6394574, run 29-3 on run 29-1 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed on the bench of 9dafffd, with the figures of run 27-6 (run 29-3); run 27-6: 27 checks passed, power and IR on the peak workload, figures in `runs/signoff.csv`; on run 26-8's layout: SIGNOFF FAIL on one data slew pin and a stale pending row (run 27-1) | 10bf3ae, run 27-6 on run 27-4; e699bbb, run 27-1 |
 | Top sign-off | SIGNOFF PASS | not run whole on the current RTL; on run 27-5's route stage, `--only power,ir,slack,electrical,clocks`: power, IR and clocks pass, slack and electrical open (run 27-8); run 19-5 on an earlier RTL and tile: SIGNOFF OPEN, 26 passed | 38bc9ac's top flow, run 27-8 on run 27-5; 9171dd3, run 19-5 |
 | Tile scan chain | every flop on a chain | 1 chain of 8,875 flops, shift passes (SCAN SHIFT PASS, none inverting) | `scripts/scan_shift.sh xbar_tile` on run 27-4's `eco_close`, at 10bf3ae's flow |
 | SLVT share, tile routed | at most 25% | 4.9% | 2fff826, run 09-3 |
