@@ -71,3 +71,20 @@ since its incremental routes did not converge on any routed top (runs 20-4, 21-5
   hold keeps its target. It adds no cell, so nothing is placed or routed again.
 
 Neither change had run on a layout when it was committed.
+
+Run 29-4: the top on the flow of 8e46ede, as far as it got
+----------------------------------------------------------
+
+``make xbar_top-route`` (10 threads), started at 06:55 on run 29-1's views. Placement gate:
+setup -0.0 ps at SS, hold -7.3 ps at FF (ideal clocks), 43,575 cells. Tree stage gate: 49,206
+cells, setup 0.0 ps at SS and FF, hold +15.1 ps at SS and +10.0 ps at FF, clock-pin slew 46.5 ps
+at SS. Global route: the repair session's full route left setup -203.7 ps and hold -18.3 ps
+before its repairs, and 0.0 ps and +2.4 ps after them (56,049 cells). The new hold step with
+its 20 ps margin was still in its first round at 08:05, past 1,000 inserted cells (the log's
+RSZ-0069 warnings, one for each insertion, reached their limit of 1,000); how many endpoints it
+found and what it did to setup was not yet printed. The run stopped with the session, so the
+stages up to the tree stage stand in the build folder and the global-route stage runs again
+from them.
+
+A margin that puts over 1,000 cells ahead of endpoints costs area and routing in the row-bus
+bands; whether it does better than a smaller margin has not been judged.

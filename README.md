@@ -68,8 +68,9 @@ The design is **not signed off** at either level.
   (20 ps on the routes' parasitics) and repairs setup, hold and data slew after routing by
   threshold voltage alone, with no new cell to route (runs/29_rebuild.rst). That flow has not
   yet run on a layout: the tile was built again on this machine first (run 29-1, the same
-  stamps and gate figures as run 27-4), and the new top had only started its floorplan when
-  this was written.
+  stamps and gate figures as run 27-4), and the new top stopped in its global-route stage,
+  whose 20 ps hold step had put more than 1,000 cells ahead of endpoints in its first round
+  (run 29-4).
 - The floorplan check (`scripts/check_floorplan.tcl`) holds the tile's targets on its globally
   placed database in CI and on its placed database in `make signoff`, and the top's on a
   floorplan that CI builds from its own netlist on the tile's early abstract (without the
