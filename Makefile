@@ -101,6 +101,7 @@ TILE_RAIL_HASH := $(call content_hash,flow/scripts/tile_eco_rail.tcl flow/script
 TILE_LAST_HASH := $(call content_hash,flow/scripts/tile_eco_final.tcl flow/scripts/tile_eco_hold.tcl,$(TILE_RAIL_HASH))
 TILE_CLOSE_HASH := $(call content_hash,flow/scripts/tile_eco_close.tcl,$(TILE_LAST_HASH))
 TILE_ABSTRACT_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_CLOSE_HASH))
+TILE_ROUTE_VIEWS_HASH := $(call content_hash,flow/scripts/tile_views.tcl,$(TILE_ROUTE_HASH))
 
 TILE_SYNTH := $(TILE_STAMPS)/synth-$(TILE_SYNTH_HASH)
 TILE_FLOORPLAN := $(TILE_STAMPS)/floorplan-$(TILE_FLOORPLAN_HASH)
@@ -119,6 +120,7 @@ TILE_RAIL := $(TILE_STAMPS)/rail-$(TILE_RAIL_HASH)
 TILE_LAST := $(TILE_STAMPS)/last-$(TILE_LAST_HASH)
 TILE_CLOSE := $(TILE_STAMPS)/close-$(TILE_CLOSE_HASH)
 TILE_ABSTRACT := $(TILE_STAMPS)/abstract-$(TILE_ABSTRACT_HASH)
+TILE_ROUTE_VIEWS := $(TILE_STAMPS)/route_views-$(TILE_ROUTE_VIEWS_HASH)
 
 .PHONY: tile tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route \
   tile-eco tile-vt tile-hold tile-slew tile-grid tile-grid-vt tile-rail tile-last tile-close tile-abstract tile-gates tile-image ci-tile-place tile-clean
@@ -349,6 +351,21 @@ $(TILE_ABSTRACT): | $(TILE_CLOSE)
 	done
 	test -s $(TILE_WORK)/abstract/xbar_tile.lef
 	touch $(CURDIR)/build/tile_route.ready
+	touch $@
+
+# Abstract and timing views of the tile's route stage (variant base), one
+# session a corner, on which the top is placed and routed while the tile's
+# post-route stages run (flow/xbar_top.mk, Tile views). make tile does not
+# build them; the top's floorplan stage asks for them.
+$(TILE_ROUTE_VIEWS): | $(TILE_ROUTE)
+	rm -f $(TILE_STAMPS)/route_views-* $(TILE_WORK)/route_views/*
+	for corner in WC TC BC; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=route_views_$$corner \
+	    CORNERS=$$corner TILE_VIEW_CORNER=$$corner TILE_VIEWS=$(TILE_WORK)/route_views \
+	    TILE_SDC=$(CURDIR)/constraints/xbar_tile.func.sdc; \
+	  test -s $(TILE_WORK)/route_views/xbar_tile_$$corner.lib || exit 1; \
+	done
+	test -s $(TILE_WORK)/route_views/xbar_tile.lef
 	touch $@
 
 # Gates again on the databases as they stand

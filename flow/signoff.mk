@@ -24,7 +24,7 @@ FLOORPLAN_LIBS := $(filter-out %250407%,$(foreach vt,LVT RVT SLVT,\
 floorplan_check = CHECK_LEVEL=$(1) CHECK_STAGE=$(2) CHECK_ODB=$(3) CHECK_CONFIG=flow/$(1)/config.mk \
   CHECK_SDC=constraints/$(1).func.sdc CHECK_LIBS='$(FLOORPLAN_LIBS) $(4)' \
   openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
-TOP_CHECK_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TOP_TILE_LIB)
+TOP_CHECK_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TOP_TILE_FINAL_LIB)
 
 # A level counts only with SIGNOFF PASS; OPEN leaves it unsigned
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) && \

@@ -9,25 +9,48 @@ TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
 TOP_CONFIG := $(TOP_ROOT)/flow/xbar_top/config.mk
 # Wire parasitics of the stages before detailed routing (config.mk says why)
 TOP_LAYER_RC := $(TOP_ROOT)/flow/xbar_top/layer_rc.tcl
-TOP_CORES := 10
+# Threads: beside the tile's build (NUM_CORES, 8) on 15 cores
+TOP_CORES := 7
 FLOW_HOME ?= /opt/orfs/flow
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # Tile views
-# The top is built on the routed tile's abstract and its Liberty views at the
-# slow, typical and fast corners. The floorplan stage copies them, so a tile
-# build that rewrites its views cannot change them under a running stage.
-# Synthesis never reads the Liberty, because Yosys checks the tile instances'
-# parameters against it. Within the root Makefile the tile's own abstract
-# stage comes first.
-TOP_TILE_SOURCE := $(TOP_ROOT)/build/xbar_tile/abstract
-TOP_TILE_SOURCE_FILES := $(addprefix $(TOP_TILE_SOURCE)/,xbar_tile.lef xbar_tile_WC.lib xbar_tile_TC.lib xbar_tile_BC.lib)
+# The top is placed, its tree built and its nets routed on the abstract and
+# the Liberty views (slow, typical and fast corners) of the tile's route stage
+# (TOP_TILE_PLACE_VIEWS = route, build/xbar_tile/route_views), which exist
+# about an hour into the tile's build, so that the top's layout runs beside the
+# tile's nine post-route stages. Its threshold-voltage stage, GDS, final report
+# and sign-off read the tile's final views (build/xbar_tile/abstract), and that
+# stage stops unless the final abstract is the same file as the one that the
+# top was placed on, so the two views differ only in timing. With
+# TOP_TILE_PLACE_VIEWS = final the whole top is built on the final views.
+# After make tile-route, make xbar_top-route-stage can run beside make tile. The floorplan stage copies the views, so a tile build that rewrites
+# them cannot change them under a running stage. Synthesis never reads the
+# Liberty, because Yosys checks the tile instances' parameters against it.
+TOP_TILE_PLACE_VIEWS ?= route
+TOP_TILE_VIEW_FILES := xbar_tile.lef xbar_tile_WC.lib xbar_tile_TC.lib xbar_tile_BC.lib
+TOP_TILE_FINAL_SOURCE := $(TOP_ROOT)/build/xbar_tile/abstract
+TOP_TILE_FINAL_SOURCE_FILES := $(addprefix $(TOP_TILE_FINAL_SOURCE)/,$(TOP_TILE_VIEW_FILES))
+ifeq ($(TOP_TILE_PLACE_VIEWS),route)
+TOP_TILE_SOURCE := $(TOP_ROOT)/build/xbar_tile/route_views
+TOP_TILE_SOURCE_FILES := $(addprefix $(TOP_TILE_SOURCE)/,$(TOP_TILE_VIEW_FILES))
+$(TOP_TILE_SOURCE_FILES): $(TILE_ROUTE_VIEWS)
+else ifeq ($(TOP_TILE_PLACE_VIEWS),final)
+TOP_TILE_SOURCE := $(TOP_TILE_FINAL_SOURCE)
+TOP_TILE_SOURCE_FILES := $(TOP_TILE_FINAL_SOURCE_FILES)
+else
+$(error TOP_TILE_PLACE_VIEWS is route or final, not '$(TOP_TILE_PLACE_VIEWS)')
+endif
+$(TOP_TILE_FINAL_SOURCE_FILES): $(TILE_ABSTRACT)
 TOP_TILE_LEF := $(TOP_BUILD)/tile/xbar_tile.lef
 TOP_TILE_LIB := $(TOP_BUILD)/tile/xbar_tile_WC.lib
-# The copies that every stage after the floorplan reads, named in their stamps
-TOP_TILE_VIEWS := $(addprefix $(TOP_BUILD)/tile/,xbar_tile.lef xbar_tile_WC.lib xbar_tile_TC.lib xbar_tile_BC.lib)
-
-$(TOP_TILE_SOURCE_FILES): $(TILE_ABSTRACT)
+# The copies that every stage from the floorplan to detailed routing reads,
+# named in their stamps
+TOP_TILE_VIEWS := $(addprefix $(TOP_BUILD)/tile/,$(TOP_TILE_VIEW_FILES))
+# The final views' copies, made by the threshold-voltage stage, which every
+# later step reads
+TOP_TILE_FINAL_DIR := $(TOP_BUILD)/tile_final
+TOP_TILE_FINAL_LIB := $(TOP_TILE_FINAL_DIR)/xbar_tile_WC.lib
 
 # The platform's list bars the SDFH flops, which the scan swap needs to size,
 # and leaves DFFHQx4, which has no scan twin.
@@ -38,6 +61,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB='$(TOP_TILE_LIB)' \
   TOP_TILE_LIB_TC=$(TOP_BUILD)/tile/xbar_tile_TC.lib TOP_TILE_LIB_BC=$(TOP_BUILD)/tile/xbar_tile_BC.lib
+
+# The same with the tile's final views
+TOP_ORFS_FINAL = $(TOP_ORFS) TOP_TILE_LEF=$(TOP_TILE_FINAL_DIR)/xbar_tile.lef TOP_TILE_LIB='$(TOP_TILE_FINAL_LIB)' \
+  TOP_TILE_LIB_TC=$(TOP_TILE_FINAL_DIR)/xbar_tile_TC.lib TOP_TILE_LIB_BC=$(TOP_TILE_FINAL_DIR)/xbar_tile_BC.lib
 
 TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_CORES)
 
@@ -66,15 +93,16 @@ endef
 # Database gate
 # $(call top_check,stage,corners,mode[,variant]) reads the stage's database,
 # times it in the mode at each corner and traces the scan chains, and fails on a broken
-# chain, an unread timing figure or a missing section of the stage.
+# chain, an unread timing figure or a missing section of the stage. A check
+# of a variant (the final stage) reads the tile's final views.
 define top_check
-$(TOP_ORFS) $(if $(4),FLOW_VARIANT=$(4)) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_check.tcl RUN_LOG_NAME_STEM=check_$(1)_$(3) \
+$(if $(4),$(TOP_ORFS_FINAL) FLOW_VARIANT=$(4),$(TOP_ORFS)) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_check.tcl RUN_LOG_NAME_STEM=check_$(1)_$(3) \
   TOP_STAGE=$(1) TOP_MODE=$(3) TOP_SDC=$(TOP_ROOT)/constraints/xbar_top.$(3).sdc CORNERS='$(2)'
 test -s $(TOP_BUILD)/reports/asap7/xbar_top/$(if $(4),$(4),base)/check_$(1)_$(3).pass
 endef
 
 .PHONY: top-force xbar_top-synth xbar_top-floorplan xbar_top-place xbar_top-cts xbar_top-global-route \
-  xbar_top-route xbar_top-clean
+  xbar_top-route xbar_top-route-stage xbar_top-clean
 top-force:
 
 # Synthesis
@@ -211,15 +239,19 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.spef ;
 TOP_FINAL_VARIANT := eco
 TOP_FINAL := $(TOP_BUILD)/results/asap7/xbar_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_REPORTS := $(TOP_BUILD)/reports/asap7/xbar_top/$(TOP_FINAL_VARIANT)
+# The stage reads the tile's final views (Tile views above).
 $(eval $(call top_stamp,eco,$(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb $(TOP_SDC) \
-  $(TOP_SCRIPTS)/top_eco_vt.tcl,))
+  $(TOP_SCRIPTS)/top_eco_vt.tcl $(TOP_TILE_FINAL_SOURCE_FILES),))
 
 $(TOP_FINAL)/6_final.spef: $(TOP_BUILD)/stamps/eco.sha
-	rm -rf $(TOP_FINAL) $(TOP_FINAL_REPORTS)
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_vt \
+	rm -rf $(TOP_FINAL) $(TOP_FINAL_REPORTS) $(TOP_TILE_FINAL_DIR)
+	mkdir -p $(TOP_TILE_FINAL_DIR)
+	cp $(TOP_TILE_FINAL_SOURCE_FILES) $(TOP_TILE_FINAL_DIR)/
+	cmp -s $(TOP_TILE_FINAL_DIR)/xbar_tile.lef $(TOP_TILE_LEF) || { echo "xbar_top: the tile's final abstract differs from the one that the top was placed on: build the top with TOP_TILE_PLACE_VIEWS=final" >&2; exit 1; }
+	$(TOP_ORFS_FINAL) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_vt.tcl RUN_LOG_NAME_STEM=6_0_vt \
 	  CORNERS='WC TC BC' TOP_ECO_SOURCE=$(TOP_RESULTS)
 	$(call top_gate,$(TOP_FINAL)/6_1_fill.odb,eco)
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_final.sdc do-6_report
+	$(TOP_ORFS_FINAL) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_final.sdc do-6_report
 	$(call top_gate,$(TOP_FINAL)/6_final.odb,eco)
 	$(call top_gate,$@,eco)
 
@@ -228,7 +260,7 @@ $(eval $(call top_stamp,gds,$(TOP_FINAL)/6_final.spef $(TILE_FINAL)/6_final.gds 
 
 $(TOP_FINAL)/6_final.gds: $(TOP_BUILD)/stamps/gds.sha
 	rm -f $@
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) ADDITIONAL_GDS=$(TILE_FINAL)/6_final.gds do-gds
+	$(TOP_ORFS_FINAL) FLOW_VARIANT=$(TOP_FINAL_VARIANT) ADDITIONAL_GDS=$(TILE_FINAL)/6_final.gds do-gds
 	$(call top_gate,$@,gds)
 
 # Final report: timing of both modes at each corner on the extracted layout
@@ -249,6 +281,10 @@ $(TOP_BUILD)/xbar_top_route.png: $(TOP_FINAL)/6_final.gds $(TOP_SCRIPTS)/top_rou
 	$(call top_gate,$@,image)
 
 xbar_top-route: $(TOP_BUILD)/final_report.txt $(TOP_BUILD)/xbar_top_route.png
+
+# The route stage alone, on the views that the top is placed on: with
+# TOP_TILE_PLACE_VIEWS = route it needs the tile only through its route stage
+xbar_top-route-stage: $(TOP_RESULTS)/6_final.spef
 
 xbar_top-clean:
 	rm -rf $(TOP_BUILD)

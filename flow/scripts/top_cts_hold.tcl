@@ -100,8 +100,15 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
                       -slack_max $hold_margin] {
     lappend short [get_full_name [get_property $path_end endpoint]]
   }
+  # Each endpoint's cell is chosen first, on one timing of the round, and the
+  # cells are inserted after: a search between insertions updated the timing
+  # after each one, and run 29-4's first round at global route had placed
+  # over 1,000 cells in more than half an hour. A cell at one endpoint's pin
+  # delays only that pin's paths, so the other endpoints' setup slack is the
+  # same to within the driver's changed load.
   set delayed 0
   set refused {}
+  set chosen {}
   foreach name $short {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
@@ -126,6 +133,10 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
       lappend refused $name
       continue
     }
+    lappend chosen $name $cell
+  }
+  foreach {name cell} $chosen {
+    set pin [get_pins $name]
     # At the pin itself: a tile's pin lies far from the tile's origin
     set found 0
     catch {lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y}

@@ -117,8 +117,7 @@ Open:
 - The top's layout on the current RTL and the final tile views, through the threshold-voltage
   stage, the GDS and final report, then its whole sign-off run (equivalence, gate-level
   simulation of every run including `test=single_stream`, DRC, LVS, the floorplan check on the
-  routed top, flat timing, port skew, IR drop and the per-bump currents), and the tile's whole
-  sign-off run again on its final layout with `test=single_stream` at its present length. The
+  routed top, flat timing, port skew, IR drop and the per-bump currents). The
   pending rows `xbar_top:slack` and `xbar_top:electrical` hold run 27-8's figures on run 27-5's
   route stage, and `xbar_top:record` waits for a passing run.
 - The hold fall at FF into `u_tile5` (-10.7 ps on run 27-5, -11.0 ps on the scratch top of run
