@@ -72,6 +72,7 @@ signoff-run-top: signoff-run-tile
 signoff-after-runs: signoff-run-top
 	$(call signoff_step,slvt_share,python3 scripts/slvt_share.py)
 	$(call signoff_step,ir_sum,python3 scripts/ir_sum.py)
+	$(call signoff_step,bump_currents,python3 scripts/bump_currents.py --table $(CHECKS_DIR)/bump_currents.txt)
 signoff-flat-timing: signoff-run-top
 	$(call signoff_step,flat_timing,FLAT_THREADS=$(FLAT_JOBS) bash scripts/flat_check.sh flat_timing)
 signoff-port-skew: signoff-run-top
@@ -105,6 +106,8 @@ signoff-self-tests:
 	@rm -rf $(CHECKS_DIR)/self_tests && mkdir -p $(CHECKS_DIR)/self_tests
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy_tile.v tests/cases/slvt_heavy_top.v
 	! python3 scripts/ir_sum.py tests/cases/ir_sum_over/xbar_tile tests/cases/ir_sum_over/xbar_top
+	python3 scripts/bump_currents.py tests/cases/bump_currents_good --pins tests/cases/bump_currents_good/pins.txt
+	! python3 scripts/bump_currents.py tests/cases/bump_currents_through --pins tests/cases/bump_currents_through/pins.txt
 	! UTIL_TILE_START=tests/cases/utilization_dense_tile.def UTIL_TILE=$(TILE_FINAL)/6_final.odb \
 	  UTIL_TOP=$(TOP_FINAL)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/utilization.tcl
 	FLAT_THREADS=$(NUM_CORES) bash scripts/flat_check.sh flat_timing --self-test

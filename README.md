@@ -215,7 +215,7 @@ table; no build step runs it). Nothing else is fetched.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global placement with its stage gates, the top's synthesis, `signoff run --early` on the placed tile and on the top's netlist, the top's floorplan stage on the tile's early abstract without the tile's Liberty (`make ci-top-floorplan`, in `build/ci_top`), the floorplan check on the globally placed tile and on that top floorplan with a deliberate failure of each, the four-state reset simulation and its self-test, a parse of every document, and last the top's planted faults (`signoff run --only faults`, `[[fault]]` in `signoff/xbar_top.toml`) (14 steps, all of which must pass) |
-| `make signoff` | both levels to GDS, a whole `signoff run` of each (the tile first, since the top's run reads its verdict), then the project's own checks (SLVT share, utilization, floorplan targets of the placed tile and of the routed top, flat timing, port skew, IR sum, four-state reset, scan shift) and the reports of flat timing by interface and of the tile's hold budgets; after the builds, up to five steps run side by side where their inputs allow (`SIGNOFF_JOBS` threads for each level's run, half as many for each flat check) |
+| `make signoff` | both levels to GDS, a whole `signoff run` of each (the tile first, since the top's run reads its verdict), then the project's own checks (SLVT share, utilization, floorplan targets of the placed tile and of the routed top, flat timing, port skew, IR sum, the current of each bump from the top's IR analysis (`scripts/bump_currents.py`), four-state reset, scan shift) and the reports of flat timing by interface and of the tile's hold budgets; after the builds, up to five steps run side by side where their inputs allow (`SIGNOFF_JOBS` threads for each level's run, half as many for each flat check) |
 | `scripts/flat_check.sh interfaces` | flat timing at SS and FF in both modes by interface between the top and the tiles (row buses, credits, egress, register chain, time base and reset, scan, and the paths inside each level), each interface's register clock arrivals, and the transfers between `clk` and `cfg_clk`; a report in `build/flat/interfaces/<mode>/<corner>/interfaces.txt`, failing only when it cannot make its tables |
 | `scripts/flat_check.sh budgets` | the arrivals at the tile's pins at SS and FF in both modes, by interface and direction, against the mean clock arrival at the registers that receive them, and the minimum input or output delay that the tile's constraints could carry from them (doc/spec.rst, "Minimum delays at the tile boundary"); a table in `build/flat/budgets/budgets.txt`, failing only when it cannot make it |
 | `scripts/flat_check.sh arrivals PIN...` | the clock arrival at SS and FF in `func` at the pins that the patterns (or `@file` lists of them) name, such as `'u_tile*/clk'` and clock buffer outputs, on the routed extraction of both levels, into `build/flat/arrivals/arrivals.txt` |
