@@ -220,8 +220,9 @@ table; no build step runs it). Nothing else is fetched.
 | `scripts/flat_check.sh budgets` | the arrivals at the tile's pins at SS and FF in both modes, by interface and direction, against the mean clock arrival at the registers that receive them, and the minimum input or output delay that the tile's constraints could carry from them (doc/spec.rst, "Minimum delays at the tile boundary"); a table in `build/flat/budgets/budgets.txt`, failing only when it cannot make it |
 | `scripts/flat_check.sh arrivals PIN...` | the clock arrival at SS and FF in `func` at the pins that the patterns (or `@file` lists of them) name, such as `'u_tile*/clk'` and clock buffer outputs, on the routed extraction of both levels, into `build/flat/arrivals/arrivals.txt` |
 | `make tile` | the tile from RTL to GDS, its nine post-route stages (`tile-eco`, `tile-vt`, `tile-hold`, `tile-slew`, `tile-grid`, `tile-grid-vt`, `tile-rail`, `tile-last`, `tile-close`), its abstract and its timing views at three corners from the last (variant `eco_close`) |
-| `make xbar_top-route` | the top through the tree, global route with its repair and hold margin (`flow/scripts/top_grt_repair.tcl`), detailed routing and extraction, its threshold-voltage repair of hold, setup and data slew (variant `eco`, `flow/scripts/top_eco_vt.tcl`, which adds no cell), GDS and final report, with the tile's views |
-| `make xbar_top-place` | the top through placement, with the tile's views |
+| `make xbar_top-route` | the top through the tree, global route with its repair and hold margin (`flow/scripts/top_grt_repair.tcl`), detailed routing and extraction on the tile's route-stage views, then on the tile's final views its threshold-voltage repair of hold, setup and data slew (variant `eco`, `flow/scripts/top_eco_vt.tcl`, which adds no cell), GDS and final report; that stage stops unless the two views' abstracts are the same file, and `TOP_TILE_PLACE_VIEWS=final` builds the whole top on the final views (`flow/xbar_top.mk`, Tile views) |
+| `make xbar_top-route-stage` | the top through detailed routing and extraction, which needs the tile only through its route stage: after `make tile-route` it runs beside `make tile` (7 threads beside the tile's 8) |
+| `make xbar_top-place` | the top through placement, with the tile's route-stage views |
 | `make all` | both levels |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (`HANDOFF_DIR`), after both levels' builds; `make handoff-self-test` shows it failing on a missing or empty view |
 
