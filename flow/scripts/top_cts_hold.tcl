@@ -101,9 +101,9 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     lappend short [get_full_name [get_property $path_end endpoint]]
   }
   # Each endpoint's cell is chosen first, on one timing of the round, and the
-  # cells are inserted after: a search between insertions updated the timing
-  # after each one, and run 29-4's first round at global route had placed
-  # over 1,000 cells in more than half an hour. A cell at one endpoint's pin
+  # cells are inserted after, so that no search waits on the timing of the
+  # cells before it (run 29-4's first round at global route had placed over
+  # 1,000 cells in more than half an hour). A cell at one endpoint's pin
   # delays only that pin's paths, so the other endpoints' setup slack is the
   # same to within the driver's changed load.
   set delayed 0
@@ -135,6 +135,16 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     }
     lappend chosen $name $cell
   }
+  # Inserted on placement parasitics: on the routes' parasitics each
+  # insert_buffer routed its nets again at once (the global router's update of
+  # dirty nets, seen in a stack of run 30-3's process), and that round had not
+  # ended after 35 minutes. At global route the round's new nets are routed
+  # together at the end of an incremental route.
+  set hold_incremental [expr {$hold_parasitics eq "-global_routing"}]
+  if {$hold_incremental} {
+    global_route -start_incremental
+  }
+  estimate_parasitics -placement
   foreach {name cell} $chosen {
     set pin [get_pins $name]
     # At the pin itself: a tile's pin lies far from the tile's origin
@@ -149,6 +159,9 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     dict incr used $cell
     incr serial
     incr delayed
+  }
+  if {$hold_incremental} {
+    global_route -end_incremental
   }
   estimate_parasitics $hold_parasitics
   hold_summary "round $round: [llength $short] endpoints under $hold_margin ps, $delayed delayed"
