@@ -138,12 +138,12 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   # Inserted on placement parasitics: on the routes' parasitics each
   # insert_buffer routed its nets again at once (the global router's update of
   # dirty nets, seen in a stack of run 30-3's process), and that round had not
-  # ended after 35 minutes. At global route the round's new nets are routed
-  # together at the end of an incremental route.
-  set hold_incremental [expr {$hold_parasitics eq "-global_routing"}]
-  if {$hold_incremental} {
-    global_route -start_incremental
-  }
+  # ended after 35 minutes. At global route every net is then routed again in
+  # one pass (under two minutes on the top), with the new cells where they
+  # were put; the caller legalizes them. An incremental route legalizes the
+  # changed cells itself, inside the configuration region's box before they
+  # join its group, and stopped on 19 of them (DPL-0036, run 30-4).
+  set hold_reroute [expr {$hold_parasitics eq "-global_routing"}]
   estimate_parasitics -placement
   foreach {name cell} $chosen {
     set pin [get_pins $name]
@@ -160,8 +160,8 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     incr serial
     incr delayed
   }
-  if {$hold_incremental} {
-    global_route -end_incremental
+  if {$hold_reroute && $delayed} {
+    global_route -congestion_iterations 30
   }
   estimate_parasitics $hold_parasitics
   hold_summary "round $round: [llength $short] endpoints under $hold_margin ps, $delayed delayed"
