@@ -63,14 +63,18 @@ The design is **not signed off** at either level.
   it (runs 27-7 and 27-9), and the top's later stages and its whole sign-off run were not run
   on this layout.
 - The top's last finished layout is that of run 19-4 (flow of 9171dd3, sign-off run 19-5:
-  SIGNOFF OPEN), on the RTL before e43c7fc, so it carries both faults that e43c7fc mends. The
-  new top is to be laid out on the flow of 8e46ede, which makes the hold margin at global route
-  (20 ps on the routes' parasitics) and repairs setup, hold and data slew after routing by
-  threshold voltage alone, with no new cell to route (runs/29_rebuild.rst). That flow has not
-  yet run on a layout: the tile was built again on this machine first (run 29-1, the same
-  stamps and gate figures as run 27-4), and the new top stopped in its global-route stage,
-  whose 20 ps hold step had put more than 1,000 cells ahead of endpoints in its first round
-  (run 29-4).
+  SIGNOFF OPEN), on the RTL before e43c7fc, so it carries both faults that e43c7fc mends. The flow
+  now places and routes the top on the tile's route-stage views beside the tile's post-route
+  stages, and reads the final views from the threshold-voltage stage on (4b01b2c); it makes a
+  hold margin of 20 ps at global route. On this machine the tile was built again from RTL (run
+  30-1, the stamps of run 29-1, 1.4 to 2 times slower than there): its detailed route took
+  1 h 39 min, and at 11:29 it had reached `eco_slew`, 5 h into the build, with the grid, rail,
+  last and closing stages still to run. The top on its route-stage views (runs 30-3 to 30-5)
+  reached its global-route repair (setup 0.0 ps, hold +1.5 ps, 56,343 cells), where the 20 ps
+  hold step put more than 6,000 delay cells ahead of endpoints in its first round; run 30-4's
+  version of that step stopped in its legalization (DPL-0036, 19 cells), and run 30-5, on
+  3233641, was running it again at the time of writing. Neither level's layout finished
+  (runs/30_top_beside_tile.rst).
 - The floorplan check (`scripts/check_floorplan.tcl`) holds the tile's targets on its globally
   placed database in CI and on its placed database in `make signoff`, and the top's on a
   floorplan that CI builds from its own netlist on the tile's early abstract (without the
@@ -80,11 +84,11 @@ The design is **not signed off** at either level.
   `make signoff` has not run yet, since no routed top exists on the current RTL.
 - `make signoff` from a clean checkout builds the tile and then the top, more than one working
   session holds, so that run and the release need a build that continues across sessions. On
-  the current machine the tile took 3 h 34 min from synthesis to `eco_grid_vt` at 8 threads
-  (run 25-1; 3 h 00 min on the machine of run 29-1), and its rail, last and closing stages
-  with the abstract 3 h 07 min (run 26-8);
-  the top took 38 minutes from floorplan to global route and 1 h 41 min of detailed routing at
-  10 threads (run 27-5).
+  the machine of run 29-1 the tile took 5 h 51 min from an empty build folder at 8 threads
+  (3 h 00 min to `eco_grid_vt`), and on the slower machine of run 30-1 its stages took 1.4 to
+  2 times as long; the top took 38 minutes from floorplan to global route and 1 h 41 min of
+  detailed routing at 10 threads (run 27-5). The top's flow therefore starts from the tile's
+  route stage (`make xbar_top-route-stage` beside `make tile`).
 
 Closed so far:
 - The tile: `SIGNOFF PASS` on its final layout with power and IR on the peak workload (run 27-6,
@@ -117,7 +121,9 @@ Open:
 - The top's layout on the current RTL and the final tile views, through the threshold-voltage
   stage, the GDS and final report, then its whole sign-off run (equivalence, gate-level
   simulation of every run including `test=single_stream`, DRC, LVS, the floorplan check on the
-  routed top, flat timing, port skew, IR drop and the per-bump currents). The
+  routed top, flat timing, port skew, IR drop and the per-bump currents, which
+  `scripts/bump_currents.py` takes from the top's IR analysis in `make signoff` but has not yet
+  taken from a layout, so the integration notes still give run 16-7's table). The
   pending rows `xbar_top:slack` and `xbar_top:electrical` hold run 27-8's figures on run 27-5's
   route stage, and `xbar_top:record` waits for a passing run.
 - The hold fall at FF into `u_tile5` (-10.7 ps on run 27-5, -11.0 ps on the scratch top of run
@@ -127,8 +133,14 @@ Open:
   global-route balance of the trunk taps may read them as too heavy. Not traced.
 - Flat timing of the whole hierarchy and port skew across the levels (`flat_timing`,
   `port_skew`): last run on run 19-5's layout; not run on run 27-5's.
-- The routed top is built on run 26-8's tile views, so `make xbar_top-route` rebuilds it from its
-  floorplan on the final views; the next top should be built on them.
+- The top's hold margin at global route: 20 ps on the routes' parasitics gave more than 6,000
+  endpoints a delay cell in run 30-4, against 42 under the tree stage's 10 ps, while the fall
+  from the routes' estimate to the extraction was seen on the row paths into `u_tile5`
+  (runs 26-7 and 27-5). Whether the margin should be that wide everywhere has not been judged
+  on a routed result. The top is placed on the tile's route-stage views, whose clock tree the
+  tile's later stages change (clock-pin slew 103.2 ps at TT at the route stage, 56.2 ps after
+  `eco_slew`, run 30-1): how far its hold at the tile's pins moves on the final views has not
+  been measured.
 - The other open cases of the clock structure's review (C3 to C9, C11): among them the taps on
   the routed extraction (C6).
 
