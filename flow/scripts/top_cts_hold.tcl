@@ -138,11 +138,13 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   # Inserted on placement parasitics: on the routes' parasitics each
   # insert_buffer routed its nets again at once (the global router's update of
   # dirty nets, seen in a stack of run 30-3's process), and that round had not
-  # ended after 35 minutes. At global route every net is then routed again in
-  # one pass (under two minutes on the top), with the new cells where they
-  # were put; the caller legalizes them. An incremental route legalizes the
-  # changed cells itself, inside the configuration region's box before they
-  # join its group, and stopped on 19 of them (DPL-0036, run 30-4).
+  # ended after 35 minutes. At global route the caller's hold_legalize then
+  # legalizes the new cells, joining those inside the configuration region's
+  # box to its group first, and every net is routed again in one pass (under
+  # two minutes on the top). An incremental route legalized the cells itself
+  # before they joined the group and stopped on 19 of them (DPL-0036, run
+  # 30-4), and a full route of cells still at their endpoints' pins stopped on
+  # congestion (GRT-0116, run 30-5).
   set hold_reroute [expr {$hold_parasitics eq "-global_routing"}]
   estimate_parasitics -placement
   foreach {name cell} $chosen {
@@ -161,6 +163,10 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     incr delayed
   }
   if {$hold_reroute && $delayed} {
+    if {![llength [info procs hold_legalize]]} {
+      error "xbar_top hold: no hold_legalize procedure for the route's parasitics"
+    }
+    hold_legalize
     global_route -congestion_iterations 30
   }
   estimate_parasitics $hold_parasitics

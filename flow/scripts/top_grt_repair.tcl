@@ -113,6 +113,13 @@ report_worst_slack -min
 # (top_cts_hold.tcl) runs again on the routes' parasitics with a margin of
 # TOP_GRT_HOLD_MARGIN ps at every corner, and its cells are legalized and
 # routed like the repair's.
+proc hold_legalize {} {
+  global block group corners
+  join_config_region $block $group $corners
+  detailed_placement -max_displacement {60 100}
+  check_placement -verbose
+  global_connect
+}
 set hold_margin_at $::env(TOP_GRT_HOLD_MARGIN)
 set hold_parasitics -global_routing
 set hold_prefix hold_grt
