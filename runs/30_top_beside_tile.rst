@@ -93,3 +93,29 @@ Run 30-5: the top with the hold step's full route
 -------------------------------------------------
 
 ``make xbar_top-route-stage`` at 3233641 (7 threads), from the tree stage, started at 11:46.
+The tree stage's gate and the global-route repair read run 30-3's figures again. The hold
+step's first round inserted its cells where its endpoints' pins are, and the full global route
+that followed, with those cells not yet legalized, stopped on congestion (GRT-0116) at 12:49;
+the repair's own full route before them had no overflow on any layer (23.8% of the resources
+used). More than 6,000 cells at the pins themselves, many of them at the tiles' row pins, make
+hot spots that an unlegalized route cannot clear. The stage did not finish.
+
+Commit f25d36c gives the hold step the repair script's own sequence before its full route:
+``hold_legalize`` in ``top_grt_repair.tcl`` joins the cells inside the configuration region's
+box to its group and legalizes within 60 by 100 um. The margin itself is still to be judged:
+20 ps at every endpoint gives over 6,000 cells, while the extraction's fall was seen on the
+row paths into ``u_tile5`` (runs 26-7 and 27-5).
+
+Run 30-6: the top with the hold cells legalized before their route
+------------------------------------------------------------------
+
+``make xbar_top-route-stage`` at f25d36c (7 threads), from the tree stage, started at 12:52; it
+was running when this was written.
+
+Later stages of run 30-1
+------------------------
+
+``eco_grid`` 12:12 and ``eco_grid_vt`` 12:21 (5 h 56 min from the start, against 3 h 00 min in
+run 29-1). Gates: ``eco_grid`` setup -2.2 ps at SS, hold -3.2 ps at FF, clock-pin slew 55.6 ps
+at TT, 29,998 cells; ``eco_grid_vt`` setup +13.0 ps at SS, hold -3.2 ps at FF. The rail stage,
+1 h 40 min in run 29-1, was running when this was written and cannot end inside the session.

@@ -72,9 +72,10 @@ The design is **not signed off** at either level.
   last and closing stages still to run. The top on its route-stage views (runs 30-3 to 30-5)
   reached its global-route repair (setup 0.0 ps, hold +1.5 ps, 56,343 cells), where the 20 ps
   hold step put more than 6,000 delay cells ahead of endpoints in its first round; run 30-4's
-  version of that step stopped in its legalization (DPL-0036, 19 cells), and run 30-5, on
-  3233641, was running it again at the time of writing. Neither level's layout finished
-  (runs/30_top_beside_tile.rst).
+  version of that step stopped in its legalization (DPL-0036, 19 cells), and run 30-5's (on
+  3233641) in the full global route that it runs before the cells are legalized (GRT-0116,
+  congestion). Neither level's layout finished: the tile was in its rail stage after
+  `eco_grid_vt` at 12:21 (runs/30_top_beside_tile.rst).
 - The floorplan check (`scripts/check_floorplan.tcl`) holds the tile's targets on its globally
   placed database in CI and on its placed database in `make signoff`, and the top's on a
   floorplan that CI builds from its own netlist on the tile's early abstract (without the
@@ -137,7 +138,9 @@ Open:
   endpoints a delay cell in run 30-4, against 42 under the tree stage's 10 ps, while the fall
   from the routes' estimate to the extraction was seen on the row paths into `u_tile5`
   (runs 26-7 and 27-5). Whether the margin should be that wide everywhere has not been judged
-  on a routed result. The top is placed on the tile's route-stage views, whose clock tree the
+  on a routed result. Since f25d36c the step legalizes each round's cells before routing
+  them (run 30-5 had routed them unlegalized and stopped on congestion); run 30-6 on that flow
+  was running at the time of writing, and no run has yet passed that step. The top is placed on the tile's route-stage views, whose clock tree the
   tile's later stages change (clock-pin slew 103.2 ps at TT at the route stage, 56.2 ps after
   `eco_slew`, run 30-1): how far its hold at the tile's pins moves on the final views has not
   been measured.
