@@ -109,8 +109,20 @@ row paths into ``u_tile5`` (runs 26-7 and 27-5).
 Run 30-6: the top with the hold cells legalized before their route
 ------------------------------------------------------------------
 
-``make xbar_top-route-stage`` at f25d36c (7 threads), from the tree stage, started at 12:52; it
-was running when this was written.
+``make xbar_top-route-stage`` at f25d36c (7 threads), from the tree stage, started at 12:52. The
+tree stage and the global-route repair read run 30-3's figures again. The hold step's rounds,
+each legalized and then routed in full (from the log, at 13:52)::
+
+    round   endpoints under 20 ps   delayed   cells    worst setup   worst hold
+    1       6,198                   6,189     62,532   -39.5 ps      -25.1 ps
+    2         389                     374     62,906   -22.6 ps       -3.2 ps
+    3          94                      79     62,985   -67.3 ps       +6.0 ps
+    4          80                      65     63,050   -48.0 ps       -2.6 ps
+
+The legalization and the full route of each round move the design's timing by more than the
+margin: after the first round hold read -25.1 ps, and setup fell from 0.0 ps to between -22.6
+and -67.3 ps, which this step does not repair. The step does not converge this way. The run was
+still in its fifth round when the session's time ran out, and did not finish the stage.
 
 Later stages of run 30-1
 ------------------------
