@@ -122,7 +122,7 @@ each legalized and then routed in full (from the log, at 13:52)::
 The legalization and the full route of each round move the design's timing by more than the
 margin: after the first round hold read -25.1 ps, and setup fell from 0.0 ps to between -22.6
 and -67.3 ps, which this step does not repair. The step does not converge this way. The run was
-still in its fifth round when the session's time ran out, and did not finish the stage.
+in its fifth round when this was written, with under half an hour of the session left.
 
 Later stages of run 30-1
 ------------------------

@@ -142,8 +142,8 @@ Open:
   them (run 30-5 had routed them unlegalized and stopped on congestion). On that flow (run
   30-6) 6,189 cells went in in the first round, after which hold read -25.1 ps and setup
   -39.5 ps, and four rounds left setup between -22.6 and -67.3 ps and hold between -3.2 and
-  +6.0 ps: the step does not converge, and no run has passed it. `make xbar_top-route` does not
-  get through global route on this flow. The top is placed on the tile's route-stage views, whose clock tree the
+  +6.0 ps: the step does not converge, and no run has passed it, so the top's flow as committed has no
+  known way through global route. The top is placed on the tile's route-stage views, whose clock tree the
   tile's later stages change (clock-pin slew 103.2 ps at TT at the route stage, 56.2 ps after
   `eco_slew`, run 30-1): how far its hold at the tile's pins moves on the final views has not
   been measured.
